@@ -1,0 +1,625 @@
+Petrel-CPG interface
+====================
+
+This page states what you see at the ports of ``cpg_top`` and ``cpg_tile`` and in the
+registers behind them. It is written so that a testbench can be built from it alone.
+Wherever two requests can meet on one address or resource, the outcome is given, or the
+page says that the order is free.
+
+Conventions
+-----------
+
+Edges are rising edges of ``clk_sample`` unless a port is on ``clk_fabric``. "After edge
+n" means the value that a register holds between edge n and edge n+1. Bit 0 is the least
+significant bit. Signed values are two's complement. ``PAIRS_PER_TILE`` (P) is set once in
+``rtl/cpg_config.vh``, and there are four tiles, so ``PAIRS`` = 4P pairs. Pair ``n`` is
+local pair ``n mod P`` of tile ``n / P``. Every field given as "reserved" is written as 0
+and reads as 0.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_sample``
+     - in
+     - 1
+     -
+     - sample clock, 150 MHz
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - async
+     - sample-domain reset, active low
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - host-link clock, 100 MHz, asynchronous to ``clk_sample``
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - fabric-domain reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - fabric
+     - incoming packet word
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - fabric
+     - AXI4-Stream valid, last word of a packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - fabric
+     - AXI4-Stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - fabric
+     - outgoing packet word
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - fabric
+     - valid, last word
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - fabric
+     - ready from the host
+   * - ``epoch_pulse``
+     - in
+     - 1
+     - sample
+     - epoch marker, synchronous to ``clk_sample``
+   * - ``dac_data``
+     - out
+     - 64
+     - sample
+     - ``{rover Q, rover I, base Q, base I}``, 16 bits each, base I in bits 15:0
+   * - ``dac_valid``
+     - out
+     - 1
+     - sample
+     - ``dac_data`` is a sample
+   * - ``dac_enable``
+     - in
+     - 1
+     - sample
+     - the DAC interface takes samples
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - per chain
+     - chain ``c`` in and out; ``scan_out`` is 0 in the RTL
+
+Chains 0 to 6 are the top's ``clk_sample`` chains, chain 7 the top's ``clk_fabric`` chain,
+and chains ``8+8t`` to ``15+8t`` are the chains of tile ``t``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer of its own domain. Each reset pin also feeds a two-stage synchronizer in the
+other domain, whose output is the *peer-reset flag* there. The flag is a synchronous
+clear, so the running domain changes state only on its own clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - sample domain
+     - fabric domain
+   * - ``rst_sample_n`` low
+     - every register at its reset value, ``dac_valid`` 0, no pair runs
+     - peer flag set within 3 ``clk_fabric`` edges. ``s_axis``: the rest of a cut packet is
+       accepted (``s_axis_tready`` 1) and discarded up to its ``tlast``, then
+       ``s_axis_tready`` is 0 until the flag clears. ``m_axis``: a packet cut in mid-way is
+       ended by one trailer word ``0xE0D0_0002`` with ``tlast`` after the word on the bus
+       (if that word was not already the last). Both FIFO sides are emptied.
+   * - ``rst_fabric_n`` low
+     - peer flag set within 3 ``clk_sample`` edges. The generator, the epoch path, the
+       DAC port and all counters run on. The decoder drops the packet that it has open, with
+       no effect, and the outgoing source drops the packet that it is writing. Truth records
+       of strobes while the flag is set are dropped and counted (``truth_dropped``). Both
+       FIFO sides are emptied.
+     - every register at its reset value, ``s_axis_tready`` 0, ``m_axis_tvalid`` 0
+   * - flag clears
+     - the decoder starts at a packet boundary, and the next record is sent whole
+     - ``s_axis_tready`` rises when the FIFO can take a word
+
+The running side reads or writes its FIFO only while its peer flag is clear. The
+pointer synchronizers have three stages and the reset synchronizers two, so the flag
+reaches the running side no later than a pointer that the reset has cleared.
+
+Host input packets
+------------------
+
+A packet is a run of 32-bit words on ``s_axis`` ending with ``tlast``. Word 0 is the
+header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - ``0xC``
+   * - 27:24
+     - opcode
+   * - 23:12
+     - address
+   * - 11:0
+     - length, the number of words after the header
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - address
+     - length
+     - effect
+   * - 1
+     - ``WRITE_REG``
+     - register
+     - 1
+     - register takes the word at ``tlast``
+   * - 2
+     - ``WRITE_GEO``
+     - bit 8 bank, bits 7:0 first word
+     - 2N, N >= 1, first + N <= 256
+     - 64-bit words, low half first, written to the bank's SRAM as they arrive
+   * - 3
+     - ``WRITE_DIFF``
+     - bits 7:0 first word
+     - 2N, N >= 1, first + N <= 256
+     - the same into the differential-state table; bit 7 of each address is its bank
+   * - 4
+     - ``WRITE_SLIP``
+     - 0
+     - 2N, 1 <= N <= 128
+     - N slip events appended to the slip queue at ``tlast``
+   * - 5
+     - ``WRITE_NAV``
+     - bits 8:0 first navigation word
+     - N >= 1, first + N <= 512
+     - 32-bit words written to the navigation store as they arrive
+   * - 6
+     - ``PAIR_CONFIG``
+     - bits 4:0 pair
+     - 6
+     - three 64-bit configuration words (A, B, C), low half first, sent at ``tlast``
+   * - 7
+     - ``COMMIT``
+     - bit 0 bank
+     - 0
+     - bank committed at ``tlast``
+   * - 8
+     - ``READ_STATUS``
+     - 0
+     - 0
+     - a status packet is sent
+
+A packet is in error, and is dropped up to its ``tlast`` with no effect but the SRAM words
+already written, when any of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - error
+   * - 1
+     - bits 31:28 are not ``0xC``, or the opcode is not listed
+   * - 2
+     - the length is not allowed for the opcode, or ``tlast`` comes before or after word
+       ``length``
+   * - 3
+     - the address is not allowed (a register that does not exist, a pair >= ``PAIRS``,
+       a range past the end, a nonzero reserved address)
+   * - 4
+     - ``WRITE_GEO`` or ``WRITE_DIFF`` to a bank that is committed (for ``WRITE_DIFF``,
+       the bank of the first word), or ``COMMIT`` of a committed bank
+   * - 5
+     - ``WRITE_SLIP`` with more events than the queue has room for
+
+Codes 1, 3, 4 and 5 are found at the header, so no word of such a packet is written. A
+length error found later leaves the SRAM words written up to that point; these are in an
+uncommitted bank or in the navigation store. Every error is counted (``packet_errors``,
+and code 4 also in ``bank_rejects``) and answered with an error packet. Packets are taken
+strictly in order, and each takes effect in full before the next header is read.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0
+     - ``scale``
+     - 2:0
+     - 0
+     - right shift of the combined sum before rounding; bits 31:3 must be 0 (else code 3)
+
+Host output packets
+-------------------
+
+Packets on ``m_axis`` never interleave. Word 0 is a header ``{0xD, type, 12'h000,
+length}``, where length is the number of words after the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - length
+     - words after the header
+   * - 1
+     - truth record
+     - 4 ``PAIRS`` + 3
+     - epoch number; record status; four words for each pair in order 0 to
+       ``PAIRS``-1; trailer
+   * - 2
+     - status
+     - 10
+     - the status words below
+   * - 3
+     - error
+     - 2
+     - error code (bits 7:0); the header of the dropped packet
+
+The record status word has bit 0 ``applied`` (the epoch loaded new parameters), bit 1 the
+slot header did not match the epoch, bit 2 the bank was not committed, bit 3 the preload
+was not complete. The trailer is ``0xE0D0_0000`` for a whole record, ``0xE0D0_0001``
+when the next strobe came first (its pair words stop where it was, and the trailer is the
+last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A record is
+sent for every strobe unless the fabric domain is in reset. A record cut by the next
+strobe is counted in ``truth_incomplete``.
+
+The four words of a pair are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - base phase bits 31:0
+   * - 1
+     - bits 15:0 base phase bits 47:32, bits 31:16 rover offset bits 47:32
+   * - 2
+     - rover offset bits 31:0
+   * - 3
+     - bit 31 enabled, bit 30 applied, bit 29 ramp running, bit 28 late start, bits 27:20
+       slip count, bits 19:0 ambiguity (signed, half cycles)
+
+Status words, each a 16-bit count in bits 15:0 that wraps, except where noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - epoch number (32 bits)
+   * - 1
+     - bit 0 bank 0 committed, bit 1 bank 1 committed, bits 10:4 events in the slip queue
+   * - 2
+     - ``packet_errors``
+   * - 3
+     - ``bank_rejects``
+   * - 4
+     - ``epochs_not_applied``
+   * - 5
+     - ``slips_late``: events sent in their own epoch or later
+   * - 6
+     - ``slips_dropped``: events for a disabled pair
+   * - 7
+     - ``truth_dropped``
+   * - 8
+     - ``truth_incomplete``
+   * - 9
+     - ``preload_cycles``: parameter-bus cycles from the first to the last word of the
+       last complete preload, both counted
+
+Epochs
+------
+
+The epoch number is 32 bits, reset to ``0xFFFF_FFFF``, and counts up at each strobe, so
+the first strobe starts epoch 0. Edge 0 is the first edge that samples ``epoch_pulse``
+high after an edge that sampled it low; a pulse held high for several cycles is one epoch.
+The strobe then passes a top input register (edge 0), a top repeater register (edge 1),
+the tile port register (edge 2) and a strobe register in each pair (edge 3), and every
+enabled pair loads its parameter registers on edge 4, the *load edge*. ``epoch_load``
+travels with the strobe and is sampled at edge 1: it is 1 when the preload for the new
+epoch is complete. The epoch number changes at edge 1.
+
+On every load edge, loaded or not, each pair captures its truth fields, and each tile
+clears its epoch-relative sample counter. The captured values are those that the
+registers held before the load edge, which is the last sample of the ending epoch.
+
+Geometry banks and preload
+--------------------------
+
+Epoch ``e`` uses bank ``e[2]`` and slot ``e[1:0]``. A slot is 64 words of the bank's SRAM
+starting at ``64 * slot``. Word 0 is the header, whose bits 31:0 hold ``e``. Pair ``n``
+has words ``1 + 3n`` to ``3 + 3n``. The differential word of pair ``n`` for epoch ``e`` is
+at ``{e[2], e[1:0], n[4:0]}`` in the differential-state table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - geometry 0
+     - 47:0, 55:48, 63:56
+     - carrier phase (16 whole cycles, 32 fraction); base gain; rover gain (unsigned)
+   * - geometry 1
+     - 55:0
+     - frequency, signed, 32 bits of 2^-32 cycle per sample over a 24-bit fraction
+   * - geometry 2
+     - 23:0, 55:24
+     - frequency rate (signed, 2^-56 cycle per sample per sample); code rate (unsigned,
+       2^-32 chip per sample)
+   * - differential
+     - 31:0, 63:32
+     - differential carrier rate (signed, 2^-32 cycle per sample); differential code
+       rate (signed, 2^-32 chip per sample)
+
+After each strobe (and after reset) the feeder preloads epoch ``e`` = epoch number + 1. It
+waits until bank ``e[2]`` is committed, reads the slot header, and if it equals ``e``,
+sends the four words of every pair in pair order over the parameter bus. When the last
+word has left, the preload is complete. At the strobe of ``e``, ``epoch_load`` is 1 only if
+it is complete; otherwise no pair loads, every pair integrates on, and the record status
+says why. The feeder then starts on the epoch after, so a slot is applied at its own
+epoch or never.
+
+A bank is *in use* from its commit until it is released. A bank is released at the strobe
+of every epoch ``e`` with ``e[1:0] = 3`` and ``e[2]`` equal to the bank, whether it was
+applied or not. A bank committed after its epochs have passed is read at its next turn,
+its headers do not match, and it is released after that turn.
+
+Host writes to a bank that is not in use never meet feeder reads of it. The
+differential-state table holds both banks, so a host write can meet a feeder read there:
+the feeder wins and the host write waits. A commit takes effect at its ``tlast``; if the
+feeder is waiting for that bank, it starts in the next cycle.
+
+Parameter bus
+-------------
+
+The top drives one bus to each tile, registered at the top and again at the tile's port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - word
+   * - 0, 1, 2
+     - geometry words 0, 1, 2 into the pair's shadow registers
+   * - 3
+     - differential word into the pair's shadow register
+   * - 4
+     - slip command A: bit 63 ``now``, bit 62 sign, bits 61:16 increment quotient q,
+       bits 15:0 remainder r
+   * - 5
+     - slip command B: bits 57:32 sample offset, bits 31:16 ramp length - 1, bits 10:0
+       amount (signed, half cycles); completes the command
+   * - 6
+     - configuration A: bits 63:16 initial rover offset, bits 15:6 G2 start state (the
+       PRN), bits 5:2 first navigation word (read by the top only)
+   * - 7
+     - configuration B, base code state: bits 63:54 G1, bits 53:44 G2, bits 43:12 chip
+       fraction, bits 11:7 code period (0 to 19), bits 6:2 navigation bit (0 to 31)
+   * - 8
+     - configuration C, rover code state in the same layout as B, and bit 0 enable;
+       completes the configuration
+
+The bus carries, by priority: slip commands, then configuration words, then preload
+words. A lower client waits, and no word is lost.
+
+Channel pair
+------------
+
+Each pair runs on a clock gate that is open while the pair is enabled, in the cycle
+before a load edge that enables it, while the bus writes to it, and in test mode.
+
+**Epoch load.** On the load edge with ``epoch_load`` 1, an enabled pair sets its phase,
+frequency, rate, gains, code rate, differential carrier rate and differential code rate
+from its shadow registers.
+
+**Carrier.** On every edge of an enabled pair, with registers as they were before it:
+
+- ``phase <= phase + sext48(freq[55:24])`` (mod 2^48)
+- ``freq <= freq + sext56(rate)`` (mod 2^56)
+- ``rover_offset <= rover_offset + sext48(diff_rate) + ramp_increment`` (mod 2^48)
+
+On the load edge, phase and frequency take the shadow values instead, and the rover
+offset uses the differential rate from before the edge.
+
+**Tables.** The table address is bits 31:23 of the base phase, and bits 31:23 of
+``phase + rover_offset`` for the rover. ``S(a) = round(127 sin(2 pi (a + 0.5) / 512))``,
+rounded half away from zero, and ``C(a) = S((a + 128) mod 512)``. I uses C and Q uses S.
+
+**Code.** Each of the base and rover code generators has G1 and G2 (10 bits each, bit 0
+is stage 1, the output is stage 10, bit 9), a 32-bit chip fraction, a code period count
+(0 to 19) and a navigation bit index. On every edge, ``fraction <= fraction + rate``; a
+carry shifts G1 and G2 once (G1 feedback ``s3 ^ s10``, G2 feedback ``s2 ^ s3 ^ s6 ^ s8 ^
+s9 ^ s10``, into stage 1). A shift that leaves G1 at all ones ends a code period; after
+the twentieth the navigation bit index moves on by one. The chip is ``G1[9] ^ G2[9]``. The
+base rate is the code rate, the rover rate ``code_rate + diff_code_rate`` (mod 2^32), each
+taken as it was before the edge.
+
+**Navigation bits.** A pair holds a window of two navigation words (64 bits, bit 0 of the
+first word is the earliest) and the 4-bit index of the next word of its store. Base and
+rover each have a bit index into the window. When both indices are 32 or more, the window
+moves on by one word and both indices drop by 32. The pair asks for the word that the
+window lacks by its index, with at most one request open, and takes a response only if
+its index is the one that it waits for; others are dropped. The data bit is the window bit
+at the index, and a bit of a word that has not arrived reads 0.
+
+**Products.** ``product = amplitude * gain``, negated when chip and data bit differ,
+16 bits signed, for base I, base Q, rover I and rover Q. The chip, data bit and gain are
+those that belong to the same sample as the table address.
+
+**Configuration.** Words A, B and C are held in the pair. When word C arrives the window is
+emptied and refilled from the first word that A names, and the pair's data bits come from
+the new window from then on. From the first strobe whose load edge comes after word C and
+both words of the new window have arrived, the pair is enabled or disabled as bit 0 of C
+says. A pair that is enabled by that strobe also
+takes its rover offset, G2 start, code states and navigation indices from A, B and C, and
+sets its ambiguity, slip count, ramp and slip slot to zero. A pair disabled by a strobe
+holds all its state.
+
+**Partial sums.** The sum at edge n includes pair p when p was enabled after edge n - 1
+and after edge n - 5, so no stale product of a re-enabled pair is summed. A disabled pair
+adds exactly zero.
+
+Slips
+-----
+
+A slip event is two words in the slip queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 0
+     - 31:26, 25:0
+     - start epoch mod 64; sample offset within that epoch
+   * - 1
+     - 31:27, 26:16, 15:0
+     - pair; amount in half cycles (signed, -1024 to 1023, 0 not allowed); ramp length - 1
+
+The scheduler takes the event at the head of the queue. With ``d = (epoch - (E + 1))
+mod 64`` and ``E`` the current epoch number, ``d = 0`` sends it with ``now = 0`` (arm at
+the next strobe), ``d = 63`` sends it with ``now = 1`` and ``d`` in 32 to 62 sends it with
+``now = 1`` and offset 0; both of these count in ``slips_late``. ``d`` in 1 to 31 waits.
+An event for a pair that is not enabled is dropped and counted in ``slips_dropped``.
+Before sending, it waits until the pair's slot is free. It divides ``|amount| * 2^31`` by
+the ramp length ``L`` (radix 4, about 24 cycles), giving ``q`` and ``r``.
+
+A pair has one slot and one ramp. A command with ``now = 0`` waits in the slot for the
+next load edge (one that arrives on a load edge is armed by it), and one with ``now = 1``
+is armed at once. An armed command starts when the ramp is idle and the epoch-relative
+sample counter is at or past its offset, or at once when a strobe passes while it is
+armed. When it starts it leaves the slot, the ambiguity moves by the amount, and the slip
+count goes up by one. On ramp sample ``i`` (0 to ``L``-1), ``ramp_increment = sign * (q +
+(i < r))``, so the ramp adds ``amount * 2^31`` in total. A ramp is never cut short. A
+command that could not start on its programmed sample because a ramp ran sets the pair's
+late flag, which the next truth capture reports and clears. The tile reports each pair's
+slot as free (``slip_free``) two edges after it empties.
+
+The sample counter is 32 bits, reads 0 after the load edge, and counts every edge. A ramp
+with offset ``o`` adds its first increment on the edge after the counter reads ``o``.
+
+Tile ports
+----------
+
+Every input is registered at the port and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_sample``, ``rst_sample_n``
+     - in
+     - 1
+     - clock; reset from the top's synchronizer
+   * - ``epoch_strobe``, ``epoch_load``
+     - in
+     - 1
+     - strobe (one cycle), and whether it loads
+   * - ``par_valid``, ``par_pair``, ``par_kind``, ``par_data``
+     - in
+     - 1, 3, 4, 64
+     - parameter bus
+   * - ``psum_base_i``, ``psum_base_q``, ``psum_rover_i``, ``psum_rover_q``
+     - out
+     - 19 each
+     - partial sums of the tile
+   * - ``truth_pair``, ``truth_word``
+     - in
+     - 3, 1
+     - truth select: word 0 is ``{rover_offset[47:32], phase[47:0]}``, word 1
+       ``{rover_offset[31:0], flags, slip count, ambiguity}`` as in pair word 3
+   * - ``truth_data``
+     - out
+     - 64
+     - the selected word, after the edge that follows the edge capturing the select
+   * - ``nav_req_valid``, ``nav_req_pair``, ``nav_req_word``
+     - out
+     - 1, 3, 4
+     - one cycle for each navigation word that a pair asks for
+   * - ``nav_rsp_valid``, ``nav_rsp_pair``, ``nav_rsp_word``, ``nav_rsp_data``
+     - in
+     - 1, 3, 4, 32
+     - the word and its index
+   * - ``slip_free``
+     - out
+     - P
+     - the pair's slip slot is empty
+   * - ``pair_enabled``
+     - out
+     - P
+     - the pair is enabled (as its last strobe left it)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 8, 8
+     - scan
+
+A pair has at most one navigation request open. Among pairs that ask in the same cycle, the
+lowest local pair goes first.
+
+Navigation store
+----------------
+
+Pair ``n`` owns navigation words ``16n`` to ``16n + 15`` of the 512-word store, words
+0 to 7 of each pair in buffer A and words 8 to 15 in buffer B, at SRAM address
+``{n[4:0], word[2:0]}``. The top holds one request for each pair, a newer one replacing
+an older, and serves them lowest pair number first, one read a cycle, with the word's
+index in the response. Host writes meet fetcher reads only when they name
+the same buffer in the same cycle: the fetcher wins, and the host write waits. A word that
+the host writes while the pair may still read it is taken in either version.
+
+Sample output
+-------------
+
+From the phase register to ``dac_data`` there are eleven edges: the value of a pair's
+phase after edge n reaches ``dac_data`` after edge n + 11. The stages are the table
+address (including the rover phase), the table output, two product stages, the tile sum,
+the tile port, the top capture, the combined sum, scale and rounding, the transport
+register and the output register.
+
+The combined sum of each of the four outputs is the 21-bit signed sum of the four tiles'
+partial sums. It is divided by ``2^scale``, rounded half to even, and saturated to
+-32768 to 32767.
+
+``dac_enable`` is captured at edge n and ``dac_valid`` follows it after edge n + 1.
+``dac_valid`` is 0 while ``rst_sample_n`` is asserted. ``dac_data`` changes every cycle
+whether ``dac_valid`` is 1 or not.
