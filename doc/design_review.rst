@@ -1,0 +1,124 @@
+Petrel-CPG design review
+========================
+
+The plan was reviewed against the requirements before design work, by reviewers who had
+no part in it, working concrete cases by reading and arithmetic. A second set of cases
+was raised later from the plan and the requirements alone. Each row below is a case that
+held against the plan as it then stood, the fix taken into the specification, and the
+bench run or flow run that covers it. The bench runs are the ``+test=`` runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``rst_sample_n`` alone falls while ``m_axis`` is held off mid-record, or while the
+       host is mid-way through a slot write. The outgoing packet never reaches its end,
+       and the decoder takes the next payload word as a header.
+     - serious
+     - The fabric side ends a cut outgoing packet with an aborted trailer and ``tlast``,
+       and discards the rest of a cut incoming packet to its ``tlast``. A packet takes
+       effect only at its ``tlast``.
+     - run ``reset_sample``
+   * - DR-2
+     - ``rst_fabric_n`` alone clears the input FIFO's write pointer while the read side
+       keeps its pointer, so stale words are replayed.
+     - serious
+     - Each reset also reaches the other domain, so both sides of each FIFO are cleared
+       together.
+     - run ``reset_fabric``; sign-off crossings
+   * - DR-3
+     - Ambiguity and slip count read from a table after the scheduler raised them do not
+       match the phase captured at the epoch edge.
+     - serious
+     - Ambiguity, slip count and the ramp flag live in the pair, change when the ramp
+       starts, and are captured on the epoch edge with the phase.
+     - run ``slip_truth``
+   * - DR-4
+     - A pair enabled for an epoch has its clock gate closed on the load edge and runs on
+       stale parameters; stale products leak into the sums; a slip to a disabled pair is
+       booked but never runs.
+     - serious
+     - Strobe and enable registers run on the free clock; the gate opens with a pending
+       enable and the strobe one edge ahead; the sum mask opens with the first new
+       product; slips to disabled pairs are dropped and counted.
+     - run ``enable``
+   * - DR-5
+     - A second slip on a pair replaces a running ramp; a slip near the start of an epoch
+       cannot reach the tile in time; twenty slips overrun a radix-2 divider.
+     - serious
+     - Commands go out an epoch ahead into a slot armed by the strobe and take the bus
+       ahead of preload words. A ramp is never cut. The divider is radix 4.
+     - run ``slips``
+   * - DR-6
+     - A bank not committed in time makes the strobe reload stale shadows, so every phase
+       jumps back; withholding the strobe leaves slips unmatched.
+     - moderate
+     - The strobe carries ``epoch_load``. Without it no pair loads, while truth capture
+       and the counter clear happen on every strobe.
+     - run ``late_bank``
+   * - DR-7
+     - Frequency and rate need 80 bits of one 64-bit word, so a fourth geometry word would
+       break the four-cycle update.
+     - moderate
+     - Word 0 holds phase and gains, word 1 the frequency, word 2 rate and code rate.
+     - run ``extremes``; figure ``epoch_update_cycles_per_pair`` in run ``workload``
+   * - DR-8
+     - One scan port pair cannot serve chains kept in one clock domain, and one chain
+       would hold about 19,000 flops.
+     - moderate
+     - Eight chains a tile, seven sample chains and one fabric chain at the top, each on
+       its own port pair, at most about 600 flops each.
+     - scan-shift simulation through every chain (not built yet)
+   * - R2-1
+     - A reset in one domain clears FIFO flops asynchronously that feed running logic in
+       the other, inside that logic's setup window.
+     - serious
+     - The peer reset is synchronized on both edges and used as a synchronous clear. Its
+       synchronizer is shorter than the pointer synchronizers, so reads and writes on the
+       running side stop no later than the cleared pointers arrive.
+     - runs ``reset_sample`` and ``reset_fabric``; sign-off crossings
+   * - R2-2
+     - A bank committed after its epochs is applied at its next turn, eight epochs late,
+       and marked applied; "in use" was undefined for an uncommitted bank.
+     - serious
+     - Each slot header holds its epoch number and a slot loads only on a match. A bank
+       is in use from commit to release, and is released at the strobe of its last slot.
+     - run ``late_bank``
+   * - R2-3
+     - A second slip on one pair in one epoch can only be sent after the strobe, and then
+       starts at once, far ahead of its offset; a waiting command can be armed over.
+     - serious
+     - A command sent in its own epoch waits for its offset and starts at once only if
+       that has passed. Each pair reports its slot as free, and the scheduler waits for
+       it.
+     - run ``slips``
+   * - R2-4
+     - After a fabric-only reset the decoder joins the next packet to the one that was
+       cut.
+     - serious
+     - When the sample domain sees a fabric reset, the decoder drops its open packet and
+       the packet sources drop theirs, so both sides restart at a packet boundary.
+     - run ``reset_fabric``
+   * - R2-5
+     - The DAC output budget of 2.13 ns leaves out the clock insertion delay, and the
+       clock would enter at the far edge of the die.
+     - moderate
+     - Port budgets count from the mean clock arrival at the port registers, and the
+       sign-off holds those registers near that mean. ``clk_sample`` enters at the east
+       edge, next to the DAC registers.
+     - sign-off slack and clocks at the top (not run yet)
+   * - R2-6
+     - The rover's differential code delay and starting phase cannot be set, and a
+       reused pair starts with its previous satellite's offset.
+     - moderate
+     - The pair configuration holds the initial rover offset and the base and rover code
+       states. They load on the strobe that enables the pair, which also clears its
+       ambiguity, slip count and slip slot.
+     - run ``enable``

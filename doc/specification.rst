@@ -1,0 +1,296 @@
+Petrel-CPG specification
+========================
+
+Petrel-CPG generates the carrier signals of the RTK GNSS test generator. It drives two RF
+chains, a base and a rover that see the same satellites, so that an RTK receiver can be
+tested against known truth. Each channel pair has one carrier NCO that both outputs share.
+The rover adds a differential phase that integrates its own rate, a slip ramp and a
+differential code delay. A combiner sums all pairs into one base and one rover complex
+sample on every cycle of the 150 MHz sample clock, and the host gets a truth record of
+every pair at every epoch.
+
+This page is the plan of the implementation: units, clocking, memories, pipelines,
+floorplan, power and the budgets behind them. What is seen at the ports and registers is
+in the interface specification (doc/interface.rst), which you need to verify the design.
+How to connect the block is in the integration notes (doc/integration.rst).
+
+Design
+------
+
+The design has two levels. ``cpg_tile`` is a hardened partition, placed four times
+(``u_tile_0`` to ``u_tile_3``). Each tile holds ``PAIRS_PER_TILE`` channel pairs,
+planned at 4 and allowed from 2 to 5, set once in ``rtl/cpg_config.vh``. ``cpg_top``
+holds the host links, the control units, the six SRAMs and the combiner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``cpg_pair``
+     - tile
+     - carrier NCO, rover offset with slip ramp, ambiguity and slip count, base and rover
+       Gold-code generators with code NCOs, navigation window, four sine and cosine
+       tables, wipe-on and gain, one clock gate
+   * - ``cpg_tile_sum``
+     - tile
+     - masked sum of the pairs into four 19-bit partial sums
+   * - ``cpg_tile_port``
+     - tile
+     - port registers, parameter-bus decode, truth select, navigation requests
+   * - ``cpg_host_rx``, ``cpg_host_tx``
+     - top
+     - AXI4-Stream slave and master on ``clk_fabric``, each with its asynchronous FIFO
+   * - ``cpg_packet_decoder``
+     - top
+     - configuration packets, register writes, status and error packets
+   * - ``cpg_geometry_feeder``
+     - top
+     - bank state, preload of every pair before each epoch
+   * - ``cpg_parameter_arbiter``
+     - top
+     - the parameter bus: slip commands, then configuration, then preload words
+   * - ``cpg_epoch_pipe``
+     - top
+     - samples ``epoch_pulse`` and sends the strobe to every tile at one latency
+   * - ``cpg_slip_scheduler``
+     - top
+     - reads slip events, divides each amount by its length, sends ramp commands
+   * - ``cpg_nav_fetcher``
+     - top
+     - serves navigation-word requests from the navigation buffers
+   * - ``cpg_truth_collector``, ``cpg_packet_mux``
+     - top
+     - truth records, and the order of outgoing packets
+   * - ``cpg_combiner``
+     - top
+     - sums the four tiles, scales, rounds half to even, saturates, drives the DAC port
+
+Every synchronizer (``cpg_sync``, ``cpg_reset_sync``), clock gate (``cpg_clock_gate``)
+and SRAM (``cpg_sram_256x64``, ``cpg_sram_256x32``) sits behind its own wrapper.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - scope
+   * - ``clk_sample``
+     - 6.667 ns (150 MHz)
+     - 200 ps
+     - 50 ps
+     - everything but the fabric side of the host links
+   * - ``clk_fabric``
+     - 10 ns (100 MHz)
+     - 300 ps
+     - 50 ps
+     - the fabric side of ``cpg_host_rx`` and ``cpg_host_tx``
+
+The clocks are asynchronous. The only crossings are the Gray pointers of the two FIFOs,
+the peer-reset flags and the reset pins. A pointer crosses in three stages and a
+peer-reset flag in two, so a running side always sees its peer's reset no later than the
+pointers that the reset cleared. Because the flag is used as a synchronous clear, no
+register of the running domain changes outside its own clock edges.
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and
+hold also at the fast corner. There are two modes. In ``func`` both ``test_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz, every clock gate
+is open, and each reset synchronizer passes its pin straight through. Scan is full, with
+each chain inside one clock domain, so no lockup latch is needed: eight chains a tile,
+seven ``clk_sample`` chains and one ``clk_fabric`` chain at the top, each on its own port
+pair of ``scan_in[39:0]`` and ``scan_out[39:0]`` and no longer than about 600 flops.
+
+Data path and latency
+---------------------
+
+The epoch path has five edges. Edge 0 samples ``epoch_pulse``. A repeater register under
+each tile (edge 1), the tile's port register (edge 2) and a strobe register in each pair
+(edge 3) follow, and the parameter registers load on edge 4. Every pair has the same
+path, so their phases stay consistent. The strobe register of a pair drives about 330
+flops (parameter loads and truth captures), which is three levels of fanout-8 buffers.
+
+From the phase register to ``dac_data`` there are eleven edges, against the twelve
+allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - 1
+     - rover phase add and table addresses
+     - pair
+   * - 2
+     - table outputs
+     - pair
+   * - 3, 4
+     - products (amplitude times gain, then sign)
+     - pair
+   * - 5
+     - tile sum
+     - tile
+   * - 6
+     - tile port register
+     - tile
+   * - 7
+     - top capture register
+     - top
+   * - 8
+     - combined sum (carry-save tree and one carry-propagate adder)
+     - top
+   * - 9
+     - scale, round half to even, saturate
+     - top
+   * - 10
+     - transport register
+     - top
+   * - 11
+     - DAC output register
+     - top
+
+The phase, frequency and rover-offset accumulators are single-cycle loops with the epoch
+load mux. They use parallel-prefix adders, which have the shortest delay of the
+structures compared in Low-Power Aspects of Different Adder Topologies, section IV. The
+combiner's carry-save tree with one carry-propagate adder keeps the number of full carry
+chains to one for each output.
+
+Memories
+--------
+
+All six SRAMs are single-port IHP macros at the top, on ``clk_sample``. Read data is
+captured by a register at the macro's output pins, with no logic in between, because the
+slow-corner clock-to-output takes most of the period. ``A_DLY`` is tied to 1, the BIST
+port is tied off and the bit mask is all ones. Each SRAM has one reading client, which
+wins, and the decoder as its writing client, which waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+   * - ``u_geo_queue_a``, ``u_geo_queue_b``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - geometry banks 0 and 1, four epoch slots of 64 words each
+   * - ``u_diff_table``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one differential word a pair for each of the eight epoch slots
+   * - ``u_slip_queue``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 128 slip events of two words, in time order
+   * - ``u_nav_buffer_a``, ``u_nav_buffer_b``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - navigation words 0 to 7 and 8 to 15 of every pair's store
+
+At five pairs a tile a slot uses 61 of its 64 words and the differential table 160 of its
+256, so the whole range of ``PAIRS_PER_TILE`` fits.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - DAC outputs
+     - 2.13 ns
+     - 6.667 - 4.333 (65%) - 0.2 ns, from the mean clock arrival at the port registers to
+       the pin; the registers drive the pins with no logic after them
+   * - ``dac_enable``
+     - 2.13 ns
+     - the same, from the pin to the input register
+   * - host streams
+     - 5.2 ns
+     - 10 - 4.5 - 0.3 ns, in and out, with registers at the pins
+   * - ``epoch_pulse``
+     - 3.17 ns
+     - 6.667 - 3.3 - 0.2 ns, to the input register at the west edge
+   * - SRAM read
+     - about 6.0 of 6.467 ns
+     - slow-corner clock-to-output of the macro, then the capture register's setup
+   * - SRAM input hold
+     - 0.85 to 1.05 ns
+     - the macro's slow-corner hold, met by driving its clock early or by delay cells
+   * - accumulator loops
+     - about 3.2 ns
+     - 56-bit prefix add and load mux at the slow corner
+   * - top to tile, tile to top
+     - one cycle each
+     - every tile port is registered on both sides, so each hop has the wire between two
+       registers; the tile's own budgets give each side half the period
+
+Floorplan
+---------
+
+The top outline is about 2:1. The four tiles stand in one row along the north edge, all
+in R0 so that their ports face south, with plain channels of at most 40 um. The SRAMs sit
+along the south edge in MX, so that their pins face north into the logic. Six macros need
+3,603 um of edge, which does not fit in one row, so the first tier holds, west to east,
+the slip-event queue, geometry queues A and B and the differential table (2,770 um), and
+the two navigation buffers form a second tier at least 100 um north of it, pins north.
+The top logic fills the band between, following the data flow: host links and decoder at
+the west, the feeder between the geometry queues and the differential table, repeater
+registers under each tile, the combiner and the DAC registers at the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first cut
+     - from
+   * - tile outline
+     - about 810 x 900 um
+     - 430,000 um2 of cells a tile at 60% utilization
+   * - top outline
+     - about 3,450 x 1,730 um (6.0 mm2)
+     - four tiles and three channels (3,360 um) in a row, the SRAM tiers and the top's
+       330,000 um2 of cells at 62%; under the 7 mm2 limit
+   * - SRAM area
+     - 0.43 mm2
+     - three 784.48 x 118.78 um and three 416.64 x 118.78 um macros
+
+Utilization is the placed standard-cell area plus the macro area (SRAMs, and tiles at the
+top) over the core area. These sizes are redone from each synthesis. Pins: the host
+streams, ``epoch_pulse``, ``clk_fabric``, both resets and the scan ports are on the west
+edge; ``dac_*`` and ``clk_sample`` on the east edge, so that the clock branch to the DAC
+registers stays short. Tile ports are on each tile's south edge.
+
+Inside a tile each pair has a vertical stripe. The phase, frequency and rover-offset
+registers of each pair stand in bit-sliced columns, bit 0 at the south, in the middle of
+its stripe, and the partial-sum registers stand in columns beside the ``psum_`` ports. A
+placement script puts them there, and a check after detailed placement shows every bit
+within one row of its site, in order.
+
+Power
+-----
+
+The tile's grid is Metal1 rails with Metal4 and Metal5 straps, and the Metal5 straps are
+its power pins. Tile signals use Metal1 to Metal4. The top's grid is TopMetal1 and
+TopMetal2 over the whole die, Metal5 straps crossing the SRAMs' Metal4 supply pins in
+macro grids, and TopMetal1 joined to the tiles' Metal5 pins. Top signals use Metal1 to
+Metal5. The static IR-drop budget of 3% is split into 1.5% inside a tile and 1.5% at the
+top, because the drops of the two levels add.
+
+Clock tree
+----------
+
+The top builds one tree for ``clk_sample``. Its sinks are the top's registers, the SRAM
+clock pins, which are driven early to ease the macros' input hold, and the four tile clock
+pins, which are driven early by the tile's own insertion delay from its timing view. Each
+tile builds its own tree behind one clock gate a pair. ``clk_fabric`` has its own small
+tree at the west. Port budgets count from the mean clock arrival at the port registers,
+and the registers of each port group are held within 2% of the period of that mean.
+
+Status
+------
+
+The RTL is not frozen yet.
