@@ -296,7 +296,8 @@ last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A rec
 sent for every strobe unless the fabric domain is in reset. A record cut by the next
 strobe is counted in ``truth_incomplete``.
 
-The four words of a pair are:
+The epoch number word is the number of the epoch that the strobe starts. The four words
+of a pair are:
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +311,9 @@ The four words of a pair are:
    * - 2
      - rover offset bits 31:0
    * - 3
-     - bit 31 enabled, bit 30 applied, bit 29 ramp running, bit 28 late start, bits 27:20
-       slip count, bits 19:0 ambiguity (signed, half cycles)
+     - bit 31 enabled (before the strobe), bit 30 applied (the strobe loaded this pair),
+       bit 29 ramp running, bit 28 late start, bits 27:20 slip count, bits 19:0 ambiguity
+       (signed, half cycles)
 
 Status words, each a 16-bit count in bits 15:0 that wraps, except where noted:
 
@@ -354,7 +356,8 @@ enabled pair loads its parameter registers on edge 4, the *load edge*. ``epoch_l
 travels with the strobe and is sampled at edge 1: it is 1 when the preload for the new
 epoch is complete. The epoch number changes at edge 1.
 
-On every load edge, loaded or not, each pair captures its truth fields, and each tile
+Epoch pulses must be at least 1024 sample cycles apart for every preload to complete;
+a closer pulse is still an epoch, without a load. On every load edge, loaded or not, each pair captures its truth fields, and each tile
 clears its epoch-relative sample counter. The captured values are those that the
 registers held before the load edge, which is the last sample of the ending epoch.
 
@@ -426,8 +429,8 @@ The top drives one bus to each tile, registered at the top and again at the tile
      - slip command B: bits 57:32 sample offset, bits 31:16 ramp length - 1, bits 10:0
        amount (signed, half cycles); completes the command
    * - 6
-     - configuration A: bits 63:16 initial rover offset, bits 15:6 G2 start state (the
-       PRN), bits 5:2 first navigation word (read by the top only)
+     - configuration A: bits 63:16 initial rover offset, bits 5:2 first navigation word
+       of the window
    * - 7
      - configuration B, base code state: bits 63:54 G1, bits 53:44 G2, bits 43:12 chip
        fraction, bits 11:7 code period (0 to 19), bits 6:2 navigation bit (0 to 31)
@@ -442,7 +445,9 @@ Channel pair
 ------------
 
 Each pair runs on a clock gate that is open while the pair is enabled, in the cycle
-before a load edge that enables it, while the bus writes to it, and in test mode.
+before a load edge that enables it, while the bus writes to it or a navigation response
+comes to it, and in test mode. A pair disabled by a strobe neither loads nor integrates
+on that load edge.
 
 **Epoch load.** On the load edge with ``epoch_load`` 1, an enabled pair sets its phase,
 frequency, rate, gains, code rate, differential carrier rate and differential code rate
@@ -463,7 +468,8 @@ rounded half away from zero, and ``C(a) = S((a + 128) mod 512)``. I uses C and Q
 
 **Code.** Each of the base and rover code generators has G1 and G2 (10 bits each, bit 0
 is stage 1, the output is stage 10, bit 9), a 32-bit chip fraction, a code period count
-(0 to 19) and a navigation bit index. On every edge, ``fraction <= fraction + rate``; a
+(0 to 19) and a 6-bit navigation bit index. The PRN is given by the G2 state, which the
+host computes for the configured chip. On every edge, ``fraction <= fraction + rate``; a
 carry shifts G1 and G2 once (G1 feedback ``s3 ^ s10``, G2 feedback ``s2 ^ s3 ^ s6 ^ s8 ^
 s9 ^ s10``, into stage 1). A shift that leaves G1 at all ones ends a code period; after
 the twentieth the navigation bit index moves on by one. The chip is ``G1[9] ^ G2[9]``. The
@@ -513,8 +519,11 @@ A slip event is two words in the slip queue:
      - 31:27, 26:16, 15:0
      - pair; amount in half cycles (signed, -1024 to 1023, 0 not allowed); ramp length - 1
 
-The scheduler takes the event at the head of the queue. With ``d = (epoch - (E + 1))
-mod 64`` and ``E`` the current epoch number, ``d = 0`` sends it with ``now = 0`` (arm at
+The scheduler takes the event at the head of the queue and decides when it sends the
+command, after the divide and after the pair's slot is free. It makes no decision in the
+first eight cycles after the epoch number changes, so that it sees each pair's enable as
+the strobe left it. With ``d = (epoch - (E + 1)) mod 64`` and ``E`` the current epoch
+number, ``d = 0`` sends it with ``now = 0`` (arm at
 the next strobe), ``d = 63`` sends it with ``now = 1`` and ``d`` in 32 to 62 sends it with
 ``now = 1`` and offset 0; both of these count in ``slips_late``. ``d`` in 1 to 31 waits.
 An event for a pair that is not enabled is dropped and counted in ``slips_dropped``.
@@ -525,7 +534,7 @@ A pair has one slot and one ramp. A command with ``now = 0`` waits in the slot f
 next load edge (one that arrives on a load edge is armed by it), and one with ``now = 1``
 is armed at once. An armed command starts when the ramp is idle and the epoch-relative
 sample counter is at or past its offset, or at once when a strobe passes while it is
-armed. When it starts it leaves the slot, the ambiguity moves by the amount, and the slip
+armed (on the load edge itself if no ramp runs). When it starts it leaves the slot, the ambiguity moves by the amount, and the slip
 count goes up by one. On ramp sample ``i`` (0 to ``L``-1), ``ramp_increment = sign * (q +
 (i < r))``, so the ramp adds ``amount * 2^31`` in total. A ramp is never cut short. A
 command that could not start on its programmed sample because a ramp ran sets the pair's
