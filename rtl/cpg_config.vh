@@ -1,0 +1,3 @@
+// Generator sizing
+
+localparam PAIRS_PER_TILE = 4;
