@@ -1,0 +1,62 @@
+// Outgoing packet mux
+
+module cpg_packet_mux (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        fabric_reset,
+    input  wire        record_valid,
+    input  wire [31:0] record_data,
+    input  wire        record_last,
+    output wire        record_ready,
+    input  wire        status_valid,
+    input  wire [31:0] status_data,
+    input  wire        status_last,
+    output wire        status_ready,
+    output reg         tx_valid,
+    output reg  [31:0] tx_data,
+    output reg         tx_last,
+    input  wire        tx_ready
+);
+
+    reg busy;
+    reg owner_status;
+
+    // Choose a source at packet boundaries, records first
+    wire output_load = (~tx_valid | tx_ready) & ~fabric_reset;
+    wire pick_record = busy ? ~owner_status : record_valid;
+    wire pick_status = busy ? owner_status : (~record_valid & status_valid);
+
+    assign record_ready = output_load & pick_record;
+    assign status_ready = output_load & pick_status;
+
+    // Forward one word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_valid <= 1'b0;
+            tx_data <= 32'd0;
+            tx_last <= 1'b0;
+            busy <= 1'b0;
+            owner_status <= 1'b0;
+        end else if (fabric_reset) begin
+            tx_valid <= 1'b0;
+            busy <= 1'b0;
+        end else if (output_load) begin
+            if (record_ready & record_valid) begin
+                tx_valid <= 1'b1;
+                tx_data <= record_data;
+                tx_last <= record_last;
+                busy <= ~record_last;
+                owner_status <= 1'b0;
+            end else if (status_ready & status_valid) begin
+                tx_valid <= 1'b1;
+                tx_data <= status_data;
+                tx_last <= status_last;
+                busy <= ~status_last;
+                owner_status <= 1'b1;
+            end else begin
+                tx_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule
