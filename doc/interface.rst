@@ -325,7 +325,7 @@ Status words, each a 16-bit count in bits 15:0 that wraps, except where noted:
    * - 0
      - epoch number (32 bits)
    * - 1
-     - bit 0 bank 0 committed, bit 1 bank 1 committed, bits 10:4 events in the slip queue
+     - bit 0 bank 0 in use, bit 1 bank 1 in use, bits 11:4 events in the slip queue (0 to 128)
    * - 2
      - ``packet_errors``
    * - 3
