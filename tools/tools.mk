@@ -1,0 +1,62 @@
+# Tool commands
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+THREADS ?= 8
+
+LEVELS ?= cpg_tile cpg_top
+RTL_FILES ?= $(wildcard rtl/*.v rtl/*.vh)
+
+# Flow stages: $(PNR_RUN) SCRIPT
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Four-state simulation: $(SIM_RUN) -f LIST --top TOP --seed N
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# Synthesis of one level at the slow corner
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+build/%/synth/synth.v: tools/synth.tcl constraints/%_func.sdc $(RTL_FILES)
+	mkdir -p $(@D)
+	@echo "synthesis of $*, log in $(@D)/synth.log"
+	$(SYNTH_RUN) $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h -e '^synth:' -e 'FLOW-040' $(@D)/synth.log
+
+# Timing of the netlist, ideal clocks and no wires
+TIMING_RUN = $(PNR_RUN) tools/synth_timing.tcl
+
+build/cpg_top/synth/timing_func.rpt build/cpg_top/synth/timing_shift.rpt: build/cpg_tile/synth/synth.v
+
+build/%/synth/timing_func.rpt: build/%/synth/synth.v tools/synth_timing.tcl constraints/%_func.sdc
+	LEVEL=$* MODE=func $(TIMING_RUN) > $(@D)/timing_func.log 2>&1 || { tail -n 40 $(@D)/timing_func.log; exit 1; }
+	@grep -h '^timing:' $(@D)/timing_func.log
+	@head -n 12 $@
+
+build/%/synth/timing_shift.rpt: build/%/synth/synth.v build/%/synth/timing_func.rpt tools/synth_timing.tcl constraints/%_shift.sdc
+	LEVEL=$* MODE=shift $(TIMING_RUN) > $(@D)/timing_shift.log 2>&1 || { tail -n 40 $(@D)/timing_shift.log; exit 1; }
+	@head -n 12 $@
+
+# Equivalence of the netlist with the RTL. The checker refuses a path through
+# a link and inputs in its own folder, so it runs in the real level folder.
+EQUIV_RUN = $(EQUIV) --config synth/equiv.yaml
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth/synth.v
+	@echo "equivalence of $*, log in build/$*/synth/equiv.log"
+	cd "$$(readlink -f build/$*)" && $(EQUIV_RUN)
+
+# Keep the netlists that the reports are made from
+.PRECIOUS: build/%/synth/synth.v build/%/synth/timing_func.rpt
+
+.PHONY: synth timing equiv $(addprefix synth-,$(LEVELS)) $(addprefix timing-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth/synth.v
+
+$(addprefix timing-,$(LEVELS)): timing-%: build/%/synth/timing_func.rpt build/%/synth/timing_shift.rpt
+
+synth: $(addprefix synth-,$(LEVELS))
+
+timing: $(addprefix timing-,$(LEVELS))
+
+equiv: $(addprefix equiv-,$(LEVELS))
