@@ -1,0 +1,16 @@
+# Top, functional mode
+
+set sample_period 6.667
+set fabric_period 10.0
+source [file join [file dirname [info script]] cpg_top_clocks.tcl]
+
+# Keep the clock gates under their enables and the reset synchronizers in
+# use, because test_mode is tied low in functional use.
+set_case_analysis 0 [get_ports test_mode]
+
+# Keep every flop on its functional input, because scan_en is low outside
+# the scan shift.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] cpg_top_ports.tcl]
+source [file join [file dirname [info script]] cpg_top_crossings.tcl]

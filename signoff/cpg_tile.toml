@@ -1,0 +1,34 @@
+# Petrel-CPG channel tile
+
+include = "signoff/cpg_tile.limits.toml"
+design = "designs/cpg_tile.json"
+
+[files]
+synth = "build/cpg_tile/synth/synth.v"
+def = "build/cpg_tile/final/final.def"
+gds = "build/cpg_tile/final/final.gds"
+
+# Port budgets: each tile port meets a top register across one wire, so
+# each side of the boundary has half of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cpg_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpg_tile_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into the eight chains after the floorplan, and the RTL ties scan_out low"
