@@ -1,0 +1,55 @@
+# Tile settings
+
+set sram_masters {}
+set block_masters {}
+
+# Floorplan
+set utilization 0.60
+set aspect_ratio [expr {900.0 / 810.0}]
+set core_margin 5.0
+set signal_layers {Metal2 Metal4}
+set site_name CoreSite
+
+# Pins, west to east along the south edge
+set pin_layer Metal2
+set pin_groups {
+  parameter   {par_valid par_pair* par_kind* par_data*}
+  epoch       {epoch_strobe epoch_load clk_sample rst_sample_n slip_free* pair_enabled*}
+  truth       {truth_pair* truth_word truth_data*}
+  navigation  {nav_req_* nav_rsp_*}
+  base_i      {psum_base_i*}
+  base_q      {psum_base_q*}
+  rover_i     {psum_rover_i*}
+  rover_q     {psum_rover_q*}
+  scan        {scan_en test_mode scan_in* scan_out*}
+}
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set power_pin_layer Metal5
+
+# Bit-sliced registers, by the row of bit 0 against the phase's bit 0
+# Frequency bit 24 + i stands beside phase bit i, which it is added into.
+set pair_registers {frequency -24 phase 0 rover_offset 0}
+set register_column_pitch 36.0
+set sum_registers {
+  sum_base_i  psum_base_i
+  sum_base_q  psum_base_q
+  sum_rover_i psum_rover_i
+  sum_rover_q psum_rover_q
+}
+set sum_first_row 3
+
+# Scan
+set scan_domains {clk_sample {0 1 2 3 4 5 6 7}}
+# The reset arrives released by the top's synchronizer, so no flop of the
+# tile is the first stage of a synchronizer.
+set asynchronous_ports {}
+set chain_limit 600
+
+# Placement
+set place_density 0.68
+set wide_net_fanout 1000
+set wide_net_grid {4 4}

@@ -1,0 +1,53 @@
+# Top settings
+
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block_masters {cpg_tile}
+
+# Floorplan
+set utilization 0.62
+set aspect_ratio 0.5
+set core_margin 20.0
+set signal_layers {Metal2 Metal5}
+set site_name CoreSite
+
+# Macros
+set tile_channel 20.0
+set macro_halo 15.0
+set first_tier {u_slip_queue u_geo_queue_a u_geo_queue_b u_diff_table}
+set second_tier {u_nav_buffer_a u_nav_buffer_b}
+set tier_gap 110.0
+set logic_band 150.0
+
+# Pins, south to north on each edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_groups {
+  scan        {scan_en test_mode scan_in* scan_out*}
+  slave       {s_axis_*}
+  master      {m_axis_*}
+  control     {epoch_pulse clk_fabric rst_fabric_n rst_sample_n}
+}
+set east_groups {
+  output      {dac_data* dac_valid}
+  control     {dac_enable clk_sample}
+}
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set sram_strap_width 2.2
+set sram_strap_pitch 12.0
+
+# Scan
+set scan_domains {clk_sample {0 1 2 3 4 5 6} clk_fabric {7}}
+set asynchronous_ports {rst_sample_n rst_fabric_n}
+set chain_limit 600
+
+# Placement
+set place_density 0.66
+set wide_net_fanout 1000
+set wide_net_grid {8 4}
