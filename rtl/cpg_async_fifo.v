@@ -7,7 +7,7 @@ module cpg_async_fifo (
     input  wire        wr_valid,
     input  wire [32:0] wr_data,
     output wire        wr_full,
-    output wire [4:0]  wr_count,
+    output wire [3:0]  wr_count,
     input  wire        rd_clk,
     input  wire        rd_rst_n,
     input  wire        rd_clear,
@@ -16,21 +16,21 @@ module cpg_async_fifo (
     input  wire        rd_ready
 );
 
-    reg  [32:0] memory [0:15];
+    reg  [32:0] memory [0:7];
     reg         write_running;
-    reg  [4:0]  write_binary;
-    reg  [4:0]  write_gray;
-    reg  [4:0]  read_binary;
-    reg  [4:0]  read_gray;
-    wire [4:0]  write_gray_sync;
-    wire [4:0]  read_gray_sync;
+    reg  [3:0]  write_binary;
+    reg  [3:0]  write_gray;
+    reg  [3:0]  read_binary;
+    reg  [3:0]  read_gray;
+    wire [3:0]  write_gray_sync;
+    wire [3:0]  read_gray_sync;
 
-    function [4:0] gray_to_binary;
-        input [4:0] gray;
+    function [3:0] gray_to_binary;
+        input [3:0] gray;
         integer k;
         begin
-            gray_to_binary[4] = gray[4];
-            for (k = 3; k >= 0; k = k - 1) begin
+            gray_to_binary[3] = gray[3];
+            for (k = 2; k >= 0; k = k - 1) begin
                 gray_to_binary[k] = gray_to_binary[k+1] ^ gray[k];
             end
         end
@@ -39,7 +39,7 @@ module cpg_async_fifo (
     // Pointer synchronizers
     genvar b;
     generate
-        for (b = 0; b < 5; b = b + 1) begin : g_pointer_sync
+        for (b = 0; b < 4; b = b + 1) begin : g_pointer_sync
             cpg_sync #(
                 .STAGES (3)
             ) u_read_sync (
@@ -72,9 +72,9 @@ module cpg_async_fifo (
     end
 
     // Write side state
-    wire [4:0] read_binary_sync = gray_to_binary(read_gray_sync);
-    wire [4:0] write_next = write_binary + 5'd1;
-    wire       pointer_full = (write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+    wire [3:0] read_binary_sync = gray_to_binary(read_gray_sync);
+    wire [3:0] write_next = write_binary + 4'd1;
+    wire       pointer_full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
     wire       write_accept = wr_valid & ~wr_full & ~wr_clear;
 
     assign wr_full = pointer_full | ~write_running;
@@ -83,44 +83,44 @@ module cpg_async_fifo (
     // Advance the write pointer
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            write_binary <= 5'd0;
-            write_gray <= 5'd0;
+            write_binary <= 4'd0;
+            write_gray <= 4'd0;
         end else if (wr_clear) begin
-            write_binary <= 5'd0;
-            write_gray <= 5'd0;
+            write_binary <= 4'd0;
+            write_gray <= 4'd0;
         end else if (write_accept) begin
             write_binary <= write_next;
-            write_gray <= write_next ^ {1'b0, write_next[4:1]};
+            write_gray <= write_next ^ {1'b0, write_next[3:1]};
         end
     end
 
     // Store the word
     always @(posedge wr_clk) begin
         if (write_accept) begin
-            memory[write_binary[3:0]] <= wr_data;
+            memory[write_binary[2:0]] <= wr_data;
         end
     end
 
     // Read side state
     wire       empty = (read_gray == write_gray_sync);
-    wire [4:0] read_next = read_binary + 5'd1;
+    wire [3:0] read_next = read_binary + 4'd1;
     wire       read_load = ~rd_valid | rd_ready;
     wire       read_accept = read_load & ~empty & ~rd_clear;
 
     // Advance the read pointer
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            read_binary <= 5'd0;
-            read_gray <= 5'd0;
+            read_binary <= 4'd0;
+            read_gray <= 4'd0;
             rd_valid <= 1'b0;
         end else if (rd_clear) begin
-            read_binary <= 5'd0;
-            read_gray <= 5'd0;
+            read_binary <= 4'd0;
+            read_gray <= 4'd0;
             rd_valid <= 1'b0;
         end else begin
             if (read_accept) begin
                 read_binary <= read_next;
-                read_gray <= read_next ^ {1'b0, read_next[4:1]};
+                read_gray <= read_next ^ {1'b0, read_next[3:1]};
             end
             if (read_load) begin
                 rd_valid <= ~empty;
@@ -133,7 +133,7 @@ module cpg_async_fifo (
         if (!rd_rst_n) begin
             rd_data <= 33'd0;
         end else if (read_accept) begin
-            rd_data <= memory[read_binary[3:0]];
+            rd_data <= memory[read_binary[2:0]];
         end
     end
 

@@ -1,3 +1,3 @@
 // Generator sizing
 
-localparam PAIRS_PER_TILE = 4;
+localparam PAIRS_PER_TILE = 2;

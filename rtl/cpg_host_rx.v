@@ -24,7 +24,7 @@ module cpg_host_rx (
     reg         input_ready;
     reg         packet_open;
     reg         discarding;
-    wire [4:0]  fifo_count;
+    wire [3:0]  fifo_count;
 
     // Capture the link pins
     always @(posedge clk_fabric) begin
@@ -50,12 +50,12 @@ module cpg_host_rx (
     wire write_word = accepted & ~holding;
 
     // Count the FIFO entries, the captured word and the next capture
-    wire [4:0] committed = fifo_count + {4'd0, accepted} + {4'd0, s_axis_tready};
-    wire       room = (committed < 5'd16);
+    wire [4:0] committed = {1'b0, fifo_count} + {4'd0, accepted} + {4'd0, s_axis_tready};
+    wire       room = (committed < 5'd8);
 
     // Drive ready
-    // While a cut packet is discarded, ready is high only every other cycle, so each captured
-    // word is checked before the next can be taken and ready is low in the cycle after tlast.
+    // While a cut packet is discarded, ready falls on the handshake of its tlast, seen at the
+    // pins, because the captured words are judged a cycle later.
     always @(posedge clk_fabric or negedge rst_fabric_n_sync) begin
         if (!rst_fabric_n_sync) begin
             packet_open <= 1'b0;
@@ -65,7 +65,7 @@ module cpg_host_rx (
             packet_open <= open_now;
             discarding <= open_now & holding;
             if (holding) begin
-                s_axis_tready <= open_now & ~s_axis_tready;
+                s_axis_tready <= open_now & ~(s_axis_tvalid & s_axis_tready & s_axis_tlast);
             end else begin
                 s_axis_tready <= room;
             end
