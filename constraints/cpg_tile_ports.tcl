@@ -19,3 +19,8 @@ set_input_delay {*}$outside -max $half $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# The reset comes from the top's synchronizer, whose register and buffered
+# wire reach every tile within 1.5 ns, so the tile keeps the rest of the cycle
+# for its own reset tree of about 3,400 flops.
+set_input_delay {*}$outside -max 1.5 [get_ports rst_sample_n]

@@ -14,3 +14,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] cpg_top_ports.tcl]
 source [file join [file dirname [info script]] cpg_top_crossings.tcl]
+
+# Drop the paths from the scan inputs into the tiles. In functional mode
+# scan_en is held low, so every tile flop that a scan_in pin reaches takes its
+# functional input, but the tile's timing view cannot follow that case
+# analysis through its pins.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_tile_*/scan_in[*]}]

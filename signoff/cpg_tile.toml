@@ -8,6 +8,11 @@ synth = "build/cpg_tile/synth/synth.v"
 def = "build/cpg_tile/final/final.def"
 gds = "build/cpg_tile/final/final.gds"
 
+# Reset budget: the top's reset synchronizer reaches every tile within 1.5 ns
+[[timing.port]]
+name = "rst_sample_n"
+input_ns = [0.0, 1.5]
+
 # Port budgets: each tile port meets a top register across one wire, so
 # each side of the boundary has half of the period
 [[timing.port]]
