@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] cpg_top_ports.tcl]
 source [file join [file dirname [info script]] cpg_top_crossings.tcl]
+source [file join [file dirname [info script]] cpg_top_resets.tcl]
 
 # Drop the paths from the scan inputs into the tiles. In functional mode
 # scan_en is held low, so every tile flop that a scan_in pin reaches takes its

@@ -14,4 +14,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] cpg_top_ports.tcl]
-source [file join [file dirname [info script]] cpg_top_crossings.tcl]
+# The FIFO crossings need no bound here: with scan_en high no flop takes
+# its functional input, and the exceptions would also cover shift paths
+# between the same flops, whose hold checks are real.
+source [file join [file dirname [info script]] cpg_top_resets.tcl]

@@ -15,13 +15,20 @@ set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 # Read the kit
-read_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Take the technology and cell LEFs of the flow platform, which sign-off reads
+# too; the kit's own technology LEF names via rules that the platform lacks.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 
 # Read the macros
 foreach sram $sram_masters {
-  read_lef $kit/libs.ref/sg13g2_sram/lef/$sram.lef
+  set sram_lef $platform/lef/$sram.lef
+  if {![file exists $sram_lef]} {
+    set sram_lef $kit/libs.ref/sg13g2_sram/lef/$sram.lef
+  }
+  read_lef $sram_lef
   read_liberty $kit/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 foreach block_master $block_masters {
