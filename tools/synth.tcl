@@ -98,4 +98,26 @@ threads: 8
 budget_wall_s: 1800
 "
 close $job
-puts "synth: wrote $out/synth.v, $out/ref.v and $out/equiv.yaml"
+
+# Job for the placed netlist, whose chains drive the scan outputs that the
+# RTL ties low; they are compared with scan_en held low, against a reference
+# without scan_out that tools.mk writes.
+set job [open $out/equiv_placed.yaml w]
+puts -nonewline $job "input_paths:
+  - \['synth/ref_placed.v', 'synth/ref_placed.v.boxes'\]
+  - \['place/placed_noscan.v', 'synth/ref_placed.v.boxes'\]
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: \[$lib_list\]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: \[[join $clocks {, }]\]
+${control_rule}constants: {scan_en: 0}
+report_json: 'place/equiv.json'
+log_file: 'place/equiv.log'
+threads: 8
+budget_wall_s: 1800
+"
+close $job
+puts "synth: wrote $out/synth.v, $out/ref.v and the equivalence jobs"

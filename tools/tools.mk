@@ -18,7 +18,13 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # Synthesis of one level at the slow corner
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-build/%/synth/synth.v: tools/synth.tcl constraints/%_func.sdc $(RTL_FILES)
+# Synthesis is redone when the content of its inputs changes, not their dates
+build/%/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum tools/synth.tcl constraints/$*_*.sdc constraints/$*_*.tcl $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/synth/synth.v: build/%/synth/inputs.sha256
 	mkdir -p $(@D)
 	@echo "synthesis of $*, log in $(@D)/synth.log"
 	$(SYNTH_RUN) $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
@@ -47,7 +53,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth/synth.v
 	cd "$$(readlink -f build/$*)" && $(EQUIV_RUN)
 
 # Keep the netlists that the reports are made from
-.PRECIOUS: build/%/synth/synth.v build/%/synth/timing_func.rpt
+.PRECIOUS: build/%/synth/synth.v build/%/synth/timing_func.rpt build/%/synth/inputs.sha256
 
 .PHONY: synth timing equiv $(addprefix synth-,$(LEVELS)) $(addprefix timing-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
@@ -60,3 +66,20 @@ synth: $(addprefix synth-,$(LEVELS))
 timing: $(addprefix timing-,$(LEVELS))
 
 equiv: $(addprefix equiv-,$(LEVELS))
+
+EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Equivalence of the placed netlist with the RTL. The scan outputs become
+# plain wires in a copy of the netlist, as the reference has none.
+$(addprefix equiv-place-,$(LEVELS)): equiv-place-%: build/%/synth/synth.v build/%/place/placed.odb
+	@echo "equivalence of the placed $*, log in build/$*/place/equiv.log"
+	$(SYNTH) ref --top $* -I rtl $(if $(filter cpg_top,$*),--blackbox cpg_tile) --remove-port scan_out \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o build/$*/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
+	perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\)/)/; s/\n output (\[\d+:0\]) scan_out;/\n wire $$1 scan_out;/' \
+	  build/$*/place/placed.v > build/$*/place/placed_noscan.v
+	cd "$$(readlink -f build/$*)" && $(EQUIV) --config synth/equiv_placed.yaml
+
+.PHONY: equiv-place $(addprefix equiv-place-,$(LEVELS))
+equiv-place: $(addprefix equiv-place-,$(LEVELS))
