@@ -12,3 +12,4 @@ report_tns
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
