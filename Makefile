@@ -116,3 +116,8 @@ place: tile-place top-place
 report: tile-report top-report
 check: tile-check top-check
 FORCE:
+
+# Checks that CI runs
+.PHONY: test
+test:
+	bash tests/run_checks.sh

@@ -31,6 +31,13 @@ sdc = ["constraints/cpg_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpg_tile_shift.sdc"]
 
+# SRAMs of the top around the tile in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

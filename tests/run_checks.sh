@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Project checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CHECK_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one check and count its outcome
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "-- $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "-- $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Reference model
+check model python3 -m pytest -q tests/test_model.py
+
+# Testbench on the RTL, at each level
+check bench-top signoff run signoff/cpg_top.toml --only lock,design,bench -j "$jobs" \
+    --out build/signoff/cpg_top.bench
+check bench-tile signoff run signoff/cpg_tile.toml --only lock,design,bench -j "$jobs" \
+    --out build/signoff/cpg_tile.bench
+
+# Flow at full size, as far as it goes
+check synthesis make synth
+check placement make place
+check registers make tile-check-registers
+check floorplan make check
+check pictures make report
+
+# Constraints on the placed layouts
+check early-tile signoff run signoff/cpg_tile.toml --early build/cpg_tile/place/placed.def -j "$jobs"
+check early-top signoff run signoff/cpg_top.toml --early build/cpg_top/place/placed.def -j "$jobs"
+
+# Placed netlists against the RTL
+check equivalence make equiv-place
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
