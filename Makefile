@@ -121,3 +121,9 @@ FORCE:
 .PHONY: test
 test:
 	bash tests/run_checks.sh
+
+# Small copies of the layout pictures for the documents (ImageMagick)
+.PHONY: doc-images
+doc-images: $(tile)/report/layout.png $(top)/report/layout.png
+	convert $(top)/report/layout.png -resize 900x -colors 64 doc/images/cpg_top_placed.png
+	convert $(tile)/report/layout.png -resize 400x -colors 64 doc/images/cpg_tile_placed.png

@@ -2,8 +2,8 @@ Petrel-CPG integration notes
 ============================
 
 These notes tell you how to place Petrel-CPG in the chip. The ports and their behaviour
-are in the interface specification (doc/interface.rst), and the plan behind the numbers is
-in the specification (doc/specification.rst).
+are in Petrel-CPG interface, and the plan behind the numbers is in Petrel-CPG
+specification.
 
 Hand-off views
 --------------

@@ -11,15 +11,19 @@ every pair at every epoch.
 
 This page is the plan of the implementation: units, clocking, memories, pipelines,
 floorplan, power and the budgets behind them. What is seen at the ports and registers is
-in the interface specification (doc/interface.rst), which you need to verify the design.
-How to connect the block is in the integration notes (doc/integration.rst).
+in Petrel-CPG interface, which you need to verify the design. How to connect the block is
+in Petrel-CPG integration notes.
 
 Design
 ------
 
 The design has two levels. ``cpg_tile`` is a hardened partition, placed four times
 (``u_tile_0`` to ``u_tile_3``). Each tile holds ``PAIRS_PER_TILE`` channel pairs,
-planned at 4 and allowed from 2 to 5, set once in ``rtl/cpg_config.vh``. ``cpg_top``
+allowed from 2 to 5 and set once in ``rtl/cpg_config.vh``. It is 2: at four pairs a tile
+the first synthesis gave 39,232 cells a tile and 173,950 in all, against about 113,000
+planned. Three pairs come nearer in cells (131,092), but the top would then need about
+7.2 mm2 of core at 62% utilization, over the 7 mm2 outline. Two pairs give 92,798
+cells and a top of 5.54 mm2. ``cpg_top``
 holds the host links, the control units, the six SRAMs and the combiner.
 
 .. list-table::
@@ -227,6 +231,14 @@ Timing budgets
      - one cycle each
      - every tile port is registered on both sides, so each hop has the wire between two
        registers; the tile's own budgets give each side half the period
+   * - tile reset
+     - 1.5 ns outside the tile
+     - the top's reset synchronizer reaches every tile within 1.5 ns, which leaves the
+       tile the rest of the period for its reset tree of about 3,400 flops
+   * - scan ports
+     - 40% of the period outside
+     - in functional mode ``scan_en`` is 0, so the paths from ``scan_in`` into the tiles
+       carry no data there and are dropped; shift mode times them at 25 MHz
 
 Floorplan
 ---------
@@ -245,21 +257,21 @@ registers under each tile, the combiner and the DAC registers at the east.
    :header-rows: 1
 
    * - item
-     - first cut
+     - size
      - from
    * - tile outline
-     - about 810 x 900 um
-     - 430,000 um2 of cells a tile at 60% utilization
+     - 751.20 x 839.16 um (core 740.64 x 824.04 um)
+     - 365,451 um2 of cells, with scan flops, at 60% utilization
    * - top outline
-     - about 3,450 x 1,730 um (6.0 mm2)
-     - four tiles and three channels (3,360 um) in a row, the SRAM tiers and the top's
-       330,000 um2 of cells at 62%; under the 7 mm2 limit
+     - 3,301.44 x 1,678.32 um (5.54 mm2, 1.97:1)
+     - four tiles and three channels of 19.7 um in a row, the SRAM tiers and the top's
+       347,160 um2 of cells at 62%; under the 7 mm2 limit
    * - SRAM area
      - 0.43 mm2
      - three 784.48 x 118.78 um and three 416.64 x 118.78 um macros
 
 Utilization is the placed standard-cell area plus the macro area (SRAMs, and tiles at the
-top) over the core area. These sizes are redone from each synthesis. Pins: the host
+top) over the core area. The flow derives both outlines from each synthesis. Pins: the host
 streams, ``epoch_pulse``, ``clk_fabric``, both resets and the scan ports are on the west
 edge; ``dac_*`` and ``clk_sample`` on the east edge, so that the clock branch to the DAC
 registers stays short. Tile ports are on each tile's south edge.
