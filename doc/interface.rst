@@ -293,8 +293,10 @@ slot header did not match the epoch, bit 2 the bank was not committed, bit 3 the
 was not complete. The trailer is ``0xE0D0_0000`` for a whole record, ``0xE0D0_0001``
 when the next strobe came first (its pair words stop where it was, and the trailer is the
 last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A record is
-sent for every strobe unless the fabric domain is in reset. A record cut by the next
-strobe is counted in ``truth_incomplete``.
+sent for every strobe, except while the fabric domain is in reset and when the outgoing
+link has not taken the record's header by the next strobe. A record cut by the next
+strobe, and one not sent because its header was not taken, count in
+``truth_incomplete``.
 
 The epoch number word is the number of the epoch that the strobe starts. The four words
 of a pair are:

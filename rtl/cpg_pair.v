@@ -29,7 +29,6 @@ module cpg_pair (
     // Free-running control
     reg         strobe;
     reg         load_flag;
-    reg         applied;
     reg         config_pending;
     reg         config_enable;
 
@@ -494,15 +493,6 @@ module cpg_pair (
         .product   (product_rover_q)
     );
 
-    // Note whether this epoch loaded
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            applied <= 1'b0;
-        end else if (strobe) begin
-            applied <= epoch_load;
-        end
-    end
-
     // Capture truth before the load edge
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -510,7 +500,7 @@ module cpg_pair (
             truth_word_1 <= 64'd0;
         end else if (strobe) begin
             truth_word_0 <= {rover_offset[47:32], phase};
-            truth_word_1 <= {rover_offset[31:0], enabled, applied, ramp_running, late, slip_count, ambiguity};
+            truth_word_1 <= {rover_offset[31:0], enabled, epoch_load, ramp_running, late, slip_count, ambiguity};
         end
     end
 
