@@ -1,0 +1,21 @@
+// Clock gate cell model
+
+`timescale 1ns/1ps
+
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  // Latch the enable while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
