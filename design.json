@@ -79,7 +79,8 @@
       "+test=slips +seed=6",
       "+test=late_bank +seed=7",
       "+test=extremes +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=code_nav +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1110,7 +1110,10 @@ module cpg_top_tb;
   endtask
 
   // Both resets from power-up
+  // Assert them half a nanosecond in, so that the asynchronous clears see an
+  // edge whatever state the registers start in.
   task automatic power_up();
+    #0.5;
     rst_sample_n = 1'b0;
     rst_fabric_n = 1'b0;
     models_reset();
@@ -1127,8 +1130,8 @@ module cpg_top_tb;
     $display("PROGRESS resets released at edge %0d", sample_edge);
   endtask
 
-  // Navigation words, both banks, scale and every pair
-  task automatic standard_setup(bit enable_mask[], int scale, int bit_edge_every);
+  // Navigation words, both banks, scale and every pair but the one left out
+  task automatic standard_setup(bit enable_mask[], int scale, int bit_edge_every, int left_out = -1);
     host_nav_all();
     host_write_bank(0);
     host_commit(0);
@@ -1136,7 +1139,8 @@ module cpg_top_tb;
     host_commit(1);
     host_write_scale(scale);
     for (int p = 0; p < PAIRS; p++)
-      host_config_random(p, enable_mask[p], bit_edge_every > 0 && (p % bit_edge_every) == 0);
+      if (p != left_out)
+        host_config_random(p, enable_mask[p], bit_edge_every > 0 && (p % bit_edge_every) == 0);
     $display("PROGRESS setup sent by edge %0d", sample_edge);
     start_pulses(400);
   endtask
@@ -1363,7 +1367,7 @@ module cpg_top_tb;
     fill_enable(enable_mask, 0);
     allow_strobe_cut = 1;
     power_up();
-    standard_setup(enable_mask, 1, 0);
+    standard_setup(enable_mask, 1, 0, PAIRS - 1);
     wait_epoch(1, 900);
 
     // Hold the outgoing link in the middle of the record of epoch 2
@@ -1372,6 +1376,10 @@ module cpg_top_tb;
       @(posedge clk_fabric);
     m_hold = 1;
     $display("PROGRESS m_axis held after %0d words of the record of epoch 2", rx_position);
+
+    // Leave an enabling configuration of the last pair waiting for a strobe that the reset cuts off
+    host_config_random(PAIRS - 1, 1'b1, 1'b0);
+    $display("PROGRESS pair %0d configured to be enabled at epoch 3", PAIRS - 1);
 
     // Open a navigation write to words that no pair owns and stop in its middle
     count = 512 - 16 * PAIRS;
@@ -1425,8 +1433,11 @@ module cpg_top_tb;
     s_gap_percent = 20;
     m_ready_percent = 80;
 
-    // Start again from the host
-    standard_setup(enable_mask, 2, 0);
+    // Start again from the host, and enable the last pair only at epoch 2
+    standard_setup(enable_mask, 2, 0, PAIRS - 1);
+    wait_epoch(1, 300);
+    $display("PROGRESS pair %0d left without a configuration through epochs 0 and 1", PAIRS - 1);
+    host_config_random(PAIRS - 1, 1'b1, 1'b0);
     wait_epoch(2, 400);
     read_and_check_status();
 
@@ -1969,6 +1980,119 @@ module cpg_top_tb;
     wait_epoch(11, 300);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Code steps that rest on carries out of the low fraction bits, navigation
+  // bit boundaries, and host writes to buffer B while window fetches read it
+  //--------------------------------------------------------------------------
+
+  task automatic run_code_nav();
+    bit [31:0] base_rate[];
+    bit [31:0] rover_rate[];
+    bit [31:0] old_words[];
+    word_queue_t values;
+    int first_load;
+    int index;
+    int taken_at;
+    base_rate = new[PAIRS];
+    rover_rate = new[PAIRS];
+    old_words = new[16 * PAIRS];
+
+    // Code rates of one chip in 4, 8 or 16 samples plus an odd remainder
+    for (int p = 0; p < PAIRS; p++) begin
+      int chip_shift;
+      chip_shift = 28 + rng.range(0, 2);
+      base_rate[p] = (32'h1 << chip_shift) + 32'(2 * rng.range(0, 7) + 1);
+      rover_rate[p] = (32'h1 << chip_shift) + 32'(2 * rng.range(0, 7) + 1);
+    end
+
+    // Geometry with these code rates and gains of at least 64
+    for (int e = 0; e < 8; e++) begin
+      epoch_plan plan;
+      plan = random_plan();
+      for (int p = 0; p < PAIRS; p++) begin
+        plan.geo[3 * p] = geo_word0(plan.geo[3 * p][47:0], rng.range(64, 255), rng.range(64, 255));
+        plan.geo[3 * p + 2] = geo_word2(plan.geo[3 * p + 2][23:0], base_rate[p]);
+        plan.diff[p] = {rover_rate[p] - base_rate[p], plan.diff[p][31:0]};
+      end
+      plans[e] = plan;
+    end
+
+    // Navigation words whose data bit changes from word 6 to word 7
+    for (int w = 0; w < 16 * PAIRS; w++)
+      old_words[w] = 32'(rng.next64());
+    for (int p = 0; p < PAIRS; p++)
+      old_words[16 * p + 7][0] = ~old_words[16 * p + 6][31];
+    values = {};
+    foreach (old_words[w])
+      values.push_back(old_words[w]);
+
+    power_up();
+    host_nav(0, values);
+    host_write_bank(0);
+    host_commit(0);
+    host_write_bank(4);
+    host_commit(1);
+    host_write_scale(3);
+
+    // Put every pair one chip before the end of a navigation bit. The rover's
+    // first step needs the carry out of bit 0 through every fraction bit. The
+    // base fraction starts its rate and 128 short of a whole chip, so that the
+    // timing of its steps rests on carries out of the lowest byte.
+    for (int p = 0; p < PAIRS; p++) begin
+      bit [63:0] a;
+      bit [63:0] b;
+      bit [63:0] c;
+      make_config(p, 1'b1, 1'b1, a, b, c);
+      a[5:2] = 4'd6;
+      config_first[p] = 6;
+      b[43:12] = -base_rate[p] - 32'd128;
+      c[43:12] = -rover_rate[p];
+      host_config(p, a, b, c);
+    end
+    start_pulses(400);
+    first_load = next_auto_pulse + LOAD_EDGE;
+    $display("PROGRESS every pair at a navigation bit boundary, load edge of epoch 0 due at edge %0d", first_load);
+
+    // Rewrite words 9 to 15 of every pair, all in buffer B, while the windows
+    // that move after the load edge fetch word 8 from it. Start 40 edges ahead
+    // of the load edge, so that the stream spans those fetches with room on
+    // either side.
+    s_gap_percent = 0;
+    while (sample_edge < first_load - 40)
+      @(posedge clk_sample);
+    for (int p = 0; p < PAIRS; p++) begin
+      values = {};
+      for (int w = 9; w < 16; w++) begin
+        values.push_back(~old_words[16 * p + w]);
+        foreach (models[m])
+          models[m].write_nav(16 * p + w, ~old_words[16 * p + w]);
+      end
+      index = push_words(packet_write_nav(16 * p + 9, values), 1'b0);
+    end
+    wait_taken(index, taken_at);
+    s_gap_percent = 20;
+    $display("PROGRESS words 9 to 15 of every pair rewritten, last taken at edge %0d", taken_at);
+
+    // Read each rewritten word back through the data bits, one word a pair
+    // each epoch. Each new word is the complement of the old one, so a lost
+    // write shows in whichever bit the code indices select.
+    for (int w = 9; w < 16; w++) begin
+      wait_epoch(w - 9, 500);
+      for (int p = 0; p < PAIRS; p++) begin
+        bit [63:0] a;
+        bit [63:0] b;
+        bit [63:0] c;
+        make_config(p, 1'b1, 1'b0, a, b, c);
+        a[5:2] = 4'(w);
+        config_first[p] = w;
+        host_config(p, a, b, c);
+      end
+      $display("PROGRESS every pair to take its data bits from word %0d at epoch %0d", w, w - 8);
+    end
+    wait_epoch(7, 500);
+    read_and_check_status();
+  endtask
+
   initial begin
     bit enable_all[];
     error_count = 0;
@@ -2056,8 +2180,8 @@ module cpg_top_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    rst_sample_n = 1'b0;
-    rst_fabric_n = 1'b0;
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
 
     main = new("main", PAIRS, LOAD_EDGE, 1'b0);
     models.push_back(main);
@@ -2088,6 +2212,7 @@ module cpg_top_tb;
       "late_bank": run_late_bank();
       "extremes": run_extremes();
       "errors": run_errors();
+      "code_nav": run_code_nav();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();
