@@ -110,6 +110,13 @@ reason = "each reset pin into the two-stage reset synchronizer of its own domain
 
 [[crossing]]
 scheme = "other"
+from = ["scan_in*"]
+to = ["u_tile_*"]
+modes = ["func"]
+reason = "scan inputs of the tiles' chains: in functional mode scan_en holds every tile flop on its functional input, so nothing reads them, and the constraints drop their paths"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode passes each reset pin around its synchronizer to every register of its domain, and the tester holds both pins high while the chains shift"

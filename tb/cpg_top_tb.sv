@@ -124,6 +124,8 @@ module cpg_top_tb;
   bit enable_sampled[256];
   int dac_check_from;
   int valid_check_from;
+  int reset_judged_from;
+  bit fabric_reset_judged;
   int dac_compared;
   int dac_mismatches;
   int dac_skipped;
@@ -285,7 +287,7 @@ module cpg_top_tb;
     int observed;
     observed = sample_edge - 1;
     if (rst_sample_n !== 1'b1) begin
-      if (dac_valid !== 1'b0)
+      if (sample_edge >= reset_judged_from && dac_valid !== 1'b0)
         fail("dac_valid is not 0 while rst_sample_n is asserted");
     end else if (observed >= valid_check_from) begin
       if (dac_valid !== enable_sampled[(observed - 1) & 255])
@@ -637,7 +639,7 @@ module cpg_top_tb;
         s_reset_phase = 0;
       end
     end
-    if (rst_fabric_n !== 1'b1) begin
+    if (rst_fabric_n !== 1'b1 && fabric_reset_judged) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready is not 0 while rst_fabric_n is asserted");
       if (m_axis_tvalid !== 1'b0)
@@ -1110,12 +1112,24 @@ module cpg_top_tb;
   endtask
 
   // Both resets from power-up
-  // Assert them half a nanosecond in, so that the asynchronous clears see an
-  // edge whatever state the registers start in.
+  // Pulse both resets once before the real reset. A register that starts
+  // random behind a closed clock gate clears only on an edge of its reset
+  // net, and the synchronized reset may start low, so the first pulse sets
+  // up the edge that the second one gives every register.
   task automatic power_up();
     #0.5;
     rst_sample_n = 1'b0;
     rst_fabric_n = 1'b0;
+    wait_fabric(4);
+    #1.0;
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    wait_fabric(4);
+    #1.0;
+    rst_sample_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    reset_judged_from = sample_edge + 1;
+    fabric_reset_judged = 1'b1;
     models_reset();
     wait_fabric(12);
     rst_fabric_n = 1'b1;
@@ -2125,6 +2139,8 @@ module cpg_top_tb;
     end
     dac_check_from = 32'h7FFF_FFFF;
     valid_check_from = 32'h7FFF_FFFF;
+    reset_judged_from = 32'h7FFF_FFFF;
+    fabric_reset_judged = 1'b0;
     dac_compared = 0;
     dac_mismatches = 0;
     dac_skipped = 0;
