@@ -75,7 +75,7 @@ top-level testbench.
      - moderate
      - Eight chains a tile, seven sample chains and one fabric chain at the top, each on
        its own port pair, at most about 600 flops each.
-     - scan-shift simulation through every chain (not built yet)
+     - scan-shift simulation through every chain of both levels (``scan-check``)
    * - R2-1
      - A reset in one domain clears FIFO flops asynchronously that feed running logic in
        the other, inside that logic's setup window.
@@ -113,7 +113,7 @@ top-level testbench.
      - Port budgets count from the mean clock arrival at the port registers, and the
        sign-off holds those registers near that mean. ``clk_sample`` enters at the east
        edge, next to the DAC registers.
-     - sign-off slack and clocks at the top (not run yet)
+     - sign-off slack and clocks at the top, and flat timing (``flat-timing``)
    * - R2-6
      - The rover's differential code delay and starting phase cannot be set, and a
        reused pair starts with its previous satellite's offset.

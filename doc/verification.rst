@@ -1,0 +1,121 @@
+Petrel-CPG verification
+=======================
+
+The design is verified against Petrel-CPG interface by a self-checking top-level
+testbench, a bit-exact reference model in Python, and a few short checks of the built
+design. The testbench was written from the interface alone, by an engineer who did not
+write the RTL. It holds its own reference model in SystemVerilog, drives the host link as
+an AXI4-Stream master on ``clk_fabric``, takes ``m_axis`` with random and long hold-offs,
+and compares ``dac_data`` with its model on every sample cycle. The tile is tested where
+it stands in the top, so the same runs serve both levels.
+
+Testbench runs
+--------------
+
+Each run is a ``+test=`` plusarg of ``cpg_top_tb``. All ten take about 4 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - every pair enabled, epochs at the shortest interval, slips, host traffic and
+       truth records, and the four figures of the specification
+   * - ``reset_sample``
+     - ``rst_sample_n`` alone in mid-packet on both streams, the aborted trailer, the
+       discard of the cut packet, a packet in the first cycle after the reset, and a
+       pending configuration cut by the reset (DR-1, R2-1)
+   * - ``reset_fabric``
+     - ``rst_fabric_n`` alone with both FIFOs holding words and the decoder mid-packet,
+       no word replayed, truth records dropped and counted, a packet in the first cycle
+       after the reset (DR-2, R2-1, R2-4)
+   * - ``slip_truth``
+     - a slip just after an epoch with ``m_axis`` held off, every record checked (DR-3)
+   * - ``enable``
+     - pairs enabled and disabled at epochs, the configuration loaded on the enabling
+       strobe, a slip to a disabled pair (DR-4, R2-6)
+   * - ``slips``
+     - overlapping slips, offsets 0 to 10, twenty slips in one shortest epoch, a second
+       slip on one pair in one epoch, each ramp's total (DR-5, R2-3)
+   * - ``late_bank``
+     - a bank committed after its epochs, an early pulse, a write to a bank in use (DR-6,
+       R2-2)
+   * - ``extremes``
+     - extreme values in every field, rounding and saturation at each reachable scale,
+       ``dac_enable`` toggling (DR-7)
+   * - ``errors``
+     - every error code and the error packet
+   * - ``code_nav``
+     - code rates that exercise the low carries of the chip-fraction adder, a navigation
+       bit boundary in every pair, and host writes to buffer B while every pair fetches
+       from it
+
+The workload run prints ``output_words_per_cycle`` 1.0, ``epoch_update_cycles_per_pair``
+4.0, ``epoch_latency_cycles`` 4 and ``phase_to_output_cycles`` 11. The latency figures
+are measured at the ports: the bench runs models with other load delays and pipeline
+depths beside its own, and only 4 and 11 match the output.
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks run on the RTL in CI. The ten runs reach 99.3% of
+the lines and 98.8% of the branches. What they miss is the decoder's handling of a
+fabric reset at three points of a packet, one default arm of its state machine, one arm
+of the navigation window's fill, and the reset synchronizer's bypass in test mode.
+
+Of the mutants drawn, 30 of 30 over all modules and 19 of 20 in control logic are caught.
+The survivor is ``config_pending`` of pair 7 without its reset. After a reset such a pair
+still thinks a configuration is pending, but its enable was cleared, so the next strobe
+leaves it disabled and loads nothing. Its only trace is two reads of navigation buffer A,
+which can delay a host write to that buffer by one cycle in the first twenty cycles after
+the reset, and the interface leaves that latency open. No test written from the
+interface can see it, so it stays a survivor.
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - make target
+   * - reference model
+     - 107 tests of the Python model against known first chips of GPS C/A codes, exact
+       slip totals, round half to even and the closed form of the carrier phase
+     - ``make test``
+   * - four-state reset
+     - the top's RTL in the four-state simulator, both resets together and each alone; no
+       control or data output is unknown once reset has acted
+     - ``reset-x``
+   * - scan shift
+     - a pattern through every chain of the tile and of the top with its four tiles, on
+       the placed or final netlists, with each chain's length
+     - ``scan-check``
+   * - utilization
+     - placed cell area plus macro area over the core area, against 60% and 62%
+     - ``utilization``
+   * - flat timing
+     - the top netlist with each tile's netlist and parasitics, at the slow and fast
+       corners, in both modes
+     - ``flat-timing``
+   * - equivalence
+     - the placed and the final netlists of each level against the RTL, with
+       ``scan_en`` held at 0
+     - ``equiv-place``, ``equiv-final``
+
+Each of these checks was seen to fail once on a bad input: a swapped scan connection, a
+register without its reset, a missing parasitics file, an ``and2`` turned into an
+``or2``, and an unplaced database.
+
+Known weaknesses
+----------------
+
+- The four-state reset check cannot see a missing reset whose register only steers an
+  ``if``, because an unknown condition counts as false in simulation.
+- The ``code_nav`` run meets the buffer B collision only at the fetch latency of the
+  present RTL. A change of about 30 cycles in that latency would leave the run passing
+  without the collision.
+- The bench judges the ramp flag and the ambiguity only from two edges after a ramp's
+  first or last increment, since the interface does not fix those edges.
