@@ -71,15 +71,42 @@ EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Equivalence of the placed netlist with the RTL. The scan outputs become
-# plain wires in a copy of the netlist, as the reference has none.
+# Reference without the scan outputs, and a copy of a netlist whose scan
+# outputs are plain wires, as the reference has none
+# $(call EQUIV_REF,LEVEL)  $(call EQUIV_NOSCAN,NETLIST,COPY)
+EQUIV_REF = $(SYNTH) ref --top $1 -I rtl $(if $(filter cpg_top,$1),--blackbox cpg_tile) --remove-port scan_out \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o build/$1/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
+EQUIV_NOSCAN = perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\)/)/; s/\n output (\[\d+:0\]) scan_out;/\n wire $$1 scan_out;/' \
+  $1 > $2
+
+# Equivalence of the placed netlist with the RTL
 $(addprefix equiv-place-,$(LEVELS)): equiv-place-%: build/%/synth/synth.v build/%/place/placed.odb
 	@echo "equivalence of the placed $*, log in build/$*/place/equiv.log"
-	$(SYNTH) ref --top $* -I rtl $(if $(filter cpg_top,$*),--blackbox cpg_tile) --remove-port scan_out \
-	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o build/$*/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
-	perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\)/)/; s/\n output (\[\d+:0\]) scan_out;/\n wire $$1 scan_out;/' \
-	  build/$*/place/placed.v > build/$*/place/placed_noscan.v
+	$(call EQUIV_REF,$*)
+	$(call EQUIV_NOSCAN,build/$*/place/placed.v,build/$*/place/placed_noscan.v)
 	cd "$$(readlink -f build/$*)" && $(EQUIV) --config synth/equiv_placed.yaml
 
-.PHONY: equiv-place $(addprefix equiv-place-,$(LEVELS))
+# Equivalence of the routed netlist with the RTL, by the placed netlist's job
+$(addprefix equiv-final-,$(LEVELS)): equiv-final-%: build/%/synth/synth.v build/%/final/final.odb
+	@echo "equivalence of the routed $*, log in build/$*/final/equiv.log"
+	$(call EQUIV_REF,$*)
+	$(call EQUIV_NOSCAN,build/$*/final/final.v,build/$*/final/final_noscan.v)
+	sed -e 's|place/placed_noscan.v|final/final_noscan.v|; s|place/equiv|final/equiv|g' \
+	  build/$*/synth/equiv_placed.yaml > build/$*/synth/equiv_final.yaml
+	cd "$$(readlink -f build/$*)" && $(EQUIV) --config synth/equiv_final.yaml
+
+.PHONY: equiv-place equiv-final $(addprefix equiv-place-,$(LEVELS)) $(addprefix equiv-final-,$(LEVELS))
 equiv-place: $(addprefix equiv-place-,$(LEVELS))
+equiv-final: $(addprefix equiv-final-,$(LEVELS))
+
+# Four-state run of the top's RTL from reset, in which no output may be
+# unknown once reset has acted. RESET_X_RTL can name a changed copy of rtl/.
+RESET_X_RTL ?= rtl
+RESET_X_SEED ?= 1
+
+.PHONY: reset-x
+reset-x:
+	@mkdir -p build/cpg_top/reset_x
+	@echo "four-state reset run of cpg_top from $(RESET_X_RTL)/, log in build/cpg_top/reset_x/reset_x.log"
+	$(SIM_RUN) -f tests/reset/reset_x.f +incdir+$(RESET_X_RTL) $(wildcard $(RESET_X_RTL)/*.v) \
+	  --top reset_x_tb --seed $(RESET_X_SEED) 2>&1 | tee build/cpg_top/reset_x/reset_x.log
