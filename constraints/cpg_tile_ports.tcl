@@ -1,6 +1,12 @@
 # Tile ports
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drive every input as a top register would
+# A session that writes the tile's timing views sets timing_view and leaves
+# the driver out, because the written model would count its delay into
+# every arc at the top.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets against the mean clock arrival

@@ -1,6 +1,12 @@
 # Top ports
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drive every input as the logic around the block would
+# A session that writes the timing views sets timing_view and leaves the
+# driver out, because the written model would count its delay into every
+# arc of the chip.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets against the mean clock arrival

@@ -14,7 +14,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] cpg_top_ports.tcl]
-# The FIFO crossings need no bound here: with scan_en high no flop takes
-# its functional input, and the exceptions would also cover shift paths
-# between the same flops, whose hold checks are real.
+# Bound the FIFO crossings as in functional mode. The scan flops still check
+# their functional input against the other clock, and no chain joins the two
+# clocks, so these exceptions cover no shift path.
+source [file join [file dirname [info script]] cpg_top_crossings.tcl]
 source [file join [file dirname [info script]] cpg_top_resets.tcl]
