@@ -9,8 +9,10 @@ SHELL := /bin/bash
 
 BUILD := build
 OPENROAD ?= openroad -exit -no_init -no_splash
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS := $(BUILD)/cpg_tile/views
 CORNERS := slow typ fast
+SPEF_CORNERS := slow fast
 
 # A step is redone only when the content of its inputs changes. Their hashes
 # go into a stamp file, which is rewritten only when they differ from the last.
@@ -40,7 +42,7 @@ $2-$3: $(BUILD)/$1/$3/$4
 endef
 
 level_inputs = flow/setup.tcl flow/$1/settings.tcl $(wildcard constraints/$1_*) \
-  $(if $(filter cpg_top,$1),$(VIEWS)/cpg_tile.lef $(VIEWS)/cpg_tile_slow.lib)
+  $(if $(filter cpg_top,$1),$(VIEWS)/cpg_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/cpg_tile_$(corner).lib))
 
 # Tile stages
 tile := $(BUILD)/cpg_tile
@@ -54,6 +56,10 @@ $(eval $(call stage,cpg_tile,tile,stitch,stitch.odb,$(tile)/global/global.odb,fl
 $(eval $(call stage,cpg_tile,tile,repair,repair.odb,$(tile)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call stage,cpg_tile,tile,place,placed.odb,$(tile)/repair/repair.odb,flow/detail_place.tcl))
 $(eval $(call stage,cpg_tile,tile,report,summary.txt,$(tile)/place/placed.odb,flow/report.tcl))
+$(eval $(call stage,cpg_tile,tile,cts,cts.odb,$(tile)/place/placed.odb,flow/cts.tcl flow/check_trees.tcl))
+$(eval $(call stage,cpg_tile,tile,groute,groute.odb,$(tile)/cts/cts.odb,flow/global_route.tcl))
+$(eval $(call stage,cpg_tile,tile,route,route.odb,$(tile)/groute/groute.odb,flow/detail_route.tcl))
+$(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/route/route.odb,flow/final.tcl))
 
 # Top stages
 top := $(BUILD)/cpg_top
@@ -67,20 +73,60 @@ $(eval $(call stage,cpg_top,top,stitch,stitch.odb,$(top)/global/global.odb,flow/
 $(eval $(call stage,cpg_top,top,repair,repair.odb,$(top)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call stage,cpg_top,top,place,placed.odb,$(top)/repair/repair.odb,flow/detail_place.tcl))
 $(eval $(call stage,cpg_top,top,report,summary.txt,$(top)/place/placed.odb,flow/report.tcl))
+$(eval $(call stage,cpg_top,top,cts,cts.odb,$(top)/place/placed.odb,flow/cts.tcl flow/check_trees.tcl))
+$(eval $(call stage,cpg_top,top,groute,groute.odb,$(top)/cts/cts.odb,flow/global_route.tcl))
+$(eval $(call stage,cpg_top,top,route,route.odb,$(top)/groute/groute.odb,flow/detail_route.tcl))
+$(eval $(call stage,cpg_top,top,final,final.odb,$(top)/route/route.odb,flow/final.tcl))
 
-# Tile views for the top, one session a corner
-$(eval $(call stamp,$(VIEWS)/inputs.sha256,$(tile)/place/placed.odb flow/cpg_tile/views.tcl $(call level_inputs,cpg_tile)))
+# GDS, merged from the DEF and the layouts of the cells, SRAMs and tiles
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+sram_lef = $(firstword $(wildcard $(PLATFORM)/lef/$1.lef) $(KIT)/sg13g2_sram/lef/$1.lef)
+gds_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(if $(filter cpg_top,$1),$(foreach sram,$(SRAMS),$(call sram_lef,$(sram))) $(VIEWS)/cpg_tile.lef)
+gds_cells = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(if $(filter cpg_top,$1),$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) $(VIEWS)/cpg_tile.gds)
 
-$(VIEWS)/cpg_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/cpg_tile_$(corner).lib) &: $(VIEWS)/inputs.sha256
+define gds
+$(BUILD)/$1/final/final.def $(BUILD)/$1/final/final.v: $(BUILD)/$1/final/final.odb ;
+
+$(call stamp,$(BUILD)/$1/final/gds.sha256,$(BUILD)/$1/final/final.def flow/gds.py $(call gds_lefs,$1) $(call gds_cells,$1))
+
+$(BUILD)/$1/final/final.gds: $(BUILD)/$1/final/gds.sha256
+	@echo "$1: GDS, log in $$(@D)/gds.log"
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$1/final/final.def --top $1 \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  --lef $(call gds_lefs,$1) --gds $(call gds_cells,$1) --out $$@ 2>&1 | tee $$(@D)/gds.log
+endef
+$(eval $(call gds,cpg_tile))
+$(eval $(call gds,cpg_top))
+
+# Timing, abstract and parasitic views of each level, one session a corner
+# The tile's views stand in for it at the top, beside its GDS and netlist.
+level_views = $(BUILD)/$1/views/$1.lef $(foreach corner,$(CORNERS),$(BUILD)/$1/views/$1_$(corner).lib) \
+  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$1/views/$1_$(corner).spef) \
+  $(BUILD)/$1/views/$1.gds $(BUILD)/$1/views/$1.v
+
+define views
+$(call stamp,$(BUILD)/$1/views/inputs.sha256,$(BUILD)/$1/final/final.odb $(BUILD)/$1/final/final.gds \
+  flow/views.tcl $(call level_inputs,$1))
+
+$(call level_views,$1) &: $(BUILD)/$1/views/inputs.sha256
 	for corner in $(CORNERS); do \
-	  echo "cpg_tile: $$corner view, log in $(@D)/views_$$corner.log"; \
-	  FLOW_LEVEL=cpg_tile FLOW_IN=$(tile)/place/placed.odb FLOW_OUT=$(@D) FLOW_CORNER=$$corner \
-	    FLOW_SDC=constraints/cpg_tile_func.sdc $(PNR_RUN) flow/cpg_tile/views.tcl 2>&1 \
-	    | tee $(@D)/views_$$corner.log || exit 1; \
+	  echo "$1: $$$$corner views, log in $$(@D)/views_$$$$corner.log"; \
+	  FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/final/final.odb FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner \
+	    FLOW_SDC=constraints/$1_func.sdc FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl 2>&1 \
+	    | tee $$(@D)/views_$$$$corner.log || exit 1; \
 	done
+	cp $(BUILD)/$1/final/final.gds $$(@D)/$1.gds
+	cp $(BUILD)/$1/final/final.v $$(@D)/$1.v
 
-.PHONY: tile-views
-tile-views: $(VIEWS)/cpg_tile.lef
+.PHONY: $2-views
+$2-views: $(call level_views,$1)
+endef
+$(eval $(call views,cpg_tile,tile))
+$(eval $(call views,cpg_top,top))
 
 # Layout pictures, drawn from the placed DEF
 define picture
@@ -108,14 +154,56 @@ tile-check-registers: $(tile)/place/placed.odb
 top-check: $(top)/place/placed.odb
 	$(call check_run,cpg_top,flow/check_floorplan.tcl)
 
+# Clock, scan enable and reset trees of the routed design
+.PHONY: check-trees tile-check-trees top-check-trees
+tile-check-trees: $(tile)/final/final.odb
+	FLOW_LEVEL=cpg_tile FLOW_IN=$< FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_trees.tcl
+
+top-check-trees: $(top)/final/final.odb
+	FLOW_LEVEL=cpg_top FLOW_IN=$< FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_trees.tcl
+
+check-trees: tile-check-trees top-check-trees
+
 # Levels and the whole flow
-.PHONY: place report check FORCE
+.PHONY: place report check route gds views tile-gds top-gds FORCE
 tile-report: $(tile)/report/layout.png
 top-report: $(top)/report/layout.png
+tile-gds: $(tile)/final/final.gds
+top-gds: $(top)/final/final.gds
 place: tile-place top-place
 report: tile-report top-report
 check: tile-check top-check
+route: tile-final top-final
+gds: tile-gds top-gds
+views: tile-views top-views
 FORCE:
+
+# Sign-off of each level, the tile first, whose run the top's reads
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "sign-off of $$level, report in $(BUILD)/signoff/$$level/report.json"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	for target in reset-x scan-check utilization flat-timing tile-check-registers check check-trees; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	python3 tests/check_route.py || status=1; \
+	exit $$status
+
+# Hand-off views of each level
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: views
+	for level in $(LEVELS); do \
+	  rm -rf $(HANDOFF)/$$level; \
+	  mkdir -p $(HANDOFF)/$$level/constraints; \
+	  cp $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
+	    $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_* $(HANDOFF)/$$level/constraints/; \
+	  echo "handoff: $$level in $(HANDOFF)/$$level"; \
+	done
 
 # Checks that CI runs
 .PHONY: test
@@ -127,3 +215,45 @@ test:
 doc-images: $(tile)/report/layout.png $(top)/report/layout.png
 	convert $(top)/report/layout.png -resize 900x -colors 64 doc/images/cpg_top_placed.png
 	convert $(tile)/report/layout.png -resize 400x -colors 64 doc/images/cpg_tile_placed.png
+
+# Scan shift through every chain of each level, on the final netlist where it
+# is newer than the stitching, else on the placed one
+.PHONY: scan-check
+scan-check: $(tile)/place/placed.odb $(top)/place/placed.odb
+	bash tests/scan/scan_shift.sh cpg_tile
+	bash tests/scan/scan_shift.sh cpg_top
+
+# Utilization of each level against the specification's targets
+UTILIZATION_DB ?= place/placed.odb
+utilization_run = FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/$(UTILIZATION_DB) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/utilization.tcl
+
+.PHONY: utilization
+utilization: $(tile)/$(UTILIZATION_DB) $(top)/$(UTILIZATION_DB)
+	@status=0; \
+	$(call utilization_run,cpg_tile) || status=1; \
+	$(call utilization_run,cpg_top) || status=1; \
+	exit $$status
+
+# Flat timing of the top with each tile's netlist and parasitics in place.
+# FLAT_TOP and FLAT_TILE name each level's netlist and SPEF files without
+# their endings; FLAT_CLOCKS=ideal times a design without clock trees.
+FLAT_TOP ?= $(BUILD)/cpg_top/views/cpg_top
+FLAT_TILE ?= $(VIEWS)/cpg_tile
+FLAT_CLOCKS ?= propagated
+FLAT_OUT ?= $(BUILD)/cpg_top/flat
+FLAT_CORNERS := slow fast
+
+.PHONY: flat-timing
+flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corner,$(FLAT_CORNERS),$(level)_$(corner).spef))
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in func shift; do \
+	    log=$(FLAT_OUT)/$${corner}_$$mode.log; \
+	    echo "flat timing: $$corner corner, $$mode mode, log in $$log"; \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_OUT=$(FLAT_OUT) FLOW_TOP=$(FLAT_TOP) FLOW_TILE=$(FLAT_TILE) \
+	      FLOW_CLOCKS=$(FLAT_CLOCKS) $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep '^flat: .* wns ' $$log || tail -n 5 $$log; \
+	  done; \
+	done; \
+	exit $$status

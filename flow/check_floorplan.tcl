@@ -294,7 +294,8 @@ if {[llength $macros] > 0} {
 
 # Scan chains from scan_in to scan_out
 # Repair may have buffered any link, or moved it behind a pair of inverters,
-# so each link is followed through buffers and inverters of even count.
+# so each link is followed through buffers and inverters of even count, and
+# through the gate that holds each scan_out low outside the shift.
 proc buffered_loads {net {inverted 0} {depth 0}} {
   set loads {}
   if {$depth > 16} {
@@ -312,6 +313,10 @@ proc buffered_loads {net {inverted 0} {depth 0}} {
     } elseif {[string match sg13g2_inv_* $master]} {
       set output [[$inst findITerm Y] getNet]
       set flip 1
+    } elseif {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"
+        && [source_of [$inst findITerm B]] eq {port scan_en}} {
+      set output [[$inst findITerm X] getNet]
+      set flip 0
     } else {
       if {!$inverted} {
         lappend loads [list pin $iterm]

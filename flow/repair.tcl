@@ -32,7 +32,7 @@ foreach net [$block getNets] {
   regsub -all {[^A-Za-z0-9_]} [$net getName] _ stem
   foreach cell [dict keys $cells] {
     lassign $cell column row
-    set buffer [odb::dbInst_create $block $buffer_master ${stem}_grid_${column}_${row}]
+    set buffer [odb::dbInst_create $block $buffer_master ${stem}_grid_buffer_${column}_${row}]
     set branch [odb::dbNet_create $block ${stem}_grid_${column}_${row}]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch

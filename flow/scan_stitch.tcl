@@ -42,6 +42,8 @@ proc strip_order {strip} {
 
 set domains [scan_flops]
 set buffer_master [$db findMaster sg13g2_buf_1]
+set gate_master [$db findMaster sg13g2_and2_1]
+set scan_enable [$block findNet scan_en]
 foreach {domain chains} $scan_domains {
   if {![dict exists $domains $domain]} {
     error "no scan flops on $domain"
@@ -95,11 +97,22 @@ foreach {domain chains} $scan_domains {
         remove_unloaded $cell
       }
     }
+
+    # Gate the chain's end with scan_en on its way to scan_out
+    # The port then stays low in functional mode, as the RTL ties it, and
+    # does not toggle with the last flop.
+    set gate [odb::dbInst_create $block $gate_master scan_out_${chain}_gate]
+    set gated [odb::dbNet_create $block scan_out_${chain}_gated]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
     set buffer [odb::dbInst_create $block $buffer_master scan_out_${chain}_buffer]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $port_net
-    $buffer setLocation {*}[[lindex $order end] getLocation]
-    $buffer setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+      $cell setLocation {*}[[lindex $order end] getLocation]
+      $cell setPlacementStatus PLACED
+    }
     puts "scan: chain $chain on $domain, [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
 }

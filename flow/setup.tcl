@@ -6,13 +6,22 @@ source flow/$level/settings.tcl
 
 set_thread_count 8
 
-# Pick the corner's views
+# Pick the corners
+# A stage that sets flow_corners before this file is timed at each of them
+# for setup and hold. All others take one corner, slow unless FLOW_CORNER
+# names another.
 set corner slow
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+if {![info exists flow_corners]} {
+  set flow_corners [list $corner]
+}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
 
 # Read the kit
 # Take the technology and cell LEFs of the flow platform, which sign-off reads
@@ -20,20 +29,30 @@ set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-
-# Read the macros
 foreach sram $sram_masters {
   set sram_lef $platform/lef/$sram.lef
   if {![file exists $sram_lef]} {
     set sram_lef $kit/libs.ref/sg13g2_sram/lef/$sram.lef
   }
   read_lef $sram_lef
-  read_liberty $kit/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 foreach block_master $block_masters {
   read_lef $::env(FLOW_VIEWS)/$block_master.lef
-  read_liberty $::env(FLOW_VIEWS)/${block_master}_$corner.lib
+}
+
+# Read the timing views of each corner
+foreach view_corner $flow_corners {
+  set scope {}
+  if {[llength $flow_corners] > 1} {
+    set scope [list -corner $view_corner]
+  }
+  read_liberty {*}$scope $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
+  foreach sram $sram_masters {
+    read_liberty {*}$scope $kit/libs.ref/sg13g2_sram/lib/${sram}_[dict get $sram_corners $view_corner].lib
+  }
+  foreach block_master $block_masters {
+    read_liberty {*}$scope $::env(FLOW_VIEWS)/${block_master}_$view_corner.lib
+  }
 }
 
 # Read the design
@@ -45,6 +64,9 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
 }
 if {[info exists ::env(FLOW_SDC)]} {
   read_sdc $::env(FLOW_SDC)
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 set_extraction_rules_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

@@ -53,3 +53,28 @@ set chain_limit 600
 set place_density 0.68
 set wide_net_fanout 1000
 set wide_net_grid {4 4}
+
+# Port buffers
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+# IHP's cells allow a fanout of 8, clock nets included.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_buffer_distance 200
+set clock_max_skew 0.15
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Routing
+# Metal2 and Metal3 keep a share of their tracks for the detailed router,
+# which reaches the cells' pins through them.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set route_slack_floor -0.1
+set route_seed 7
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -51,3 +51,38 @@ set chain_limit 600
 set place_density 0.66
 set wide_net_fanout 1000
 set wide_net_grid {8 4}
+
+# Port buffers
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+# IHP's cells allow a fanout of 8, clock nets included.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_buffer_distance 200
+set clock_max_skew 0.2
+
+# SRAM clocks, ahead of the registers' mean arrival at the slow corner
+set sram_clock clk_sample
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.8
+set sram_clock_window 0.4
+
+# Timing repair
+# The SRAM inputs need the wider hold margin.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Metal2 and Metal3 keep a share of their tracks for the detailed router,
+# which reaches the cells' pins through them. Metal3 keeps less than in the
+# tile, because the wires from the tile pins turn onto it below each tile
+# and overflowed there with half of its tracks held back.
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4-Metal5 0.1}
+set route_slack_floor -0.1
+set route_seed 7
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

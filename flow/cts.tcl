@@ -1,0 +1,167 @@
+# Clock trees
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+estimate_parasitics -placement
+
+# Give each port a buffer
+# Only ports that switch get one. Logic right at a port would take the
+# outside load into its own timing.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# Free the SRAM clock pins
+# The tree builder would balance them against the registers. They are hung
+# on an earlier branch once the tree stands instead, because the read path
+# needs the time and the SRAM inputs hold for about 0.85 ns at the slow corner.
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  if {[$pin getNet] ne "NULL"} {
+    lappend early_pins $pin
+    $pin disconnect
+  }
+}
+
+# Build the trees
+set_cts_config -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mend clocks without a tree
+# The tree builder can leave a clock of a few registers without one, driven
+# straight from its port or clock gate. Such a clock gets a buffer.
+set mended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  set from_port [expr {[llength [$net getBTerms]] > 0}]
+  if {$registers == 0 || !($from_port || ($driver ne "" && [$driver findMTerm GCLK] ne "NULL"))} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$net getName] _ stem
+  insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${stem}_root_buffer -net_name ${stem}_root
+  puts "cts: [$net getName] drove $registers registers with no tree, now behind a buffer"
+  incr mended
+}
+if {$mended > 0} {
+  estimate_parasitics -placement
+}
+
+# Clock the SRAMs early
+# A branch qualifies when its driver's output leads the registers' mean
+# arrival by the lead and still has room for one more load. The nearest
+# qualifying driver feeds a buffer at the SRAM's clock pin.
+if {[llength $early_pins] > 0} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $sram_clock -edge_triggered -clock_pins] {
+    if {![[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set branches {}
+  foreach net [$block getNets] {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads >= $clock_cluster_size || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set output [get_pins [[$driver getInst] getName]/X]
+    if {$sram_clock ni [lmap clock [get_property $output clocks] {get_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $output arrival_max_rise]
+    if {$arrival <= $mean - $sram_clock_lead && $arrival >= $mean - $sram_clock_lead - $sram_clock_window} {
+      lappend branches [list $net $driver $arrival]
+    }
+  }
+  if {[llength $branches] == 0} {
+    error "no clock branch leads the registers' mean arrival of $mean ns by $sram_clock_lead ns"
+  }
+  set buffer_master [$db findMaster $sram_clock_buffer]
+  foreach pin $early_pins {
+    set x [[$pin getBBox] xCenter]
+    set y [[$pin getBBox] yCenter]
+    set best ""
+    set best_distance 0
+    foreach branch $branches {
+      lassign $branch net driver arrival
+      set box [$driver getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    lassign $best net driver arrival
+    set name [[$pin getInst] getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_buffer]
+    set branch_net [odb::dbNet_create $block ${stem}_clock]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch_net
+    $pin connect $branch_net
+    set box [[$pin getInst] getBBox]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set branches [lsearch -all -inline -not -exact $branches $best]
+    puts [format "cts: %s clocked from %s, %.0f um away, which the tree reaches at %.3f ns" \
+      $name [[$driver getInst] getName] [expr {$best_distance / double($dbu)}] $arrival]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach pin $early_pins {
+    set arrival [get_property [get_pins [[$pin getInst] getName]/$sram_clock_pin] arrival_max_rise]
+    puts [format "cts: %s/%s at %.3f ns, %.3f ns ahead of the registers' mean of %.3f ns" \
+      [[$pin getInst] getName] $sram_clock_pin $arrival [expr {$mean - $arrival}] $mean]
+  }
+}
+
+# Time ports against the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+source flow/check_trees.tcl
+
+write_db $::env(FLOW_OUT)

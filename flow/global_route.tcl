@@ -1,0 +1,93 @@
+# Global route
+
+set ::clock_tree_built 1
+set flow_corners {slow fast}
+source flow/setup.tcl
+set reports [file dirname $::env(FLOW_OUT)]
+
+# Put a diode beside each block input
+# The flow's antenna check saw no fault on the nets into the tiles, where
+# the sign-off check also counts the tile's own metal behind each pin and
+# found ratios up to 320 against 200.
+set diode_master [$db findMaster $antenna_cell]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _ stem
+    set diode [odb::dbInst_create $block $diode_master ${stem}_diode]
+    [$diode findITerm A] connect $net
+    set box [$iterm getBBox]
+    $diode setLocation [$box xCenter] [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu) - [$diode_master getHeight]}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+if {$diodes > 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  detailed_placement
+  puts "global route: $diodes diodes beside the block inputs"
+}
+
+# Keep tracks for the detailed router
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# Route, and stop on overflow
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Mend timing on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Count the gcell edges over their adjusted capacity
+# The router has stopped already if any edge ran out of real tracks.
+set congested 0
+if {[file exists $reports/congestion_repair.rpt]} {
+  set file [open $reports/congestion_repair.rpt]
+  set congested [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "global route: $congested gcell edges over the adjusted capacity"
+
+# Protect the gates of long nets
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+set antennas [check_antennas -report_file $reports/antennas.rpt]
+puts "global route: $antennas antenna violations left"
+
+# Report the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/timing_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/timing_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "global route: setup %.3f ns, hold %.3f ns, TNS %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+
+# Route in detail only near closure
+if {$setup * 1e9 < $route_slack_floor || $hold * 1e9 < $route_slack_floor} {
+  error "global route: slack under [format %.3f $route_slack_floor] ns, read $reports/timing_setup.rpt and timing_hold.rpt"
+}
+
+write_db $::env(FLOW_OUT)
