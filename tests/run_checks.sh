@@ -28,25 +28,39 @@ check() {
 # Reference model
 check model python3 -m pytest -q tests/test_model.py
 
-# Testbench on the RTL, at each level
-check bench-top signoff run signoff/cpg_top.toml --only lock,design,bench -j "$jobs" \
+# Testbench on the RTL at each level, with coverage and mutants at the top
+check bench-top signoff run signoff/cpg_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" \
     --out build/signoff/cpg_top.bench
 check bench-tile signoff run signoff/cpg_tile.toml --only lock,design,bench -j "$jobs" \
     --out build/signoff/cpg_tile.bench
 
-# Flow at full size, as far as it goes
+# Four-state run of the top's RTL from reset
+check reset-x make reset-x
+
+# Flow at full size
 check synthesis make synth
 check placement make place
 check registers make tile-check-registers
 check floorplan make check
+check utilization make utilization
 check pictures make report
+
+# Clock trees, routing, GDS and the tile's views
+check routing make route gds views
+check clock-trees make check-trees
+check routed-layout python3 tests/check_route.py
+check scan-shift make scan-check
 
 # Constraints on the placed layouts
 check early-tile signoff run signoff/cpg_tile.toml --early build/cpg_tile/place/placed.def -j "$jobs"
 check early-top signoff run signoff/cpg_top.toml --early build/cpg_top/place/placed.def -j "$jobs"
 
-# Placed netlists against the RTL
-check equivalence make equiv-place
+# Placed and routed netlists against the RTL
+check equivalence-placed make equiv-place
+check equivalence-routed make equiv-final
+
+# Flat timing of the top with the tiles' netlists and parasitics
+check flat-timing make flat-timing
 
 echo
 if [ "$failed" -gt 0 ]; then
