@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow at full size. Slack is at the slow corner with 5% OCV and
-the setup uncertainty, after detailed placement with ideal clocks and estimated wires;
-hold, routing and DRC come with the clock tree and the router, which have not run yet.
-Area is the die of the level. A record of each run that decided something follows the
-table.
+Each row is one run of the flow at full size. Up to R3, slack is at the slow corner with
+5% OCV and the setup uncertainty, after detailed placement with ideal clocks and estimated
+wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
+clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
+deck. Area is the die of the level. A record of each run that decided something follows
+the table, and the sign-off command's output of R4 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +81,26 @@ table.
      - 26 gcells
      - not run
      - 5.541
+   * - R4
+     - cb86084
+     - tile, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +1.032
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R4
+     - cb86084
+     - top, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.647
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 5.524
 
 Records:
 
@@ -88,3 +109,4 @@ Records:
    r1_first_synthesis
    r2_two_pairs
    r3_reset_and_scan_budgets
+   r4_routing_and_signoff
