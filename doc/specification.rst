@@ -305,4 +305,6 @@ and the registers of each port group are held within 2% of the period of that me
 Status
 ------
 
-The RTL is not frozen yet.
+The RTL is frozen at the commit that made the truth record's applied bit follow the
+recorded strobe. Both levels were routed and signed off on it. A later change of the RTL
+needs a reason from a report, a review or a failing test, named in its commit.

@@ -9,35 +9,40 @@ the control units, the combiner and six SRAMs.
 
 ![cpg_top after placement: four tiles along the north edge, SRAMs along the south](doc/images/cpg_top_placed.png)
 
-The picture is `cpg_top` after detailed placement in run R3 (commit 9e44526), drawn by
-`flow/picture.tcl` and reduced by `make doc-images`. The design is **not signed off**: it
-has been placed at full size at both levels, and clock trees, routing, GDS and a full
-sign-off run are still to come.
+The picture is `cpg_top` after detailed placement, drawn by `flow/picture.tcl` and
+reduced by `make doc-images`. Both levels are signed off: the installed `signoff` command
+gives SIGNOFF PASS for `cpg_tile` and for `cpg_top` in run R4 (commit cb86084), and the
+project's own checks pass. The RTL is frozen at commit 104f10c: a later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the run named in the last column; the runs are in `runs/runs.rst`.
+Figures come from the run named in the last column; the runs are in `runs/runs.rst`, and
+the sign-off command's output of R4 in `runs/signoff/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 150 MHz and 100 MHz, slow corner, 5% OCV | slack >= 0 | tile +0.972 ns, top +0.449 ns, after placement with ideal clocks | R3, 9e44526 |
-| hold, fast corner | slack >= 0 | not run (no clock tree yet) | |
-| port budgets and constraints | sign-off sdc, constrained, exceptions | pass at both levels (early run on the placed DEF) | R3, 0bf1b40 |
-| outline | under 7 mm2, about 2:1 | 3301 x 1678 um, 5.54 mm2, 1.97:1 | R3 |
-| utilization | tile 60%, top 62% | tile 59.9% (61.7% placed), top 61.9% (62.9% placed) | R3 |
+| setup, 150 MHz and 100 MHz, slow corner, 5% OCV | slack >= 0 | tile +1.032 ns, top +0.647 ns | R4 |
+| hold, every corner | slack >= 0 | tile +0.086 ns, top +0.091 ns (fast corner) | R4 |
+| flat timing of the top with both tiles | slack >= 0 | setup and hold met at slow and fast, both modes | R4, `make flat-timing` |
+| port budgets, clocks, constraints | sign-off timing checks | pass at both levels, port skew 28 ps and 83 ps | R4 |
+| outline | under 7 mm2, about 2:1 | 3298.56 x 1674.54 um, 5.52 mm2, 1.97:1 | R4 |
+| utilization | tile 60%, top 62% to start | placed 61.8% and 62.8%; routed 64.9% and 63.2% | R4 |
 | channels between tiles | at most 40 um | 19.7 um | R3 |
-| scan chains | at most about 600 flops | tile 421, top 509 (sample) and 417 (fabric) | R3 |
-| cells | tile 44,000, top 50,000 | tile 19,606, top 14,374 (92,798 in all) | R2, 3a44543 |
+| static IR drop | 1.5% a level | tile 0.20%, top 0.47% | R4 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | R4 |
+| scan chains | at most about 600 flops | tile 421, top 509 (sample) and 417 (fabric); all 48 shift | R4, `make scan-check` |
+| cells | tile 44,000, top 50,000 | tile 19,530, top 14,374 (87,711 in all) | R4 |
 | epoch latency | at most 5 cycles | 4 | bench workload run |
 | phase register to `dac_data` | at most 12 cycles | 11 | bench workload run |
 | epoch update | at most 4 cycles a pair | 4 | bench workload run |
 | output words | 1 a cycle | 1.0 | bench workload run |
-| static IR drop | 1.5% a level | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| bit-sliced register columns | each bit within one row, in order | 10 of 10 checks pass | R3 |
-| placed netlist equal to the RTL | proved | equivalent at both levels | R3, d49e0e4 |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | R4 |
+| bit-sliced register columns | each bit within one row, in order | 10 of 10 checks pass | R4, `make tile-check-registers` |
+| netlists equal to the RTL | proved | placed and routed, both levels | R4, `make equiv-final` |
 
-What is open is listed in `signoff/pending`, one row per miss with its figure.
+No item is open, so `signoff/pending` does not exist. The mutant checks pass, but their
+survivors are listed in the verification page with what they need.
 
 ## Using the repository
 
@@ -52,9 +57,12 @@ Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | floorplan to detailed placement of both levels |
 | `make check` | floorplan, scan-chain and register-column checks of the placed design |
 | `make report` | timing, congestion and layout pictures |
-| `make equiv-place` | the placed netlists against the RTL |
+| `make route gds views` | clock trees, routing, fill, GDS and the views of both levels |
+| `make signoff` | rebuilds every level to GDS and runs `signoff` at both levels and the project's checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make equiv-place equiv-final` | the placed and routed netlists against the RTL |
+| `make scan-check reset-x utilization flat-timing` | scan shift, four-state reset, utilization and flat timing |
 
-Build products go to `build/`. The design's documents are in `doc/`: the specification
-(`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and
-the design review. The RTL is in `rtl/`, the testbench in `tb/`, the reference model in
+Build products go to `build/`. The design's documents are in `doc/`: the specification,
+the interface, the integration notes, the verification plan and the design review. The RTL is in `rtl/`, the testbench in `tb/`, the reference model in
 `model/`, constraints by mode in `constraints/` and the flow in `flow/`.
