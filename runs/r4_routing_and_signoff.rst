@@ -45,7 +45,16 @@ each level, the tile first. Both levels pass.
      - 93.3%, 90%
      - 100%, 95%
 
-Three faults came up on the way and were fixed before the passing runs.
+Global routing of the top ended with three gcell edges one track over the derated
+capacity, all with free tracks, under the tiles' pins. With Metal3 derated by 0.5, as the
+first setting had it, 29 edges were over; 0.3 left three, and detailed routing was clean.
+The flow stops on overflow beyond the real tracks.
+
+Four faults came up on the way and were fixed before the passing runs.
+
+- Sign-off found antenna ratios of 215 and 320 against 200 on two nets into the tiles,
+  where the router's own check saw none, because it does not count the tile's metal
+  behind each pin. The top now places a diode beside every tile input (516 in all).
 
 - The first whole run of the top failed the crossings check on the tiles' scan inputs,
   which the functional constraints drop. They now have a crossing entry of their own,

@@ -98,7 +98,7 @@ the table, and the sign-off command's output of R4 is in ``runs/signoff/``.
      - +0.647
      - 0
      - +0.091 (fast)
-     - 0
+     - 3 gcell edges one track over the derated capacity, none over the tracks
      - 0
      - 5.524
 
