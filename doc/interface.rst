@@ -532,7 +532,8 @@ An event for a pair that is not enabled is dropped and counted in ``slips_droppe
 Before sending, it waits until the pair's slot is free. It divides ``|amount| * 2^31`` by
 the ramp length ``L`` (radix 4, about 24 cycles), giving ``q`` and ``r``.
 
-A pair has one slot and one ramp. A command with ``now = 0`` waits in the slot for the
+A pair has one slot and one ramp. On a load edge that enables or reconfigures a pair, the
+clearing of its slot wins over a slip word that arrives on the same edge. A command with ``now = 0`` waits in the slot for the
 next load edge (one that arrives on a load edge is armed by it), and one with ``now = 1``
 is armed at once. An armed command starts when the ramp is idle and the epoch-relative
 sample counter is at or past its offset, or at once when a strobe passes while it is

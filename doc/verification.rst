@@ -64,13 +64,28 @@ the lines and 98.8% of the branches. What they miss is the decoder's handling of
 fabric reset at three points of a packet, one default arm of its state machine, one arm
 of the navigation window's fill, and the reset synchronizer's bypass in test mode.
 
-Of the mutants drawn, 30 of 30 over all modules and 19 of 20 in control logic are caught.
+At the top, 30 of 30 mutants over all modules and 19 of 20 in control logic are caught.
 The survivor is ``config_pending`` of pair 7 without its reset. After a reset such a pair
 still thinks a configuration is pending, but its enable was cleared, so the next strobe
 leaves it disabled and loads nothing. Its only trace is two reads of navigation buffer A,
 which can delay a host write to that buffer by one cycle in the first twenty cycles after
 the reset, and the interface leaves that latency open. No test written from the
 interface can see it, so it stays a survivor.
+
+The tile's own draw catches 93.3% over all modules and 90% in control logic. Its four
+survivors were each built into a copy of the RTL and run through all ten runs with a
+signature of every output port on every edge. The signatures equal the original's in
+every run, so none of them changes what the interface fixes:
+
+- The navigation arbiter granting pair 0 when nothing asks only rewrites the index that
+  the pair already awaits, or one that its next request replaces.
+- ``slot_sign`` without its reset is written by every slip command before the slot is
+  armed, and a slot armed without one steps by zero.
+- ``early_valid`` without its reset matters only once the pair may ask for words, which
+  takes a configuration whose restart clears it.
+- A disabled pair allowed to ask for words, as if enabled, fetches two words of its store
+  once after reset, which its first configuration discards. Its only trace is the timing
+  of host writes to the navigation buffers, which the interface leaves open.
 
 Other checks
 ------------
