@@ -31,7 +31,7 @@ the sign-off command's output of R4 in `runs/signoff/`.
 | channels between tiles | at most 40 um | 19.7 um | R3 |
 | static IR drop | 1.5% a level | tile 0.20%, top 0.47% | R4 |
 | DRC, LVS, antennas, routing | clean | clean at both levels | R4 |
-| scan chains | at most about 600 flops | tile 421, top 509 (sample) and 417 (fabric); all 48 shift | R4, `make scan-check` |
+| scan chains | at most about 600 flops | tile 414 to 421, top 503 to 509 (sample) and 417 (fabric); all 48 shift | R4, `make scan-check` |
 | cells | tile 44,000, top 50,000 | tile 19,530, top 14,374 (87,711 in all) | R4 |
 | epoch latency | at most 5 cycles | 4 | bench workload run |
 | phase register to `dac_data` | at most 12 cycles | 11 | bench workload run |
@@ -41,8 +41,9 @@ the sign-off command's output of R4 in `runs/signoff/`.
 | bit-sliced register columns | each bit within one row, in order | 10 of 10 checks pass | R4, `make tile-check-registers` |
 | netlists equal to the RTL | proved | placed and routed, both levels | R4, `make equiv-final` |
 
-No item is open, so `signoff/pending` does not exist. The mutant checks pass, but their
-survivors are listed in the verification page with what they need.
+No item is open, so `signoff/pending` does not exist. The mutant checks pass, and the
+verification page shows why none of their five survivors can change an output that the
+interface fixes.
 
 ## Using the repository
 
@@ -64,5 +65,6 @@ Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan-check reset-x utilization flat-timing` | scan shift, four-state reset, utilization and flat timing |
 
 Build products go to `build/`. The design's documents are in `doc/`: the specification,
-the interface, the integration notes, the verification plan and the design review. The RTL is in `rtl/`, the testbench in `tb/`, the reference model in
-`model/`, constraints by mode in `constraints/` and the flow in `flow/`.
+the interface, the integration notes, the verification plan and the design review. The
+RTL is in `rtl/`, the testbench in `tb/`, the reference model in `model/`, constraints by
+mode in `constraints/` and the flow in `flow/`.
