@@ -257,8 +257,8 @@ class Geometry:
         self.diff_code_rate = field(diff, 63, 32)
 
 
-def config_a_word(rover_offset, g2_start, first_nav_word):
-    return wrap(rover_offset, PHASE_BITS) << 16 | wrap(g2_start, 10) << 6 | wrap(first_nav_word, 4) << 2
+def config_a_word(rover_offset, first_nav_word):
+    return wrap(rover_offset, PHASE_BITS) << 16 | wrap(first_nav_word, 4) << 2
 
 
 def code_state_word(g1, g2, fraction, period, nav_bit, enable=0):
@@ -425,7 +425,6 @@ class Pair:
         self.diff_code_rate = 0
         self.base_code = CodeGenerator()
         self.rover_code = CodeGenerator()
-        self.g2_start = 0
 
         # Slips
         self.ambiguity = 0
@@ -526,7 +525,6 @@ class Pair:
         if take_config:
             word_a, word_b, word_c = self.config
             self.rover_offset = field(word_a, 63, 16)
-            self.g2_start = field(word_a, 15, 6)
             self.base_code.load(word_b)
             self.rover_code.load(word_c)
             self.ambiguity = 0
