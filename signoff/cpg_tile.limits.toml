@@ -21,3 +21,8 @@ name = "clk_sample"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: the die that 60% utilization gives the frozen tile
+[[goal]]
+figure = "die_area_um2"
+max = 635000.0

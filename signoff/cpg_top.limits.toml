@@ -85,3 +85,8 @@ max = 5.0
 [[goal]]
 figure = "bench_phase_to_output_cycles"     # phase register to dac_data
 max = 12.0
+
+# Outline at RTL freeze: the die that 62% utilization gives the frozen top, under the 7 mm2 limit
+[[goal]]
+figure = "die_area_um2"
+max = 5580000.0
