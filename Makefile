@@ -59,7 +59,8 @@ $(eval $(call stage,cpg_tile,tile,report,summary.txt,$(tile)/place/placed.odb,fl
 $(eval $(call stage,cpg_tile,tile,cts,cts.odb,$(tile)/place/placed.odb,flow/cts.tcl flow/check_trees.tcl))
 $(eval $(call stage,cpg_tile,tile,groute,groute.odb,$(tile)/cts/cts.odb,flow/global_route.tcl))
 $(eval $(call stage,cpg_tile,tile,route,route.odb,$(tile)/groute/groute.odb,flow/detail_route.tcl))
-$(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/route/route.odb,flow/final.tcl))
+$(eval $(call stage,cpg_tile,tile,eco,eco.odb,$(tile)/route/route.odb,flow/eco.tcl flow/extract.tcl))
+$(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/eco/eco.odb,flow/final.tcl))
 
 # Top stages
 top := $(BUILD)/cpg_top
@@ -76,7 +77,8 @@ $(eval $(call stage,cpg_top,top,report,summary.txt,$(top)/place/placed.odb,flow/
 $(eval $(call stage,cpg_top,top,cts,cts.odb,$(top)/place/placed.odb,flow/cts.tcl flow/check_trees.tcl))
 $(eval $(call stage,cpg_top,top,groute,groute.odb,$(top)/cts/cts.odb,flow/global_route.tcl))
 $(eval $(call stage,cpg_top,top,route,route.odb,$(top)/groute/groute.odb,flow/detail_route.tcl))
-$(eval $(call stage,cpg_top,top,final,final.odb,$(top)/route/route.odb,flow/final.tcl))
+$(eval $(call stage,cpg_top,top,eco,eco.odb,$(top)/route/route.odb,flow/eco.tcl flow/extract.tcl))
+$(eval $(call stage,cpg_top,top,final,final.odb,$(top)/eco/eco.odb,flow/final.tcl))
 
 # GDS, merged from the DEF and the layouts of the cells, SRAMs and tiles
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -234,7 +236,8 @@ utilization: $(tile)/$(UTILIZATION_DB) $(top)/$(UTILIZATION_DB)
 	$(call utilization_run,cpg_top) || status=1; \
 	exit $$status
 
-# Flat timing of the top with each tile's netlist and parasitics in place.
+# Flat timing of the top with each tile's netlist and parasitics in place,
+# and the hold that a tile loses there against its own timing.
 # FLAT_TOP and FLAT_TILE name each level's netlist and SPEF files without
 # their endings; FLAT_CLOCKS=ideal times a design without clock trees.
 FLAT_TOP ?= $(BUILD)/cpg_top/views/cpg_top
@@ -254,6 +257,9 @@ flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corne
 	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_OUT=$(FLAT_OUT) FLOW_TOP=$(FLAT_TOP) FLOW_TILE=$(FLAT_TILE) \
 	      FLOW_CLOCKS=$(FLAT_CLOCKS) $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep '^flat: .* wns ' $$log || tail -n 5 $$log; \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_OUT=$(FLAT_OUT) FLOW_TILE=$(FLAT_TILE) \
+	      $(PNR_RUN) flow/tile_in_place.tcl >> $$log 2>&1 || status=1; \
+	    grep '^tile in place: .* loss ' $$log || tail -n 5 $$log; \
 	  done; \
 	done; \
 	exit $$status

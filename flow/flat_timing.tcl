@@ -69,6 +69,23 @@ set edges [get_pins -of_objects [get_cells $tiles]]
 report_checks -path_delay max -through $edges -group_path_count 10 -digits 3 > $reports/${name}_edge_setup.rpt
 report_checks -path_delay min -through $edges -group_path_count 10 -digits 3 > $reports/${name}_edge_hold.rpt
 
+# List the worst hold endpoints inside the tiles
+# The tile's own timing compares each with its slack alone, which gives the
+# hold margin that the tile's flow must keep.
+set tile_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[lsearch -exact $tiles [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+    lappend tile_pins $pin
+  }
+}
+set file [open $reports/${name}_tile_hold.txt w]
+foreach path [find_timing_paths -path_delay min -to $tile_pins -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_full_name [get_property $path endpoint]]
+  puts $file [format "%s %s %.4f" [lindex [split $pin /] 0] [join [lrange [split $pin /] 1 end] /] \
+    [get_property $path slack]]
+}
+close $file
+
 # Judge setup at the slow corner and hold at both
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set setup_total [expr {[sta::total_negative_slack_cmd max] * 1e9}]

@@ -22,12 +22,24 @@ def pending_keys():
 def read_level(level):
     """Router violations, antennas and slack figures of one routed level."""
     log = Path(f"build/{level}/route/route.log")
+    eco_log = Path(f"build/{level}/eco/eco.log")
     summary = Path(f"build/{level}/final/summary.txt")
-    if not log.exists() or not summary.exists():
-        raise RuntimeError(f"{level}: {log} or {summary} is missing")
-    found = re.findall(r"detailed route: (\d+) violations, (\d+) antenna violations", log.read_text())
+    for path in (log, eco_log, summary):
+        if not path.exists():
+            raise RuntimeError(f"{level}: {path} is missing")
+    pattern = r"detailed route: (\d+) violations, (\d+) antenna violations"
+    found = re.findall(pattern, log.read_text())
     if not found:
         raise RuntimeError(f"{level}: no violation count in {log}")
+    # Take the ECO's count where it routed again
+    eco_text = eco_log.read_text()
+    if re.search(r"^eco: nothing to repair", eco_text, re.M):
+        print(f"{level}: the ECO stage passed the routed layout on unchanged")
+    else:
+        found = re.findall(pattern, eco_text)
+        if not found:
+            raise RuntimeError(f"{level}: {eco_log} holds neither a violation count nor 'nothing to repair'")
+        print(f"{level}: the ECO stage routed again, its counts stand")
     figures = {"router_violations": int(found[-1][0]), "router_antennas": int(found[-1][1])}
     for line in summary.read_text().splitlines():
         name, value = line.split()

@@ -69,6 +69,12 @@ set clock_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.05
 
+# Post-route ECO
+# Flat timing of R4's layouts showed the tile losing at most 0.1 ps of hold
+# in place against its own timing (fast corner, both modes), far inside
+# this margin.
+set eco_hold_margin 0.05
+
 # Routing
 # Metal2 and Metal3 keep a share of their tracks for the detailed router,
 # which reaches the cells' pins through them.

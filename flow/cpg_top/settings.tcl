@@ -75,6 +75,12 @@ set sram_clock_window 0.4
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Post-route ECO
+# Flat timing of R4's layouts read the top's worst hold 10 ps lower than
+# the top's own timing with the tiles' views (0.083 against 0.093 ns, fast
+# corner), and a tile in place lost at most 0.1 ps, both inside this margin.
+set eco_hold_margin 0.1
+
 # Routing
 # Metal2 and Metal3 keep a share of their tracks for the detailed router,
 # which reaches the cells' pins through them. Metal3 keeps less than in the
