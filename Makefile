@@ -212,7 +212,23 @@ handoff: views
 test:
 	bash tests/run_checks.sh
 
-# Small copies of the layout pictures for the documents (ImageMagick)
+# Sine table of the RTL against a fresh one from the reference model.
+# SINE_TABLE_FILE names the file to compare, SINE_TABLE_OUT the folder of the fresh one.
+SINE_TABLE_FILE ?= rtl/cpg_sine_table.v
+SINE_TABLE_OUT ?= $(BUILD)/sine_table
+
+.PHONY: sine-table-check
+sine-table-check:
+	@mkdir -p $(SINE_TABLE_OUT)
+	python3 model/sine_table.py > $(SINE_TABLE_OUT)/cpg_sine_table.v
+	@if diff -u $(SINE_TABLE_FILE) $(SINE_TABLE_OUT)/cpg_sine_table.v; then \
+	  echo "sine table: $(SINE_TABLE_FILE) matches the reference model"; \
+	else \
+	  echo "sine table: $(SINE_TABLE_FILE) differs from the reference model, regenerate it with python3 model/sine_table.py > rtl/cpg_sine_table.v" >&2; \
+	  exit 1; \
+	fi
+
+# Small copies of the final layout pictures for the documents (ImageMagick)
 .PHONY: doc-images
 doc-images: $(tile)/report/layout.png $(top)/report/layout.png
 	convert $(top)/report/layout.png -resize 900x -colors 64 doc/images/cpg_top_placed.png

@@ -1,4 +1,5 @@
 // Sine table
+// Generated from the reference model by python3 model/sine_table.py > rtl/cpg_sine_table.v
 
 module cpg_sine_table (
     input  wire [8:0] address,

@@ -33,6 +33,6 @@ rtl/cpg_truth_collector.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-tb/sg13g2_slgcp_1.v
+tests/cells/sg13g2_slgcp_1.v
 tb/cpg_model_pkg.sv
 tb/cpg_top_tb.sv

@@ -28,6 +28,9 @@ check() {
 # Reference model
 check model python3 -m pytest -q tests/test_model.py
 
+# Sine table of the RTL from the reference model
+check sine-table make sine-table-check
+
 # Testbench on the RTL at each level, with coverage and mutants at the top
 check bench-top signoff run signoff/cpg_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" \
     --out build/signoff/cpg_top.bench
