@@ -166,6 +166,45 @@ top-check-trees: $(top)/final/final.odb
 
 check-trees: tile-check-trees top-check-trees
 
+# Register columns of the final tile, after the clock tree, routing and ECO
+.PHONY: tile-check-registers-final
+tile-check-registers-final: $(tile)/final/final.odb
+	FLOW_LEVEL=cpg_tile FLOW_IN=$< FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/cpg_tile/check_registers.tcl
+
+# Register check on copies of a database with a register moved, two bits
+# swapped and a bit renamed, each of which it must fail, and one unchanged
+REGISTER_TEST_DB ?= $(tile)/final/final.odb
+REGISTER_TEST_OUT ?= $(tile)/register_test
+
+.PHONY: register-check-test
+register-check-test: $(REGISTER_TEST_DB)
+	@mkdir -p $(REGISTER_TEST_OUT)
+	@echo "register check test: cases from $<, logs in $(REGISTER_TEST_OUT)"
+	FLOW_LEVEL=cpg_tile FLOW_IN=$< FLOW_OUT=$(REGISTER_TEST_OUT) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) \
+	  tests/registers/make_cases.tcl > $(REGISTER_TEST_OUT)/cases.log 2>&1 || { tail -n 20 $(REGISTER_TEST_OUT)/cases.log; exit 1; }
+	@grep '^register cases: ' $(REGISTER_TEST_OUT)/cases.log
+	PNR_RUN="$(PNR_RUN)" FLOW_VIEWS=$(VIEWS) bash tests/registers/register_check_test.sh $(REGISTER_TEST_OUT)
+
+# Register placement kit of the tile for the hand-off
+# The flow's own scripts, which find their setup and plan beside them, and a
+# setup that reads the database or DEF named by FLOW_IN.
+REGISTER_KIT = $(HANDOFF)/cpg_tile/registers
+.PHONY: register-kit
+register-kit:
+	@mkdir -p $(REGISTER_KIT)
+	cp flow/cpg_tile/settings.tcl flow/cpg_tile/register_plan.tcl $(REGISTER_KIT)/
+	cp flow/cpg_tile/register_kit_setup.tcl $(REGISTER_KIT)/setup.tcl
+	sed -e 's|^source flow/setup.tcl$$|source [file join [file dirname [info script]] setup.tcl]|' \
+	  -e 's|^source flow/cpg_tile/register_plan.tcl$$|source [file join [file dirname [info script]] register_plan.tcl]|' \
+	  flow/cpg_tile/registers.tcl > $(REGISTER_KIT)/place_registers.tcl
+	sed -e 's|^source flow/setup.tcl$$|source [file join [file dirname [info script]] setup.tcl]|' \
+	  -e 's|^source flow/cpg_tile/register_plan.tcl$$|source [file join [file dirname [info script]] register_plan.tcl]|' \
+	  flow/cpg_tile/check_registers.tcl > $(REGISTER_KIT)/check_registers.tcl
+	@if grep -l '^source flow/' $(REGISTER_KIT)/*.tcl; then \
+	  echo "register kit: a script still sources the flow" >&2; exit 1; \
+	fi
+	@echo "register kit: $(REGISTER_KIT)"
+
 # Levels and the whole flow
 .PHONY: place report check route gds views tile-gds top-gds FORCE
 tile-report: $(tile)/report/layout.png

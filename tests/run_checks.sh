@@ -51,6 +51,8 @@ check pictures make report
 # Clock trees, routing, GDS and the tile's views
 check routing make route gds views
 check clock-trees make check-trees
+check registers-final make tile-check-registers-final
+check register-check-test make register-check-test
 check routed-layout python3 tests/check_route.py
 check scan-shift make scan-check
 

@@ -7,10 +7,29 @@ set row_height [$site getHeight]
 set passed 0
 set failed 0
 
+# Take each register's width from its ports or its widest pair
+# The plan is read from the names in the database, so a flop that repair
+# renamed would drop out of it unnoticed if it were the top bit.
+set widths {}
+foreach {register bus} $sum_registers {
+  dict set widths $register [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] $bus\\\[*]]
+}
+foreach column [lsort -unique [lmap entry $plan {lindex $entry 1}]] {
+  set register [lindex [split $column .] end]
+  set bits [llength [lsearch -all -exact -index 1 $plan $column]]
+  if {![dict exists $widths $register] || [dict get $widths $register] < $bits} {
+    dict set widths $register $bits
+  }
+}
+
 # Hold each column to its plan, bit by bit
 foreach column [lsort -unique [lmap entry $plan {lindex $entry 1}]] {
   set entries [lsort -integer -index 2 [lsearch -all -inline -exact -index 1 $plan $column]]
   set faults {}
+  set width [dict get $widths [lindex [split $column .] end]]
+  if {[llength $entries] != $width} {
+    lappend faults "[llength $entries] bits found, $width expected"
+  }
   set previous_y ""
   set expected_bit 0
   foreach entry $entries {
