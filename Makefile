@@ -12,7 +12,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS := $(BUILD)/cpg_tile/views
 CORNERS := slow typ fast
-SPEF_CORNERS := slow fast
+SPEF_CORNERS := slow typ fast
 
 # A step is redone only when the content of its inputs changes. Their hashes
 # go into a stamp file, which is rewritten only when they differ from the last.
@@ -130,6 +130,60 @@ endef
 $(eval $(call views,cpg_tile,tile))
 $(eval $(call views,cpg_top,top))
 
+# Hand-off constraints of each level and mode, with the budgets resolved on the
+# routed level and the level's own slack beside them, one session a corner.
+# SDC_OUT chooses the folder that holds LEVEL/sdc/.
+SDC_OUT ?= $(BUILD)
+SDC_MODES ?= func shift
+SDC_CORNERS := slow fast
+
+define sdc
+$(call stamp,$(SDC_OUT)/$1/sdc/inputs.sha256,$(BUILD)/$1/final/final.odb flow/write_sdc.tcl \
+  /opt/signoff/sdc.tcl $(call level_inputs,$1))
+
+$(foreach mode,$(SDC_MODES),$(SDC_OUT)/$1/sdc/$1_$(mode).sdc) &: $(SDC_OUT)/$1/sdc/inputs.sha256
+	for mode in $(SDC_MODES); do \
+	  rm -f $$(@D)/$1_$$$${mode}_slack.txt $$(@D)/$1_$$$${mode}_*_arrival.txt; \
+	  for corner in $(SDC_CORNERS); do \
+	    echo "$1: $$$$mode constraints at the $$$$corner corner, log in $$(@D)/sdc_$$$${mode}_$$$$corner.log"; \
+	    FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/final/final.odb FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner \
+	      FLOW_SDC_CORNERS="$(SDC_CORNERS)" FLOW_OUT=$$(@D) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/write_sdc.tcl 2>&1 \
+	      | tee $$(@D)/sdc_$$$${mode}_$$$$corner.log || exit 1; \
+	  done; \
+	done
+
+.PHONY: $2-sdc
+$2-sdc: $(foreach mode,$(SDC_MODES),$(SDC_OUT)/$1/sdc/$1_$(mode).sdc)
+endef
+$(eval $(call sdc,cpg_tile,tile))
+$(eval $(call sdc,cpg_top,top))
+
+# Check of the written constraints in a clean session on each level's netlist,
+# Liberty and parasitics, against the level's own slack. SDC_CHECK_SDC,
+# SDC_CHECK_SLACK, SDC_CHECK_VIEWS and SDC_CHECK_LOGS name the folders, with %
+# for the level, so that a hand-off folder can be checked too.
+SDC_LEVELS ?= $(LEVELS)
+SDC_CHECK_SDC ?= $(SDC_OUT)/%/sdc
+SDC_CHECK_SLACK ?= $(SDC_OUT)/%/sdc
+SDC_CHECK_VIEWS ?= $(BUILD)/%/views
+SDC_CHECK_LOGS ?= $(SDC_OUT)/%/sdc
+sdc_check_run = CHECK_LEVEL=$1 CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_SDC=$(subst %,$1,$(SDC_CHECK_SDC)) \
+  CHECK_SLACK=$(subst %,$1,$(SDC_CHECK_SLACK)) CHECK_VIEWS=$(subst %,$1,$(SDC_CHECK_VIEWS)) \
+  CHECK_TILE=$(subst %,cpg_tile,$(SDC_CHECK_VIEWS)) $(PNR_RUN) tests/handoff/check_sdc.tcl
+
+.PHONY: sdc sdc-check
+sdc: tile-sdc top-sdc
+
+sdc-check:
+	@status=0; \
+	$(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS), \
+	  log=$(subst %,$(level),$(SDC_CHECK_LOGS))/check_$(mode)_$(corner).log; \
+	  mkdir -p $$(dirname $$log); \
+	  $(call sdc_check_run,$(level),$(mode),$(corner)) > $$log 2>&1 || status=1; \
+	  grep -e '^sdc check: .*: pass$$' -e '^sdc check: .*: FAIL$$' $$log \
+	    || { echo "sdc check: $(level) $(mode) $(corner): no verdict in $$log: FAIL"; status=1; };))) \
+	exit $$status
+
 # Layout pictures, drawn from the placed DEF
 define picture
 $(call stamp,$(BUILD)/$1/report/picture.sha256,$(BUILD)/$1/place/placed.odb flow/picture.tcl flow/$1/settings.tcl \
@@ -234,17 +288,36 @@ signoff: gds views
 	exit $$status
 
 # Hand-off views of each level
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: views
-	for level in $(LEVELS); do \
+# Each level's folder is cleared and filled from its views and its
+# stand-alone constraints. The manifest gives every file's hash, the commit
+# and the sign-off run, which SIGNOFF_RUN can name (R5, for example).
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(BUILD)/handoff_check
+SIGNOFF_RUN ?=
+handoff_views = $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef \
+  $(BUILD)/$$level/views/$$level.v $(foreach corner,$(CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
+  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).spef) \
+  $(SDC_OUT)/$$level/sdc/$${level}_func.sdc $(SDC_OUT)/$$level/sdc/$${level}_shift.sdc
+
+.PHONY: handoff handoff-check
+handoff: views sdc
+	@for level in $(LEVELS); do \
+	  echo "handoff: clearing $(HANDOFF)/$$level"; \
 	  rm -rf $(HANDOFF)/$$level; \
-	  mkdir -p $(HANDOFF)/$$level/constraints; \
-	  cp $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
-	    $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_* $(HANDOFF)/$$level/constraints/; \
-	  echo "handoff: $$level in $(HANDOFF)/$$level"; \
+	  mkdir -p $(HANDOFF)/$$level; \
 	done
+	@echo "handoff: register kit into $(HANDOFF)/cpg_tile/registers"
+	$(MAKE) --no-print-directory register-kit HANDOFF=$(HANDOFF)
+	@for level in $(LEVELS); do \
+	  echo "handoff: $$level views and constraints into $(HANDOFF)/$$level"; \
+	  cp $(handoff_views) $(HANDOFF)/$$level/ || exit 1; \
+	done
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff --run "$(SIGNOFF_RUN)" $(LEVELS)
+
+# Each level's hand-off views loaded together, one session a mode and corner
+handoff-check:
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) HANDOFF_TOOL="$(PNR_RUN)" \
+	  $(PNR_RUN) tests/handoff/check_views.tcl
 
 # Checks that CI runs
 .PHONY: test

@@ -67,6 +67,13 @@ check equivalence-routed make equiv-final
 # Flat timing of the top with the tiles' netlists and parasitics
 check flat-timing make flat-timing
 
+# Hand-off views and their stand-alone constraints, each check also seen to
+# fail on a broken copy
+check handoff-sdc make sdc sdc-check
+check handoff-sdc-fails bash tests/handoff/check_sdc_fails.sh build/handoff_tests/sdc
+check handoff make handoff handoff-check
+check handoff-fails bash tests/handoff/check_views_fails.sh build/handoff build/handoff_tests/views
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
