@@ -197,6 +197,19 @@ endef
 $(eval $(call picture,cpg_tile))
 $(eval $(call picture,cpg_top))
 
+# Pictures of the final routed layouts, for the documents
+define final_picture
+$(call stamp,$(BUILD)/$1/final/picture.sha256,$(BUILD)/$1/final/final.def flow/picture.tcl flow/$1/settings.tcl \
+  $(if $(filter cpg_top,$1),$(VIEWS)/cpg_tile.lef))
+
+$(BUILD)/$1/final/layout.png: $(BUILD)/$1/final/picture.sha256
+	@echo "$1: final layout picture"
+	FLOW_LEVEL=$1 FLOW_DEF=$(BUILD)/$1/final/final.def FLOW_VIEWS=$(VIEWS) FLOW_OUT=$$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $$(@D)/picture.log
+endef
+$(eval $(call final_picture,cpg_tile))
+$(eval $(call final_picture,cpg_top))
+
 # Floorplan, scan and register checks of the placed design
 check_run = FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/place/placed.odb FLOW_VIEWS=$(VIEWS) $(PNR_RUN) $2
 
@@ -342,9 +355,9 @@ sine-table-check:
 
 # Small copies of the final layout pictures for the documents (ImageMagick)
 .PHONY: doc-images
-doc-images: $(tile)/report/layout.png $(top)/report/layout.png
-	convert $(top)/report/layout.png -resize 900x -colors 64 doc/images/cpg_top_placed.png
-	convert $(tile)/report/layout.png -resize 400x -colors 64 doc/images/cpg_tile_placed.png
+doc-images: $(tile)/final/layout.png $(top)/final/layout.png
+	convert $(top)/final/layout.png -resize 900x -colors 64 doc/images/cpg_top_routed.png
+	convert $(tile)/final/layout.png -resize 400x -colors 64 doc/images/cpg_tile_routed.png
 
 # Scan shift through every chain of each level, on the final netlist where it
 # is newer than the stitching, else on the placed one
@@ -389,5 +402,39 @@ flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corne
 	      $(PNR_RUN) flow/tile_in_place.tcl >> $$log 2>&1 || status=1; \
 	    grep '^tile in place: .* loss ' $$log || tail -n 5 $$log; \
 	  done; \
+	done; \
+	exit $$status
+
+# Clock latency at each corner and the pin and grid map of each level's
+# final database, for the integration notes. Both read the databases and
+# views as they stand and rebuild nothing.
+INTEGRATION_OUT ?= $(BUILD)/integration
+
+.PHONY: clock-report pin-report
+clock-report:
+	@mkdir -p $(INTEGRATION_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  for corner in $(CORNERS); do \
+	    log=$(INTEGRATION_OUT)/clocks_$${level}_$$corner.log; \
+	    echo "clock report: $$level at the $$corner corner, log in $$log"; \
+	    FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/final/final.odb FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$$corner \
+	      FLOW_OUT=$(INTEGRATION_OUT) $(PNR_RUN) flow/clock_report.tcl > $$log 2>&1 \
+	      || { status=1; tail -n 5 $$log; }; \
+	    grep '^clocks: ' $$log || true; \
+	  done; \
+	done; \
+	exit $$status
+
+pin-report:
+	@mkdir -p $(INTEGRATION_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  log=$(INTEGRATION_OUT)/pins_$$level.log; \
+	  echo "pin report: $$level, log in $$log"; \
+	  FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/final/final.odb FLOW_VIEWS=$(VIEWS) \
+	    FLOW_OUT=$(INTEGRATION_OUT) $(PNR_RUN) flow/pin_report.tcl > $$log 2>&1 \
+	    || { status=1; tail -n 5 $$log; }; \
+	  grep '^pins: ' $$log || true; \
 	done; \
 	exit $$status
