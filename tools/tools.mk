@@ -110,3 +110,25 @@ reset-x:
 	@echo "four-state reset run of cpg_top from $(RESET_X_RTL)/, log in build/cpg_top/reset_x/reset_x.log"
 	$(SIM_RUN) -f tests/reset/reset_x.f +incdir+$(RESET_X_RTL) $(wildcard $(RESET_X_RTL)/*.v) \
 	  --top reset_x_tb --seed $(RESET_X_SEED) 2>&1 | tee build/cpg_top/reset_x/reset_x.log
+
+# First transfer at each port after each reset, on the RTL, at a few phases
+# of clk_fabric against clk_sample. RESET_FIRST_OUT names the logs' folder,
+# RESET_FIRST_RTL a changed copy of rtl/, RESET_FIRST_LIST the bench's files.
+RESET_FIRST_OUT ?= build/cpg_top/reset_first
+RESET_FIRST_RTL ?= rtl
+RESET_FIRST_LIST ?= tests/reset/first_transfer.f
+RESET_FIRST_OFFSETS ?= 1.7 4.2 6.7 9.2
+
+.PHONY: reset-first-transfer
+reset-first-transfer:
+	@mkdir -p $(RESET_FIRST_OUT)
+	@status=0; \
+	for offset in $(RESET_FIRST_OFFSETS); do \
+	  log=$(RESET_FIRST_OUT)/first_transfer_$$offset.log; \
+	  echo "first transfers after each reset from $(RESET_FIRST_RTL)/, clk_fabric $$offset ns after clk_sample, log in $$log"; \
+	  $(SIM_RUN) -f $(RESET_FIRST_LIST) +incdir+$(RESET_FIRST_RTL) $(wildcard $(RESET_FIRST_RTL)/*.v) \
+	    --top first_transfer_tb --seed 1 -GFABRIC_START=$$offset > $$log 2>&1 || status=1; \
+	  grep -e ' first ' -e 'FAIL' -e 'ERROR' $$log || status=1; \
+	  grep -q 'every figure as specified' $$log || status=1; \
+	done; \
+	exit $$status
