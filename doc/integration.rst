@@ -1,9 +1,18 @@
 Petrel-CPG integration notes
 ============================
 
-These notes tell you how to place Petrel-CPG in the chip. The ports and their behaviour
-are in Petrel-CPG interface, and the plan behind the numbers is in Petrel-CPG
-specification.
+.. |run| replace:: R4 (commit cb86084)
+
+Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
+hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
+macro, give it ``clk_sample`` at the east edge and ``clk_fabric`` at the west, and feed
+its supply over its TopMetal2 straps. The ports and their behaviour are in Petrel-CPG
+interface, and the plan behind the numbers is in Petrel-CPG specification.
+
+Every measured figure on this page comes from run |run|, on the final databases of both
+levels. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
+grid figures again from the databases in ``build/``, one file a level and corner in
+``DIR``. The IR-drop and antenna figures are sign-off's, recorded in the run's record.
 
 Hand-off views
 --------------
@@ -17,7 +26,7 @@ Hand-off views
      - ``cpg_top``
      - ``cpg_tile``
    * - layout
-     - GDS with the tiles merged
+     - GDS with the tiles and SRAMs merged
      - GDS
    * - abstract
      - LEF
@@ -29,30 +38,229 @@ Hand-off views
      - Verilog, with ``cpg_tile`` as a cell
      - Verilog
    * - parasitics
-     - SPEF at the slow and fast corners
-     - SPEF at the slow and fast corners
+     - SPEF at the slow, typical and fast corners
+     - SPEF at the slow, typical and fast corners
    * - constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - stand-alone SDC for ``func`` and ``shift``
+     - stand-alone SDC for ``func`` and ``shift``
+   * - register placement
+     -
+     - the placement script of the register columns and its check
 
-The placement script that puts the accumulator, rover-offset and partial-sum registers in
-their columns, and its check, are part of the tile's flow.
+The Liberty arcs count from the clock pins and include each level's own clock tree, so
+your chip timing sees the insertion delays below without further input. The slow and
+fast SPEF scale the capacitance of the kit's nominal extraction by 1.12 and 0.88. The
+placement script puts the accumulator, rover-offset and partial-sum registers of the
+tile in their columns, and its check shows every bit within one row of its site, in
+order.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``clk_sample`` enters at the east edge and ``clk_fabric`` at the west. They are
-asynchronous, and the block needs no phase relation between them. Both resets are
-asynchronous and active low. You may assert either alone: the other domain keeps
-running and the block restores packet framing on both streams. Hold a reset for at least
-three cycles of the slower clock, so that both synchronizers see it.
+The outline of ``cpg_top`` is 3298.56 x 1674.54 um (5.52 mm2), with the core from
+(20.16, 22.68) to (3278.40, 1651.86) um. The LEF blocks every layer from Metal1 to
+TopMetal2 over the whole outline, so your routing must stay off it except at the pins.
+Every signal pin is on Metal3, on the west or east edge, below the tile row. The table
+gives each group's span along its edge, from the outline's south-west corner, as
+measured in |run|.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-Every budgeted port has a register at its pin, and every budget counts from the mean
-clock arrival at the port registers. The clock you deliver to the DAC interface block
-must therefore match that arrival within the skew of the block's own tree.
+   * - group
+     - ports
+     - edge
+     - layer
+     - span (y, um)
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]`` (82)
+     - west
+     - Metal3
+     - 346.08 to 414.12
+   * - host input stream
+     - ``s_axis_*`` (35)
+     - west
+     - Metal3
+     - 425.04 to 453.60
+   * - host output stream
+     - ``m_axis_*`` (35)
+     - west
+     - Metal3
+     - 620.76 to 649.32
+   * - west control
+     - ``epoch_pulse``, ``clk_fabric``, ``rst_fabric_n``, ``rst_sample_n``
+     - west
+     - Metal3
+     - 778.68 to 781.20
+   * - DAC output
+     - ``dac_data[63:0]``, ``dac_valid`` (65)
+     - east
+     - Metal3
+     - 679.56 to 733.32
+   * - east control
+     - ``dac_enable``, ``clk_sample``
+     - east
+     - Metal3
+     - 775.32 to 776.16
+
+The tile is 749.28 x 839.16 um and stands four times in R0 along the north edge of the
+top. Its LEF blocks Metal1 to Metal5, and all of its pins are on Metal2 on its south
+edge, in these spans of x measured from its own origin in |run|.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - span (x, um)
+   * - parameter bus
+     - ``par_*`` (72)
+     - 112.32 to 180.48
+   * - epoch, clock, reset, pair status
+     - ``epoch_*``, ``clk_sample``, ``rst_sample_n``, ``slip_free``, ``pair_enabled`` (8)
+     - 196.80 to 203.52
+   * - truth
+     - ``truth_*`` (68)
+     - 309.12 to 373.44
+   * - navigation
+     - ``nav_req_*``, ``nav_rsp_*`` (48)
+     - 409.92 to 455.04
+   * - partial sums
+     - ``psum_base_i``, ``psum_base_q``, ``psum_rover_i``, ``psum_rover_q`` (19 each)
+     - 499.20 to 516.48, 550.08 to 567.36, 627.84 to 645.12, 678.72 to 696.00
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
+     - 700.80 to 717.12
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply pins are the
+TopMetal2 straps of its grid, which run east-west over the whole outline (x from 3.66 to
+3294.90 um). You must connect every one of them, at the west edge, the east edge or both,
+with chip straps of at least the same width on the same centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - first centre, ``VDD`` and ``VSS``
+     - role
+   * - TopMetal2
+     - horizontal
+     - 2.2 um
+     - 75.6 um
+     - y 98.28 and 60.48 um
+     - supply pins, 21 ``VDD`` and 22 ``VSS``
+   * - TopMetal2
+     - horizontal
+     - 5.0 um
+     - ring
+     - y 8.68 and 1665.86 um, and 15.68 and 1658.86 um
+     - supply pins, two of each net
+   * - TopMetal1
+     - vertical
+     - 2.2 um
+     - 75.6 um
+     - x 95.76 and 57.96 um
+     - grid under the pins, 43 straps of each net, and a 5 um ring
+   * - Metal5
+     - horizontal
+     - 2.2 um
+     - 12.0 um
+     - over each SRAM
+     - joins the SRAMs' Metal4 supply pins to TopMetal1
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 7.56 um
+     - cell rows
+     - standard-cell rails
+
+Each SRAM has three supply pins on Metal4: ``VDD!`` and ``VDDARRAY!`` are both joined to
+``VDD`` and ``VSS!`` to ``VSS`` inside the block, so the arrays need no supply of their
+own. The tile carries its own grid of Metal4 and Metal5 straps (2.2 um wide, 75.6 um
+pitch) over Metal1 rails, and its supply pins are its ten ``VDD`` and eleven ``VSS``
+Metal5 straps, which the top joins from TopMetal1. These figures were measured in |run|.
+
+Sign-off ran the static IR drop of each level with ideal supplies on that level's
+supply pins. The drops of the levels add, and your chip's own drop from its supply to the
+TopMetal2 pins adds on top of them. The sum must stay within 3% per rail. The
+specification allows each level 1.5%, and with the drops measured in |run| you have the
+rest of the 3% for your chip's drop to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``cpg_tile``
+     - ``cpg_top``
+     - both levels
+     - left for your chip
+   * - ``VDD``
+     - 0.197% (2.37 mV)
+     - 0.469% (5.63 mV)
+     - 0.67%
+     - 2.33%
+   * - ``VSS``
+     - 0.120% (1.44 mV)
+     - 0.411% (4.93 mV)
+     - 0.53%
+     - 2.47%
+
+Clocks
+------
+
+``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
+needs no phase relation between them. Each has its own tree. The top's ``clk_sample``
+tree drives the top's registers, the SRAM clock pins, which it drives early to ease the
+macros' input hold (0.73 ns ahead of the registers' mean at the slow corner), and the four
+tile clock pins, which it drives early by the tile's own insertion delay. The table gives the latency from the clock pin of the
+level at each corner, in ns, as ``make clock-report`` measured it in |run|. A pin's
+latency is taken midway between its early and late arrival with the 5% derates, and skew
+is the maximum less the minimum over the registers. Clock gates and macros are not
+counted as registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock, sinks
+     - slow (min, mean, max, skew)
+     - typical
+     - fast
+   * - ``cpg_top``, ``clk_sample``, 3557 registers
+     - 3.302, 3.359, 3.468, 0.166
+     - 2.085, 2.120, 2.189, 0.103
+     - 1.436, 1.458, 1.503, 0.067
+   * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
+     - 2.553 to 2.696
+     - 1.612 to 1.706
+     - 1.109 to 1.178
+   * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
+     - 1.939 to 1.983
+     - 1.230 to 1.269
+     - 0.850 to 0.888
+   * - ``cpg_top``, ``clk_fabric``, 417 registers
+     - 0.979, 0.986, 0.994, 0.015
+     - 0.622, 0.630, 0.638, 0.016
+     - 0.431, 0.438, 0.446, 0.015
+   * - ``cpg_tile``, ``clk_sample``, 3359 registers
+     - 1.438, 1.460, 1.484, 0.046
+     - 0.902, 0.922, 0.938, 0.036
+     - 0.608, 0.623, 0.637, 0.029
+
+The registers inside a tile are therefore reached about 3.41 ns (slow), 2.17 ns (typical)
+and 1.49 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
+and the tile's own mean.
+
+Every port budget counts from the mean latency of the port's clock over the registers of
+the level, not from the clock pin. The SDC names as its reference the register nearest
+that mean at every corner. The port registers are held close to the mean, and in |run|
+the DAC output registers are 57 to 17 ps early at the slow corner and the
+``dac_enable`` and ``epoch_pulse`` registers 25 and 19 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -60,32 +268,215 @@ must therefore match that arrival within the skew of the block's own tree.
    * - ports
      - edge
      - clock
-     - outside delay
-   * - ``dac_data``, ``dac_valid``, ``dac_enable``
+     - outside delay, from the mean latency
+     - inside budget
+   * - ``dac_data``, ``dac_valid``
      - east
      - ``clk_sample``
-     - 4.333 ns in and out (65% of the period)
+     - 4.333 ns out (65% of the period)
+     - 2.13 ns
+   * - ``dac_enable``
+     - east
+     - ``clk_sample``
+     - 4.333 ns in
+     - 2.13 ns
    * - ``s_axis_*``, ``m_axis_*``
      - west
      - ``clk_fabric``
      - 4.5 ns in and out
+     - 5.2 ns
    * - ``epoch_pulse``
      - west
      - ``clk_sample``
      - 3.3 ns in
+     - 3.17 ns
+
+This asks that the clock you deliver to the DAC interface block arrives at that block's
+registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
+from the edge at the ``clk_sample`` pin, that is 3.36 ns at the slow corner, 2.12 ns at
+the typical and 1.46 ns at the fast. Because the latency spans 1.9 ns across the corners,
+balance the DAC interface block's clock against the block's insertion delay at every
+corner, for example by timing the link with the Liberty views, rather than with one fixed
+delay. Any difference comes out of the 4.333 ns. A DAC clock that arrives early by d
+takes d from the time for ``dac_data`` to reach the DAC registers and from the hold
+margin of ``dac_enable``. A DAC clock that arrives late by d takes d from the time for
+``dac_enable`` and from the hold margin of ``dac_data``.
 
 Drive each input from a cell as strong as ``sg13g2_buf_4`` at most, and load each output
-with no more than 20 fF.
+with no more than 20 fF. These are the conditions under which the budgets were signed
+off.
+
+Resets
+------
+
+Both resets are asynchronous and active low, one for each clock domain, and you may
+assert either alone. What each does is in Petrel-CPG interface, section Resets. Each
+reset clears its own domain at once and is released through a two-stage synchronizer
+(``cpg_reset_sync``). Each reset pin is also sampled by a two-stage synchronizer in the
+other domain, which sets that domain's peer-reset flag.
+
+Keep both clocks running while a reset is low, and hold each reset low for at least
+three cycles of the slower clock, so that the peer-reset flag of the other domain sees
+it. That is 30 ns in functional use and 120 ns with both clocks at 25 MHz. At power-up,
+assert both resets together.
+
+Counting the rising edges of the port's own clock after the reset pin rises, with edge 1
+the first edge that samples the pin high, each port takes or offers its first transfer on
+the edge given here. A transfer is counted on the edge that samples it, so a valid or
+ready that rises after edge n gives edge n+1. ``make reset-first-transfer`` measured these
+figures on the RTL. It releases each reset a quarter ``clk_sample`` period after a
+``clk_sample`` edge and at least 2 ns from any ``clk_fabric`` edge, so that every count is
+exact, and it repeats the run with ``clk_fabric`` starting 1.7, 4.2, 6.7 and 9.2 ns after
+``clk_sample``. All four phases gave the same figures. The run fails if any figure
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - transfer counted
+     - ``rst_fabric_n`` alone
+     - ``rst_sample_n`` alone
+     - both together
+   * - ``s_axis``
+     - ``clk_fabric``
+     - first word taken, with ``s_axis_tvalid`` high from the release on
+     - 4
+     - 4
+     - 4
+   * - ``m_axis``
+     - ``clk_fabric``
+     - first word of the status packet that answers a one-word ``READ_STATUS``
+       presented from the release on, with ``m_axis_tready`` held at 1
+     - 17
+     - 17
+     - 17
+   * - ``dac_valid``
+     - ``clk_sample``
+     - first edge that samples ``dac_valid`` high, with ``dac_enable`` held at 1
+     - 1, and 1 on every edge of the reset
+     - 5
+     - 5
+   * - ``epoch_pulse``
+     - ``clk_sample``
+     - edge that samples the pulse of the first epoch that gets a truth record, for a
+       pulse one cycle long
+     - 1
+     - 4
+     - 4
+
+In every case ``s_axis_tready`` rises after edge 3. After a sample-domain reset this
+holds when the reset cut no packet, because the rest of a cut packet is taken and
+discarded first. The ``m_axis`` figure covers the whole path of a request, through
+``s_axis``, both clock crossings and the decoder, at 150 MHz and 100 MHz.
+
+After ``rst_fabric_n`` alone the sample domain runs on. ``dac_valid`` never falls and
+every pulse is an epoch. A pulse that the last edge before the release samples still
+starts an epoch, but its truth record is dropped because the peer-reset flag is still
+set. A pulse on edge 1 is the first whose record is sent. After ``rst_sample_n``,
+``dac_valid`` is 1 after edge 4. A pulse that edges 0 to 3 sample high is not an epoch,
+which makes edge 4 the earliest start of the first epoch, with the pin low at edge 3.
+
+A release that falls close to an edge can be seen one edge later, which moves each of
+these transfers one edge on.
 
 Test
 ----
 
-In scan shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz.
-Chains 0 to 6 are on ``clk_sample`` and chain 7 on ``clk_fabric``; chains 8 to 39 are the
-tiles' own, eight a tile, all on ``clk_sample``. The SRAMs' BIST ports are tied off.
+Scan is full, with each chain inside one clock domain. In scan shift, set ``test_mode``
+and ``scan_en`` to 1, hold both resets at 1, and run both clocks at 25 MHz. With
+``test_mode`` at 1 every clock gate is open and each reset synchronizer passes its pin
+straight through. In functional use, tie ``test_mode`` and ``scan_en`` to 0. The scan
+ports are timed with 40% of the shift period outside the block. Chain ``c`` runs from
+``scan_in[c]`` to ``scan_out[c]``, and its lengths in |run| are these.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The top's supply enters on TopMetal2. Its share of the static IR-drop budget is 1.5%,
-and each tile's is 1.5%.
+   * - chains
+     - clock
+     - flops in each chain
+   * - 0 to 5
+     - ``clk_sample``
+     - 509
+   * - 6
+     - ``clk_sample``
+     - 503
+   * - 7
+     - ``clk_fabric``
+     - 417
+   * - 8 + 8t to 14 + 8t, tile t from 0 to 3
+     - ``clk_sample``
+     - 420
+   * - 15 + 8t
+     - ``clk_sample``
+     - 419
+
+``scan_out`` is held at 0 while ``scan_en`` is 0. The SRAMs are not on any chain.
+
+SRAM tie-offs
+-------------
+
+The six SRAMs are single-port IHP macros (RM_IHPSG13_1P_256x64_c2_bm_bist and
+RM_IHPSG13_1P_256x32_c2_bm_bist), all on ``clk_sample``. Their wrappers tie these pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - tied to
+   * - ``A_DLY``
+     - 1
+   * - ``A_BM``
+     - all ones
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all zeros
+
+No BIST port reaches the block's pins, so the SRAMs cannot be tested from the chip.
+
+Fill and density
+----------------
+
+The flow fills the gaps in the rows of both levels with plain fill cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,548 at the top and 23,804 in each tile in
+|run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
+inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
+Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
+density check must therefore cover the block's area, on the merged GDS.
+
+Antennas
+--------
+
+Sign-off's antenna check passes at both levels in |run|, with no net over a limit. At
+the top, every tile input has an antenna diode beside its pin (516 in all), because the
+check counts the tile's metal behind each pin, which the router's own check does not
+see.
+
+**Placeholder, to be replaced by the result: a stricter antenna deck for blocks with
+hardened partitions is being run on the final databases now.**
+
+Known limitations
+-----------------
+
+- The stricter antenna deck for hardened partitions has not been run on |run|.
+- The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
+  run with your chip's bumps or grid.
+- Metal density was not checked, and the block holds no metal fill.
+- At the top, DRC and LVS treat the tile and the SRAMs as black boxes. The tile passes
+  both in its own run, and the SRAMs are the kit's.
+- The top's sign-off times each tile by its Liberty view. Flat timing with the tiles'
+  netlists and parasitics (``make flat-timing``) passes at the slow and fast corners in
+  both modes.
+- ``m_axis_tready``, ``s_axis_tvalid`` and ``s_axis_tlast`` pass through logic before
+  their first registers. They meet their budgets at every corner.
+- Equivalence with the RTL is proved with ``scan_en`` and ``test_mode`` at 0. The scan
+  paths are covered by the project's shift simulation of every chain.
+- Power comes from a workload run without cell delays, so glitch power is not included.
+- In a gate-level simulation of the block, a register behind a closed clock gate clears
+  only on an edge of its reset net. Pulse both resets once before the reset that you
+  check from, as the block's own testbench does.
+- The testbench's own weak points and the surviving mutants are listed in Petrel-CPG
+  verification, sections Coverage and mutants and Known weaknesses.

@@ -40,6 +40,9 @@ check bench-tile signoff run signoff/cpg_tile.toml --only lock,design,bench -j "
 # Four-state run of the top's RTL from reset
 check reset-x make reset-x
 
+# First transfer at each port after each reset
+check reset-first-transfer make reset-first-transfer
+
 # Flow at full size
 check synthesis make synth
 check placement make place
