@@ -290,14 +290,19 @@ FORCE:
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
+	echo "strict antenna check of the top's GDS in the background, log in $(top)/antennas.log"; \
+	$(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 & antennas=$$!; \
 	for level in $(LEVELS); do \
 	  echo "sign-off of $$level, report in $(BUILD)/signoff/$$level/report.json"; \
 	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
-	for target in reset-x scan-check utilization flat-timing tile-check-registers check check-trees; do \
-	  $(MAKE) $$target || status=1; \
+	for target in reset-x reset-first-transfer scan-check utilization flat-timing tile-check-registers check check-trees \
+	  tile-check-registers-final equiv-final sdc sdc-check; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	python3 tests/check_route.py || status=1; \
+	wait $$antennas || status=1; \
+	tail -n 20 $(top)/antennas.log; \
 	exit $$status
 
 # Hand-off views of each level
@@ -404,6 +409,20 @@ flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corne
 	  done; \
 	done; \
 	exit $$status
+
+# Strict antenna check of the top's GDS, where a diode protects a gate only
+# from the metal that joins it upward. The GDS is not rebuilt here.
+# ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder.
+ANTENNA_GDS ?= $(top)/final/final.gds
+ANTENNA_CELL ?= cpg_top
+ANTENNA_OUT ?= $(top)/antennas
+ANTENNA_ALLOWED ?= 220
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: top-antennas
+top-antennas:
+	$(KLAYOUT_PYTHON) flow/antenna_strict.py --deck $(ANTENNA_DECK) --gds $(ANTENNA_GDS) --top $(ANTENNA_CELL) \
+	  --out $(ANTENNA_OUT) --allowed $(ANTENNA_ALLOWED) --threads $(THREADS)
 
 # Clock latency at each corner and the pin and grid map of each level's
 # final database, for the integration notes. Both read the databases and
