@@ -43,6 +43,11 @@ for path in (args.deck, args.gds, rules_default, rules_kit):
         fail(f"{path} is missing")
 os.makedirs(args.out, exist_ok=True)
 
+# Give the deck absolute paths
+# The deck opens its report relative to the layout's folder, so a relative
+# output folder loses the report.
+args.out = os.path.abspath(args.out)
+
 # Make the kit's deck strict
 # The kit's deck sets one diode flag for each gate from the whole net, so a
 # diode or driver that only a higher metal joins protects the lower metals
