@@ -412,17 +412,19 @@ flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corne
 
 # Strict antenna check of the top's GDS, where a diode protects a gate only
 # from the metal that joins it upward. The GDS is not rebuilt here.
-# ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder.
+# ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder,
+# and gates from ANTENNA_FLOOR up are listed, so the worst ratios show.
 ANTENNA_GDS ?= $(top)/final/final.gds
 ANTENNA_CELL ?= cpg_top
 ANTENNA_OUT ?= $(top)/antennas
 ANTENNA_ALLOWED ?= 220
+ANTENNA_FLOOR ?= 150
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
 .PHONY: top-antennas
 top-antennas:
 	$(KLAYOUT_PYTHON) flow/antenna_strict.py --deck $(ANTENNA_DECK) --gds $(ANTENNA_GDS) --top $(ANTENNA_CELL) \
-	  --out $(ANTENNA_OUT) --allowed $(ANTENNA_ALLOWED) --threads $(THREADS)
+	  --out $(ANTENNA_OUT) --allowed $(ANTENNA_ALLOWED) --floor $(ANTENNA_FLOOR) --threads $(THREADS)
 
 # Clock latency at each corner and the pin and grid map of each level's
 # final database, for the integration notes. Both read the databases and

@@ -1,6 +1,7 @@
 # Strict antenna check
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -19,6 +20,7 @@ parser.add_argument("--allowed", type=float, required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--report-only", action="store_true")
+parser.add_argument("--floor", type=float, default=None)
 args = parser.parse_args()
 
 
@@ -70,6 +72,22 @@ strict_deck = os.path.join(args.out, "antenna_strict.drc")
 with open(strict_deck, "w") as file:
     file.write(deck)
 print(f"antennas: strict deck in {strict_deck}, diodes count from {diode_area} um2", flush=True)
+
+# Lower the reported metal ratio to the floor
+# The deck reports only gates over its limit. A run-time copy of its rules
+# with the limit at the floor lists the worst gates under it too, and each
+# is still judged against the kit's own limit.
+with open(rules_default) as file:
+    rules = json.load(file)
+metal_limit = float(rules["drc_rules"]["Ant_b"])
+if args.floor is not None:
+    if not 0 < args.floor < metal_limit:
+        fail(f"the floor {args.floor:g} is not under the limit of {metal_limit:g}")
+    rules["drc_rules"]["Ant_b"] = args.floor
+    rules_default = os.path.join(args.out, "rules_floor.json")
+    with open(rules_default, "w") as file:
+        json.dump(rules, file, indent=1)
+    print(f"antennas: metal ratios reported from {args.floor:g}, judged against {metal_limit:g}", flush=True)
 
 # Run the deck, or read the report of an earlier run
 report = os.path.join(args.out, "antenna.lyrdb")
@@ -184,7 +202,11 @@ for item in database.each_item():
             unparsed += 1
             continue
     # Allow only metal ratios, the rule that the allowance names
-    verdict = "allowed" if name.startswith("Ant.b_") and ratio <= args.allowed else "fail"
+    if name.startswith("Ant.b_"):
+        limit = metal_limit
+        verdict = "under" if ratio <= metal_limit else "allowed" if ratio <= args.allowed else "fail"
+    else:
+        verdict = "fail"
     spots = placements(cell.name())
     if not spots:
         fail(f"cell {cell.name()} has no instance in {args.top}")
@@ -215,6 +237,8 @@ rows.sort(key=lambda row: (row["verdict"] == "fail", (row["ratio"] or 0) / (row[
 # Write the summary
 failing = sum(1 for row in rows if row["verdict"] == "fail")
 allowed = sum(1 for row in rows if row["verdict"] == "allowed")
+under = sum(1 for row in rows if row["verdict"] == "under")
+worst = max((row for row in rows if row["ratio"] is not None), key=lambda row: row["ratio"], default=None)
 verdict = "FAIL" if failing or unparsed else "PASS"
 lines = [
     f"Strict antenna check of {os.path.abspath(args.gds)}, cell {args.top}",
@@ -222,7 +246,10 @@ lines = [
     f"Ratios over the limit up to {args.allowed:g} may stand",
     "",
     f"{database.num_items()} markers in the report, {len(markers)} once placed in {args.top}, on {len(rows)} gate shapes",
-    f"{failing} gate shapes failing, {allowed} allowed, {unparsed} markers unparsed",
+    f"{failing} gate shapes failing, {allowed} allowed, {under} under the limit of {metal_limit:g}"
+    + (f" and over the floor of {args.floor:g}" if args.floor is not None else "") + f", {unparsed} markers unparsed",
+    "worst metal ratio " + (f"{worst['ratio']:.1f} at ({worst['x']:.3f}, {worst['y']:.3f}) um in {worst['cell']}"
+                            if worst else "none reported"),
     "",
     f"{'x (um)':>10} {'y (um)':>10}  {'cell':<16} {'rule':<6} {'first over':<10} {'worst at':<10} {'ratio':>8} {'limit':>7}  verdict",
 ]
@@ -235,6 +262,11 @@ lines += ["", f"antennas: {verdict}"]
 summary = os.path.join(args.out, "summary.txt")
 with open(summary, "w") as file:
     file.write("\n".join(lines) + "\n")
-print("\n".join(lines), flush=True)
+# Print the head of the summary, which lists every gate shape
+shown = 12 + 40
+print("\n".join(lines[:shown]), flush=True)
+if len(lines) > shown + 2:
+    print(f"antennas: {len(lines) - shown - 2} more gate shapes in the summary", flush=True)
+    print("\n".join(lines[-1:]), flush=True)
 print(f"antennas: summary in {summary}", flush=True)
 sys.exit(1 if verdict == "FAIL" else 0)
