@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R4 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,27 @@ the table, and the sign-off command's output of R4 is in ``runs/signoff/``.
      - 0
      - 5.524
 
+   * - R5
+     - 54130ac
+     - tile, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +1.032
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R5
+     - 54130ac
+     - top, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.548
+     - 0
+     - +0.111 (fast)
+     - 3 gcell edges one track over the derated capacity, none over the tracks
+     - 0
+     - 5.524
+
 Records:
 
 .. toctree::
@@ -110,3 +131,4 @@ Records:
    r2_two_pairs
    r3_reset_and_scan_budgets
    r4_routing_and_signoff
+   r5_release_candidate

@@ -19,16 +19,16 @@ cpg_top,bench_epoch_latency_cycles,4
 cpg_top,bench_epoch_update_cycles_per_pair,4
 cpg_top,bench_output_words_per_cycle,1
 cpg_top,bench_phase_to_output_cycles,11
-cpg_top,cell_area_um2,413215
+cpg_top,cell_area_um2,413382
 cpg_top,core_area_um2,5.30826e+06
 cpg_top,die_area_um2,5.52357e+06
 cpg_top,excepted_endpoints,2030
 cpg_top,exceptions,13
-cpg_top,hold_slack_ns,0.091341
+cpg_top,hold_slack_ns,0.110566
 cpg_top,max_delays_ns,46.667
 cpg_top,period_ns,6.667
-cpg_top,power_mw,190.079
-cpg_top,setup_slack_ns,0.647285
+cpg_top,power_mw,190.081
+cpg_top,setup_slack_ns,0.54811
 cpg_top,synth_cells,14374
 cpg_top,timed_endpoints,19480
-cpg_top,wire_length_um,2.50431e+06
+cpg_top,wire_length_um,2.50446e+06

@@ -7,11 +7,11 @@ ramps on the rover, and truth records to the host at every epoch. Four hardened 
 two pairs each sit in a row along the north edge of the top, which holds the host links,
 the control units, the combiner and six SRAMs.
 
-![cpg_top after placement: four tiles along the north edge, SRAMs along the south](doc/images/cpg_top_placed.png)
+![cpg_top routed: four tiles along the north edge, SRAMs along the south](doc/images/cpg_top_routed.png)
 
-The picture is `cpg_top` after detailed placement, drawn by `flow/picture.tcl` and
+The picture is the final routed `cpg_top` of R5, drawn by `flow/picture.tcl` and
 reduced by `make doc-images`. Both levels are signed off: the installed `signoff` command
-gives SIGNOFF PASS for `cpg_tile` and for `cpg_top` in run R4 (commit cb86084), and the
+gives SIGNOFF PASS for `cpg_tile` and for `cpg_top` in run R5 (commit 54130ac, `make signoff` from a clean checkout), and the
 project's own checks pass. The RTL is frozen at commit 104f10c: a later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
@@ -22,8 +22,8 @@ the sign-off command's output of R4 in `runs/signoff/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, 150 MHz and 100 MHz, slow corner, 5% OCV | slack >= 0 | tile +1.032 ns, top +0.647 ns | R4 |
-| hold, every corner | slack >= 0 | tile +0.086 ns, top +0.091 ns (fast corner) | R4 |
+| setup, 150 MHz and 100 MHz, slow corner, 5% OCV | slack >= 0 | tile +1.032 ns, top +0.548 ns | R5 |
+| hold, every corner | slack >= 0 | tile +0.086 ns, top +0.111 ns (fast corner) | R5 |
 | flat timing of the top with both tiles | slack >= 0 | setup and hold met at slow and fast, both modes | R4, `make flat-timing` |
 | port budgets, clocks, constraints | sign-off timing checks | pass at both levels, port skew 28 ps and 83 ps | R4 |
 | outline | under 7 mm2, about 2:1 | 3298.56 x 1674.54 um, 5.52 mm2, 1.97:1 | R4 |
@@ -32,7 +32,7 @@ the sign-off command's output of R4 in `runs/signoff/`.
 | static IR drop | 1.5% a level | tile 0.20%, top 0.47% | R4 |
 | DRC, LVS, antennas, routing | clean | clean at both levels | R4 |
 | scan chains | at most about 600 flops | tile 414 to 421, top 503 to 509 (sample) and 417 (fabric); all 48 shift | R4, `make scan-check` |
-| cells | tile 44,000, top 50,000 | tile 19,530, top 14,374 (87,711 in all) | R4 |
+| cells | tile 44,000, top 50,000 | synthesized: tile 19,530, top 14,374, 92,494 with four tiles; placed (sign-off): 22,707 and 21,207, 112,035 in all, against the planned 113,000 (two pairs a tile, R1, R2) | R5 |
 | epoch latency | at most 5 cycles | 4 | bench workload run |
 | phase register to `dac_data` | at most 12 cycles | 11 | bench workload run |
 | epoch update | at most 4 cycles a pair | 4 | bench workload run |
@@ -60,7 +60,8 @@ Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make report` | timing, congestion and layout pictures |
 | `make route gds views` | clock trees, routing, fill, GDS and the views of both levels |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` at both levels and the project's checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/`, with a manifest |
+| `make handoff-check` | loads each level's hand-off views in a timing session and reports its slack |
 | `make equiv-place equiv-final` | the placed and routed netlists against the RTL |
 | `make scan-check reset-x utilization flat-timing` | scan shift, four-state reset, utilization and flat timing |
 
