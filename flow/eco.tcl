@@ -47,7 +47,9 @@ set changes [open $reports/changes.txt w]
 puts $changes "# cell master_before master_after setup_before setup_after hold_before hold_after"
 if {$faults == 0 && $worst_setup >= $setup_margin && $worst_hold >= $eco_hold_margin} {
   close $changes
+  # Date the copy now, or make sees it older than its inputs and runs the stage again
   file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+  file mtime $::env(FLOW_OUT) [clock seconds]
   puts [format "eco: nothing to repair (setup %.3f ns against a margin of %.3f, hold %.3f ns against %.3f),\
     the routed database is passed on unchanged" $worst_setup $setup_margin $worst_hold $eco_hold_margin]
   exit 0
