@@ -123,6 +123,27 @@ the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
      - 0
      - 5.524
 
+   * - R6
+     - 0cfce0d
+     - tile, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +1.032
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R6
+     - 0cfce0d
+     - top, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.548
+     - 0
+     - +0.111 (fast)
+     - 3 gcell edges one track over the derated capacity, none over the tracks
+     - 0
+     - 5.524
+
 Records:
 
 .. toctree::
@@ -132,3 +153,4 @@ Records:
    r3_reset_and_scan_budgets
    r4_routing_and_signoff
    r5_release_candidate
+   r6_repeat
