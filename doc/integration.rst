@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R4 (commit cb86084)
+.. |run| replace:: R5 (commit 54130ac)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -9,10 +9,12 @@ macro, give it ``clk_sample`` at the east edge and ``clk_fabric`` at the west, a
 its supply over its TopMetal2 straps. The ports and their behaviour are in Petrel-CPG
 interface, and the plan behind the numbers is in Petrel-CPG specification.
 
-Every measured figure on this page comes from run |run|, on the final databases of both
+Every layout figure on this page comes from run |run|, on the final databases of both
 levels. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
 grid figures again from the databases in ``build/``, one file a level and corner in
-``DIR``. The IR-drop and antenna figures are sign-off's, recorded in the run's record.
+``DIR``. The IR-drop figures are sign-off's, and the antenna figures come from
+``make top-antennas``, both recorded in the run's record. The reset figures are measured
+on the RTL by ``make reset-first-transfer``.
 
 Hand-off views
 --------------
@@ -441,7 +443,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,548 at the top and 23,804 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,534 at the top and 23,804 in each tile in
 |run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -452,16 +454,31 @@ Antennas
 
 Sign-off's antenna check passes at both levels in |run|, with no net over a limit. At
 the top, every tile input has an antenna diode beside its pin (516 in all), because the
-check counts the tile's metal behind each pin, which the router's own check does not
-see.
+sign-off check counts the tile's own metal behind each pin, which the router's check
+does not count.
 
-**Placeholder, to be replaced by the result: a stricter antenna deck for blocks with
-hardened partitions is being run on the final databases now.**
+``make top-antennas`` checks the top's merged GDS with a stricter copy of the kit's
+antenna deck, in which a diode protects a gate only from the metal that joins it from
+below. In |run| it found no gate over the limit of 200. The worst ratio is 199.0, on a
+net of the top into a NAND gate at (1234.3, 698.1) um, and the worst gate inside a tile
+reads 190.2, on Metal3. 463 gate shapes lie between 150 and 200, so the margin is thin.
+With the 516 tile-input diodes taken out of a copy of the GDS, 26 tile inputs failed with
+ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
+copy of the GDS of run R4, the run before |run|.
+
+The same holds one level up. The block's LEF gives the gate area and metal of each input
+pin, but the router of your chip may not count the block's own metal behind the pin. Put
+an antenna diode beside each input pin of the block on your side, as the top does for its
+tiles, or check the merged chip GDS with a deck that counts it.
 
 Known limitations
 -----------------
 
-- The stricter antenna deck for hardened partitions has not been run on |run|.
+- Each tile holds two channel pairs, not the planned four, so the block has eight. Three
+  or four pairs a tile do not fit the 7 mm2 outline at the specification's utilization.
+- The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
+- The antenna margin is thin. In the strict check the worst gate reads 199.0 against a
+  limit of 200, and 463 gate shapes lie between 150 and 200.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.
@@ -473,7 +490,8 @@ Known limitations
 - ``m_axis_tready``, ``s_axis_tvalid`` and ``s_axis_tlast`` pass through logic before
   their first registers. They meet their budgets at every corner.
 - Equivalence with the RTL is proved with ``scan_en`` and ``test_mode`` at 0. The scan
-  paths are covered by the project's shift simulation of every chain.
+  paths are simulated by shifting a pattern through every chain of the routed netlists
+  (``make scan-check``).
 - Power comes from a workload run without cell delays, so glitch power is not included.
 - In a gate-level simulation of the block, a register behind a closed clock gate clears
   only on an edge of its reset net. Pulse both resets once before the reset that you
