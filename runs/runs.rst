@@ -144,6 +144,27 @@ the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
      - 0
      - 5.524
 
+   * - R7
+     - 36651df (``v1.0``)
+     - tile, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +1.032
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R7
+     - 36651df (``v1.0``)
+     - top, 2 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.548
+     - 0
+     - +0.111 (fast)
+     - 3 gcell edges one track over the derated capacity, none over the tracks
+     - 0
+     - 5.524
+
 Records:
 
 .. toctree::
@@ -154,3 +175,4 @@ Records:
    r4_routing_and_signoff
    r5_release_candidate
    r6_repeat
+   r7_release

@@ -54,7 +54,7 @@ therefore has eight channel pairs, and fewer cells than planned.
 
 | count | `cpg_tile` | `cpg_top` | whole block, four tiles and the top |
 |---|---|---|---|
-| synthesized, with scan flops | 19,530 | 14,374 | 92,494 |
+| synthesized | 19,530 | 14,374 | 92,494 |
 | sign-off's size count, the synthesized cells without buffers and ties | 18,510 | 13,671 | 87,711 |
 | placed at sign-off, with tree, repair and hold buffers and antenna diodes, without fill | 22,707 | 21,207 | 112,035 |
 | planned, four pairs a tile | about 22,000 | about 25,000 | about 113,000 |
