@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Level and output folder, from the project root
-lassign $argv level out
+lassign $argv level out sdc
 file mkdir $out
 set libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -51,7 +51,7 @@ if {$level eq "cpg_top"} {
     read_rtl -top $level -include rtl $sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Hold the instantiated clock gates, also those whose enable is constant
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

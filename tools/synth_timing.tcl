@@ -3,7 +3,8 @@
 # Level and mode, from the project root
 set level $::env(LEVEL)
 set mode $::env(MODE)
-set out build/$level/synth
+set build $::env(BUILD)
+set out $build/$level/synth
 set libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 puts "timing: $level in $mode mode at the slow corner"
 
@@ -18,11 +19,11 @@ read_liberty $libs/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_12
 
 # The top is timed flat, with the tile's netlist in each of its places
 if {$level eq "cpg_top"} {
-    read_verilog build/cpg_tile/synth/synth.v
+    read_verilog $build/cpg_tile/synth/synth.v
 }
 read_verilog $out/synth.v
 link_design $level
-read_sdc constraints/${level}_${mode}.sdc
+read_sdc $::env(SDC)
 
 # Count the level's own cells by kind
 if {$mode eq "func"} {

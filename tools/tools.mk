@@ -19,47 +19,48 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Synthesis is redone when the content of its inputs changes, not their dates
-build/%/synth/inputs.sha256: FORCE
+# A grade's synthesis reads the grade's functional constraints.
+$(BUILD)/%/synth/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum tools/synth.tcl constraints/$*_*.sdc constraints/$*_*.tcl $(RTL_FILES) > $@.new
+	@sha256sum tools/synth.tcl constraints/$*$(GRADE_SUFFIX)_func.sdc constraints/$*_*.tcl $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/%/synth/synth.v: build/%/synth/inputs.sha256
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
 	mkdir -p $(@D)
 	@echo "synthesis of $*, log in $(@D)/synth.log"
-	$(SYNTH_RUN) $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	$(SYNTH_RUN) $* $(@D) constraints/$*$(GRADE_SUFFIX)_func.sdc > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	@grep -h -e '^synth:' -e 'FLOW-040' $(@D)/synth.log
 
 # Timing of the netlist, ideal clocks and no wires
 TIMING_RUN = $(PNR_RUN) tools/synth_timing.tcl
 
-build/cpg_top/synth/timing_func.rpt build/cpg_top/synth/timing_shift.rpt: build/cpg_tile/synth/synth.v
+$(BUILD)/cpg_top/synth/timing_func.rpt $(BUILD)/cpg_top/synth/timing_shift.rpt: $(BUILD)/cpg_tile/synth/synth.v
 
-build/%/synth/timing_func.rpt: build/%/synth/synth.v tools/synth_timing.tcl constraints/%_func.sdc
-	LEVEL=$* MODE=func $(TIMING_RUN) > $(@D)/timing_func.log 2>&1 || { tail -n 40 $(@D)/timing_func.log; exit 1; }
+$(BUILD)/%/synth/timing_func.rpt: $(BUILD)/%/synth/synth.v tools/synth_timing.tcl constraints/%$(GRADE_SUFFIX)_func.sdc
+	LEVEL=$* MODE=func BUILD=$(BUILD) SDC=constraints/$*$(GRADE_SUFFIX)_func.sdc $(TIMING_RUN) > $(@D)/timing_func.log 2>&1 || { tail -n 40 $(@D)/timing_func.log; exit 1; }
 	@grep -h '^timing:' $(@D)/timing_func.log
 	@head -n 12 $@
 
-build/%/synth/timing_shift.rpt: build/%/synth/synth.v build/%/synth/timing_func.rpt tools/synth_timing.tcl constraints/%_shift.sdc
-	LEVEL=$* MODE=shift $(TIMING_RUN) > $(@D)/timing_shift.log 2>&1 || { tail -n 40 $(@D)/timing_shift.log; exit 1; }
+$(BUILD)/%/synth/timing_shift.rpt: $(BUILD)/%/synth/synth.v $(BUILD)/%/synth/timing_func.rpt tools/synth_timing.tcl constraints/%_shift.sdc
+	LEVEL=$* MODE=shift BUILD=$(BUILD) SDC=constraints/$*$(GRADE_SUFFIX)_shift.sdc $(TIMING_RUN) > $(@D)/timing_shift.log 2>&1 || { tail -n 40 $(@D)/timing_shift.log; exit 1; }
 	@head -n 12 $@
 
 # Equivalence of the netlist with the RTL. The checker refuses a path through
 # a link and inputs in its own folder, so it runs in the real level folder.
 EQUIV_RUN = $(EQUIV) --config synth/equiv.yaml
 
-$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth/synth.v
-	@echo "equivalence of $*, log in build/$*/synth/equiv.log"
-	cd "$$(readlink -f build/$*)" && $(EQUIV_RUN)
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/synth.v
+	@echo "equivalence of $*, log in $(BUILD)/$*/synth/equiv.log"
+	cd "$$(readlink -f $(BUILD)/$*)" && $(EQUIV_RUN)
 
 # Keep the netlists that the reports are made from
-.PRECIOUS: build/%/synth/synth.v build/%/synth/timing_func.rpt build/%/synth/inputs.sha256
+.PRECIOUS: $(BUILD)/%/synth/synth.v $(BUILD)/%/synth/timing_func.rpt $(BUILD)/%/synth/inputs.sha256
 
 .PHONY: synth timing equiv $(addprefix synth-,$(LEVELS)) $(addprefix timing-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
-$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth/synth.v
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth/synth.v
 
-$(addprefix timing-,$(LEVELS)): timing-%: build/%/synth/timing_func.rpt build/%/synth/timing_shift.rpt
+$(addprefix timing-,$(LEVELS)): timing-%: $(BUILD)/%/synth/timing_func.rpt $(BUILD)/%/synth/timing_shift.rpt
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -75,25 +76,25 @@ EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 # outputs are plain wires, as the reference has none
 # $(call EQUIV_REF,LEVEL)  $(call EQUIV_NOSCAN,NETLIST,COPY)
 EQUIV_REF = $(SYNTH) ref --top $1 -I rtl $(if $(filter cpg_top,$1),--blackbox cpg_tile) --remove-port scan_out \
-  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o build/$1/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/$1/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
 EQUIV_NOSCAN = perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\)/)/; s/\n output (\[\d+:0\]) scan_out;/\n wire $$1 scan_out;/' \
   $1 > $2
 
 # Equivalence of the placed netlist with the RTL
-$(addprefix equiv-place-,$(LEVELS)): equiv-place-%: build/%/synth/synth.v build/%/place/placed.odb
-	@echo "equivalence of the placed $*, log in build/$*/place/equiv.log"
+$(addprefix equiv-place-,$(LEVELS)): equiv-place-%: $(BUILD)/%/synth/synth.v $(BUILD)/%/place/placed.odb
+	@echo "equivalence of the placed $*, log in $(BUILD)/$*/place/equiv.log"
 	$(call EQUIV_REF,$*)
-	$(call EQUIV_NOSCAN,build/$*/place/placed.v,build/$*/place/placed_noscan.v)
-	cd "$$(readlink -f build/$*)" && $(EQUIV) --config synth/equiv_placed.yaml
+	$(call EQUIV_NOSCAN,$(BUILD)/$*/place/placed.v,$(BUILD)/$*/place/placed_noscan.v)
+	cd "$$(readlink -f $(BUILD)/$*)" && $(EQUIV) --config synth/equiv_placed.yaml
 
 # Equivalence of the routed netlist with the RTL, by the placed netlist's job
-$(addprefix equiv-final-,$(LEVELS)): equiv-final-%: build/%/synth/synth.v build/%/final/final.odb
-	@echo "equivalence of the routed $*, log in build/$*/final/equiv.log"
+$(addprefix equiv-final-,$(LEVELS)): equiv-final-%: $(BUILD)/%/synth/synth.v $(BUILD)/%/final/final.odb
+	@echo "equivalence of the routed $*, log in $(BUILD)/$*/final/equiv.log"
 	$(call EQUIV_REF,$*)
-	$(call EQUIV_NOSCAN,build/$*/final/final.v,build/$*/final/final_noscan.v)
+	$(call EQUIV_NOSCAN,$(BUILD)/$*/final/final.v,$(BUILD)/$*/final/final_noscan.v)
 	sed -e 's|place/placed_noscan.v|final/final_noscan.v|; s|place/equiv|final/equiv|g' \
-	  build/$*/synth/equiv_placed.yaml > build/$*/synth/equiv_final.yaml
-	cd "$$(readlink -f build/$*)" && $(EQUIV) --config synth/equiv_final.yaml
+	  $(BUILD)/$*/synth/equiv_placed.yaml > $(BUILD)/$*/synth/equiv_final.yaml
+	cd "$$(readlink -f $(BUILD)/$*)" && $(EQUIV) --config synth/equiv_final.yaml
 
 .PHONY: equiv-place equiv-final $(addprefix equiv-place-,$(LEVELS)) $(addprefix equiv-final-,$(LEVELS))
 equiv-place: $(addprefix equiv-place-,$(LEVELS))
@@ -106,29 +107,54 @@ RESET_X_SEED ?= 1
 
 .PHONY: reset-x
 reset-x:
-	@mkdir -p build/cpg_top/reset_x
-	@echo "four-state reset run of cpg_top from $(RESET_X_RTL)/, log in build/cpg_top/reset_x/reset_x.log"
+	@mkdir -p $(BUILD)/cpg_top/reset_x
+	@echo "four-state reset run of cpg_top from $(RESET_X_RTL)/, log in $(BUILD)/cpg_top/reset_x/reset_x.log"
 	$(SIM_RUN) -f tests/reset/reset_x.f +incdir+$(RESET_X_RTL) $(wildcard $(RESET_X_RTL)/*.v) \
-	  --top reset_x_tb --seed $(RESET_X_SEED) 2>&1 | tee build/cpg_top/reset_x/reset_x.log
+	  --top reset_x_tb --seed $(RESET_X_SEED) 2>&1 | tee $(BUILD)/cpg_top/reset_x/reset_x.log
 
 # First transfer at each port after each reset, on the RTL, at a few phases
-# of clk_fabric against clk_sample. RESET_FIRST_OUT names the logs' folder,
-# RESET_FIRST_RTL a changed copy of rtl/, RESET_FIRST_LIST the bench's files.
-RESET_FIRST_OUT ?= build/cpg_top/reset_first
+# of clk_fabric against clk_sample and at each sample period of the speed
+# grades. RESET_FIRST_OUT names the logs' folder, RESET_FIRST_RTL a changed
+# copy of rtl/, RESET_FIRST_LIST the bench's files.
+RESET_FIRST_OUT ?= $(BUILD)/cpg_top/reset_first
 RESET_FIRST_RTL ?= rtl
 RESET_FIRST_LIST ?= tests/reset/first_transfer.f
 RESET_FIRST_OFFSETS ?= 1.7 4.2 6.7 9.2
+RESET_FIRST_PERIODS ?= 6.667 5.714
 
-.PHONY: reset-first-transfer
+# Expected m_axis edge at each sample period, the same at every phase
+RESET_FIRST_M_AXIS_6.667 ?= 17
+RESET_FIRST_M_AXIS_5.714 ?= 16
+
+# Period and expected figure pairs, as PERIOD:EDGE
+RESET_FIRST_GRADES = $(foreach period,$(RESET_FIRST_PERIODS),$(period):$(RESET_FIRST_M_AXIS_$(period)))
+
+.PHONY: reset-first-transfer reset-first-transfer-fails
 reset-first-transfer:
 	@mkdir -p $(RESET_FIRST_OUT)
 	@status=0; \
-	for offset in $(RESET_FIRST_OFFSETS); do \
-	  log=$(RESET_FIRST_OUT)/first_transfer_$$offset.log; \
-	  echo "first transfers after each reset from $(RESET_FIRST_RTL)/, clk_fabric $$offset ns after clk_sample, log in $$log"; \
-	  $(SIM_RUN) -f $(RESET_FIRST_LIST) +incdir+$(RESET_FIRST_RTL) $(wildcard $(RESET_FIRST_RTL)/*.v) \
-	    --top first_transfer_tb --seed 1 -GFABRIC_START=$$offset > $$log 2>&1 || status=1; \
-	  grep -e ' first ' -e 'FAIL' -e 'ERROR' $$log || status=1; \
-	  grep -q 'every figure as specified' $$log || status=1; \
+	for grade in $(RESET_FIRST_GRADES); do \
+	  period=$${grade%%:*}; \
+	  m_axis=$${grade#*:}; \
+	  if [ -z "$$m_axis" ]; then \
+	    echo "FAIL: no expected m_axis edge for clk_sample period $$period ns"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  for offset in $(RESET_FIRST_OFFSETS); do \
+	    log=$(RESET_FIRST_OUT)/first_transfer_$${period}_$$offset.log; \
+	    echo "first transfers after each reset from $(RESET_FIRST_RTL)/, clk_sample period $$period ns, m_axis expected on edge $$m_axis, clk_fabric $$offset ns after clk_sample, log in $$log"; \
+	    $(SIM_RUN) -f $(RESET_FIRST_LIST) +incdir+$(RESET_FIRST_RTL) $(wildcard $(RESET_FIRST_RTL)/*.v) \
+	      --top first_transfer_tb --seed 1 -GFABRIC_START=$$offset -GSAMPLE_PERIOD=$$period -GM_AXIS_EDGE=$$m_axis > $$log 2>&1 || status=1; \
+	    grep -e ' first ' -e 'FAIL' -e 'ERROR' $$log || status=1; \
+	    grep -q 'every figure as specified' $$log || { echo "FAIL: no passing verdict in $$log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
+
+# The bench given another grade's m_axis figure, which must fail on exactly
+# that figure, at the first offset
+reset-first-transfer-fails:
+	@mkdir -p $(RESET_FIRST_OUT)
+	SIMULATOR="$(SIM_RUN)" tests/reset/first_transfer_fails.sh $(RESET_FIRST_OUT) $(RESET_FIRST_RTL) $(RESET_FIRST_LIST) \
+	  $(firstword $(RESET_FIRST_OFFSETS)) $(RESET_FIRST_GRADES)
