@@ -1,5 +1,14 @@
 # Petrel-CPG
 
+# Speed grade: empty for the 150 MHz grade, g175 for the 175 MHz grade. A
+# grade has its own constraints, settings, build folder and sign-off names
+# (LEVEL_GRADE), from the same RTL.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+export FLOW_GRADE := $(GRADE)
+export FLOW_BUILD := $(BUILD)
+
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -7,7 +16,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
-BUILD := build
 OPENROAD ?= openroad -exit -no_init -no_splash
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS := $(BUILD)/cpg_tile/views
@@ -34,14 +42,16 @@ $(call stamp,$(BUILD)/$1/$3/inputs.sha256,$5 $6 $(call level_inputs,$1))
 
 $(BUILD)/$1/$3/$4: $(BUILD)/$1/$3/inputs.sha256
 	@echo "$1: $3, log in $$(@D)/$3.log"
-	FLOW_LEVEL=$1 FLOW_IN=$5 FLOW_OUT=$$@ FLOW_SDC=constraints/$1_func.sdc FLOW_VIEWS=$(VIEWS) \
+	FLOW_LEVEL=$1 FLOW_IN=$5 FLOW_OUT=$$@ FLOW_SDC=constraints/$1$(GRADE_SUFFIX)_func.sdc FLOW_VIEWS=$(VIEWS) \
 	  $(PNR_RUN) $(firstword $6) 2>&1 | tee $$(@D)/$3.log
 
 .PHONY: $2-$3
 $2-$3: $(BUILD)/$1/$3/$4
 endef
 
-level_inputs = flow/setup.tcl flow/$1/settings.tcl $(wildcard constraints/$1_*) \
+level_inputs = flow/setup.tcl flow/$1/settings.tcl $(if $(GRADE),flow/$1/settings_$(GRADE).tcl) \
+  $(sort $(wildcard constraints/$1_*.tcl constraints/$1$(GRADE_SUFFIX)_func.sdc constraints/$1$(GRADE_SUFFIX)_shift.sdc)) \
+  $(if $(GRADE),constraints/$1_shift.sdc) \
   $(if $(filter cpg_top,$1),$(VIEWS)/cpg_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/cpg_tile_$(corner).lib))
 
 # Tile stages
@@ -69,7 +79,8 @@ $(eval $(call stage,cpg_top,top,macros,macros.odb,$(top)/floorplan/floorplan.odb
 $(eval $(call stage,cpg_top,top,pins,pins.odb,$(top)/macros/macros.odb,flow/cpg_top/pins.tcl))
 $(eval $(call stage,cpg_top,top,scan,scan.odb,$(top)/pins/pins.odb,flow/scan_swap.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_top,top,grid,grid.odb,$(top)/scan/scan.odb,flow/cpg_top/grid.tcl))
-$(eval $(call stage,cpg_top,top,global,global.odb,$(top)/grid/grid.odb,flow/global_place.tcl))
+$(eval $(call stage,cpg_top,top,registers,registers.odb,$(top)/grid/grid.odb,flow/cpg_top/registers.tcl))
+$(eval $(call stage,cpg_top,top,global,global.odb,$(top)/registers/registers.odb,flow/global_place.tcl))
 $(eval $(call stage,cpg_top,top,stitch,stitch.odb,$(top)/global/global.odb,flow/scan_stitch.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_top,top,repair,repair.odb,$(top)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call stage,cpg_top,top,place,placed.odb,$(top)/repair/repair.odb,flow/detail_place.tcl))
@@ -118,7 +129,7 @@ $(call level_views,$1) &: $(BUILD)/$1/views/inputs.sha256
 	for corner in $(CORNERS); do \
 	  echo "$1: $$$$corner views, log in $$(@D)/views_$$$$corner.log"; \
 	  FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/final/final.odb FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner \
-	    FLOW_SDC=constraints/$1_func.sdc FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl 2>&1 \
+	    FLOW_SDC=constraints/$1$(GRADE_SUFFIX)_func.sdc FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl 2>&1 \
 	    | tee $$(@D)/views_$$$$corner.log || exit 1; \
 	done
 	cp $(BUILD)/$1/final/final.gds $$(@D)/$1.gds
@@ -287,14 +298,16 @@ views: tile-views top-views
 FORCE:
 
 # Sign-off of each level, the tile first, whose run the top's reads
+# SIGNOFF_FLAGS passes more options to the command, such as --record.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
 	echo "strict antenna check of the top's GDS in the background, log in $(top)/antennas.log"; \
 	$(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 & antennas=$$!; \
 	for level in $(LEVELS); do \
-	  echo "sign-off of $$level, report in $(BUILD)/signoff/$$level/report.json"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  echo "sign-off of $$level$(GRADE_SUFFIX), report in build/signoff/$$level$(GRADE_SUFFIX)/report.json"; \
+	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for target in reset-x reset-first-transfer scan-check utilization flat-timing tile-check-registers check check-trees \
 	  tile-check-registers-final equiv-final sdc sdc-check; do \
@@ -330,7 +343,8 @@ handoff: views sdc
 	  echo "handoff: $$level views and constraints into $(HANDOFF)/$$level"; \
 	  cp $(handoff_views) $(HANDOFF)/$$level/ || exit 1; \
 	done
-	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff --run "$(SIGNOFF_RUN)" $(LEVELS)
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --signoff build/signoff --suffix "$(GRADE_SUFFIX)" \
+	  --run "$(SIGNOFF_RUN)" $(LEVELS)
 
 # Each level's hand-off views loaded together, one session a mode and corner
 handoff-check:
@@ -406,6 +420,35 @@ flat-timing: $(foreach level,$(FLAT_TOP) $(FLAT_TILE),$(level).v $(foreach corne
 	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_OUT=$(FLAT_OUT) FLOW_TILE=$(FLAT_TILE) \
 	      $(PNR_RUN) flow/tile_in_place.tcl >> $$log 2>&1 || status=1; \
 	    grep '^tile in place: .* loss ' $$log || tail -n 5 $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# Worst setup paths at the slow corner and worst hold path at the fast corner
+# of each level and mode, from the layout and parasitics of a sign-off run,
+# for the run records. WORST_SIGNOFF holds the sign-off folders by name, and
+# each level's table goes to WORST_OUT/LEVEL_worst_paths.txt. At the top the
+# tile's Liberty and LEF come from VIEWS. OpenROAD reads the run here,
+# because the layout tool timed the output ports 30 to 240 ps lower than
+# sign-off, from another arrival at their reference pin.
+WORST_SIGNOFF ?= build/signoff
+WORST_OUT ?= $(BUILD)/worst_paths
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  rm -f $(WORST_OUT)/$${level}_worst_paths.txt; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      log=$(WORST_OUT)/$${level}_$${mode}_$$corner.log; \
+	      echo "worst paths of $$level in $$mode mode at the $$corner corner, log in $$log"; \
+	      FLOW_LEVEL=$$level FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_IN=$(WORST_SIGNOFF)/$${level}$(GRADE_SUFFIX) \
+	        FLOW_VIEWS=$(VIEWS) FLOW_OUT=$(WORST_OUT) $(OPENROAD) flow/worst_paths.tcl > $$log 2>&1 \
+	        || { status=1; tail -n 5 $$log; }; \
+	      grep '^worst paths: ' $$log || true; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status

@@ -15,7 +15,10 @@ set sample_outside [at_mean_arrival clk_sample]
 set fabric_outside [at_mean_arrival clk_fabric]
 
 # DAC interface link, east edge
-set dac_budget [expr {0.65 * $sample_period}]
+# A mode file can set the budget in ns; else it is 65% of the period.
+if {![info exists dac_budget]} {
+  set dac_budget [expr {0.65 * $sample_period}]
+}
 set_input_delay {*}$sample_outside -max $dac_budget [get_ports dac_enable]
 set_input_delay {*}$sample_outside -min 0.0 [get_ports dac_enable]
 set_output_delay {*}$sample_outside -max $dac_budget [get_ports {dac_data[*] dac_valid}]

@@ -19,7 +19,7 @@ read_spef $spef
 puts "clocks: parasitics from $spef"
 
 # Read the functional constraints once the wires are known
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}${grade_suffix}_func.sdc
 set_propagated_clock [all_clocks]
 
 # Take a pin's latency midway between its early and late arrival

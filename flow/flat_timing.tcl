@@ -7,6 +7,12 @@ set reports $::env(FLOW_OUT)
 set top $::env(FLOW_TOP)
 set tile $::env(FLOW_TILE)
 set name ${corner}_$mode
+
+# Pick the speed grade's constraints
+set grade_suffix ""
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set grade_suffix _$::env(FLOW_GRADE)
+}
 puts "flat: cpg_top in $mode mode at the $corner corner, from $top and $tile"
 
 # Read the corner's cells and SRAMs
@@ -50,7 +56,7 @@ puts "flat: parasitics of the top and of [llength $tiles] tiles ([join $tiles {,
 # Read the constraints after the parasitics, because once the trees are built
 # the port budgets count from the mean clock arrival that they give
 set ::clock_tree_built [expr {$::env(FLOW_CLOCKS) eq "propagated"}]
-read_sdc constraints/cpg_top_$mode.sdc
+read_sdc constraints/cpg_top${grade_suffix}_$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

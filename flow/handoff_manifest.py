@@ -25,6 +25,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--run", default="")
+parser.add_argument("--suffix", default="", help="speed grade suffix of the sign-off names, such as _g175")
 parser.add_argument("levels", nargs="+")
 options = parser.parse_args()
 
@@ -43,7 +44,7 @@ runs = {}
 signed_inputs = {}
 header = []
 for level in options.levels:
-    report_path = os.path.join(options.signoff, level, "report.json")
+    report_path = os.path.join(options.signoff, level + options.suffix, "report.json")
     # Say so plainly where no sign-off has run, as in CI
     if not os.path.isfile(report_path):
         runs[level] = "none"

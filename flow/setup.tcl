@@ -4,6 +4,16 @@ set level $::env(FLOW_LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 source flow/$level/settings.tcl
 
+# Take the speed grade's own settings over the level's
+# FLOW_GRADE is empty for the 150 MHz grade, which has none.
+set grade ""
+set grade_suffix ""
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set grade $::env(FLOW_GRADE)
+  set grade_suffix _$grade
+  source flow/$level/settings_$grade.tcl
+}
+
 set_thread_count 8
 
 # Pick the corners

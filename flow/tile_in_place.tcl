@@ -6,6 +6,12 @@ set mode $::env(FLOW_MODE)
 set tile $::env(FLOW_TILE)
 set reports $::env(FLOW_OUT)
 set name ${corner}_$mode
+
+# Pick the speed grade's constraints
+set grade_suffix ""
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set grade_suffix _$::env(FLOW_GRADE)
+}
 puts "tile in place: $mode mode at the $corner corner, from $tile and $reports/${name}_tile_hold.txt"
 
 # Read the tile alone, as the flat timing reads it in place
@@ -15,7 +21,7 @@ read_verilog $tile.v
 link_design cpg_tile
 read_spef ${tile}_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/cpg_tile_$mode.sdc
+read_sdc constraints/cpg_tile${grade_suffix}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Compare each endpoint's hold slack in place with its slack alone

@@ -9,7 +9,7 @@ set_thread_count $threads
 set mode $::env(FLOW_MODE)
 set out $::env(FLOW_OUT)
 set database $::env(FLOW_IN)
-set sdc constraints/${level}_$mode.sdc
+set sdc constraints/${level}${grade_suffix}_$mode.sdc
 file mkdir $out
 puts "sdc: $level in $mode mode at the $corner corner, from $database and $sdc"
 

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # Routed-layout check
 
+import os
 import re
 import sys
 from pathlib import Path
 
 LEVELS = ["cpg_tile", "cpg_top"]
+BUILD = os.environ.get("FLOW_BUILD", "build")
+GRADE = os.environ.get("FLOW_GRADE", "")
+SUFFIX = f"_{GRADE}" if GRADE else ""
 
 
 def pending_keys():
@@ -21,9 +25,9 @@ def pending_keys():
 
 def read_level(level):
     """Router violations, antennas and slack figures of one routed level."""
-    log = Path(f"build/{level}/route/route.log")
-    eco_log = Path(f"build/{level}/eco/eco.log")
-    summary = Path(f"build/{level}/final/summary.txt")
+    log = Path(f"{BUILD}/{level}/route/route.log")
+    eco_log = Path(f"{BUILD}/{level}/eco/eco.log")
+    summary = Path(f"{BUILD}/{level}/final/summary.txt")
     for path in (log, eco_log, summary):
         if not path.exists():
             raise RuntimeError(f"{level}: {path} is missing")
@@ -67,7 +71,7 @@ def main():
         for name in ("slow_setup_wns_ns", "slow_hold_wns_ns", "fast_hold_wns_ns"):
             if name not in figures:
                 misses.append(f"{name} missing")
-        key = f"route-{level}"
+        key = f"route-{level}{SUFFIX}"
         if not misses:
             print(f"pass {level}: no router violation, no antenna, no negative slack")
         elif key in keys:

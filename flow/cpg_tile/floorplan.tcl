@@ -32,6 +32,16 @@ set core_height [expr {$rows * $row_height}]
 # Keep the core on the site and row grid of the die
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Take a fixed outline where the settings give one
+# A speed grade keeps the released die, so that it drops into the same place.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set sites [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]
+  set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site_name \

@@ -7,20 +7,21 @@ cd "$(dirname "$0")/../.."
 level=${1:?usage: tests/scan/scan_shift.sh cpg_tile|cpg_top}
 threads=${THREADS:-8}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-out=${SCAN_OUT:-build/$level/scan}
+build=${FLOW_BUILD:-build}
+out=${SCAN_OUT:-$build/$level/scan}
 
 # Take the final netlist once it is newer than the stitching, else the placed one
 netlist_of() {
-    if [ "build/$1/final/final.v" -nt "build/$1/stitch/stitch.log" ]; then
-        echo "build/$1/final/final.v"
+    if [ "$build/$1/final/final.v" -nt "$build/$1/stitch/stitch.log" ]; then
+        echo "$build/$1/final/final.v"
     else
-        echo "build/$1/place/placed.v"
+        echo "$build/$1/place/placed.v"
     fi
 }
 
 # Read the chain lengths that stitching reported, one line a chain
 chain_lengths() {
-    local log=build/$1/stitch/stitch.log
+    local log=$build/$1/stitch/stitch.log
     if [ ! -f "$log" ]; then
         echo "scan: no stitching log $log" >&2
         return 1

@@ -1,0 +1,46 @@
+# Petrel-CPG channel tile, 175 MHz grade
+
+include = "signoff/cpg_tile_g175.limits.toml"
+design = "designs/cpg_tile_g175.json"
+
+[files]
+synth = "build/g175/cpg_tile/synth/synth.v"
+def = "build/g175/cpg_tile/final/final.def"
+gds = "build/g175/cpg_tile/final/final.gds"
+
+# Reset budget: the top's reset synchronizer reaches every tile within 1.5 ns
+[[timing.port]]
+name = "rst_sample_n"
+input_ns = [0.0, 1.5]
+
+# Port budgets: each tile port meets a top register across one wire, so
+# each side of the boundary has half of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cpg_tile_g175_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpg_tile_g175_shift.sdc"]
+
+# SRAMs of the top around the tile in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into the eight chains after the floorplan, and the RTL ties scan_out low"
