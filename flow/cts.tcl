@@ -63,9 +63,11 @@ if {$mended > 0} {
 }
 
 # Clock the SRAMs early
-# A branch qualifies when its driver's output leads the registers' mean
-# arrival by the lead and still has room for one more load. The nearest
-# qualifying driver feeds a buffer at the SRAM's clock pin.
+# Each SRAM clock pin gets a buffer beside it, fed from a branch of the tree
+# that leads the registers' mean arrival. The buffer and the wire to it add
+# 0.1 to 0.3 ns to the branch's own arrival, so branches are tried nearest
+# first, each timed with the buffer in place, until the pin itself leads the
+# mean by the lead to the lead plus the window.
 if {[llength $early_pins] > 0} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $sram_clock -edge_triggered -clock_pins] {
@@ -74,6 +76,10 @@ if {[llength $early_pins] > 0} {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [expr {$mean - $sram_clock_lead - $sram_clock_window}]
+  set latest [expr {$mean - $sram_clock_lead}]
+
+  # Collect the branches that lead by more than the lead
   set branches {}
   foreach net [$block getNets] {
     set driver ""
@@ -93,43 +99,60 @@ if {[llength $early_pins] > 0} {
       continue
     }
     set arrival [get_property $output arrival_max_rise]
-    if {$arrival <= $mean - $sram_clock_lead && $arrival >= $mean - $sram_clock_lead - $sram_clock_window} {
+    if {$arrival <= $latest && $arrival >= $earliest - 0.5} {
       lappend branches [list $net $driver $arrival]
     }
   }
   if {[llength $branches] == 0} {
     error "no clock branch leads the registers' mean arrival of $mean ns by $sram_clock_lead ns"
   }
+
   set buffer_master [$db findMaster $sram_clock_buffer]
   foreach pin $early_pins {
-    set x [[$pin getBBox] xCenter]
-    set y [[$pin getBBox] yCenter]
-    set best ""
-    set best_distance 0
-    foreach branch $branches {
-      lassign $branch net driver arrival
-      set box [$driver getBBox]
-      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $branch
-        set best_distance $distance
-      }
-    }
-    lassign $best net driver arrival
     set name [[$pin getInst] getName]
     regsub -all {[^A-Za-z0-9_]} $name _ stem
+    set x [[$pin getBBox] xCenter]
+    set y [[$pin getBBox] yCenter]
     set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_buffer]
     set branch_net [odb::dbNet_create $block ${stem}_clock]
     $branch_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch_net
     $pin connect $branch_net
     set box [[$pin getInst] getBBox]
     $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {[$box yMax] + round($macro_halo * $dbu)}]
     $buffer setPlacementStatus PLACED
-    set branches [lsearch -all -inline -not -exact $branches $best]
+
+    # Try the branches nearest first
+    set candidates {}
+    foreach branch $branches {
+      set box [[lindex $branch 1] getBBox]
+      lappend candidates [list {*}$branch [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]]
+    }
+    set best ""
+    set best_miss 0
+    foreach candidate [lrange [lsort -integer -index 3 $candidates] 0 11] {
+      lassign $candidate net driver arrival distance
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set at [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
+      set miss [expr {$at < $earliest ? $earliest - $at : ($at > $latest ? $at - $latest : 0.0)}]
+      [$buffer findITerm A] disconnect
+      if {$best eq "" || $miss < $best_miss} {
+        set best $candidate
+        set best_miss $miss
+      }
+      if {$miss == 0.0} {
+        break
+      }
+    }
+    lassign $best net driver arrival distance
+    [$buffer findITerm A] connect $net
+    set branches [lsearch -all -inline -not -exact $branches [lrange $best 0 2]]
     puts [format "cts: %s clocked from %s, %.0f um away, which the tree reaches at %.3f ns" \
-      $name [[$driver getInst] getName] [expr {$best_distance / double($dbu)}] $arrival]
+      $name [[$driver getInst] getName] [expr {$distance / double($dbu)}] $arrival]
+    if {$best_miss > 0.0} {
+      puts [format "cts: %s lands %.3f ns outside the window on its best branch" $name $best_miss]
+    }
   }
   detailed_placement
   estimate_parasitics -placement
@@ -152,6 +175,14 @@ report_worst_slack -min
 # Repair setup and hold
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the hold misses that the margin left
+# Where padding up to the margin would cost more setup than the path has (the
+# DAC input at 175 MHz), the repair takes it all back, so the ends that still
+# miss get only what the fast corner needs.
+if {[sta::worst_slack_cmd min] < 0.0} {
+  repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+}
 detailed_placement
 check_placement
 

@@ -84,6 +84,12 @@ if {$worst_setup < $setup_margin} {
 }
 if {$worst_hold < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+
+  # Mend the hold misses that the margin left, with only what the fast
+  # corner needs, where the margin would cost more setup than the path has
+  if {[sta::worst_slack_cmd min] < 0.0} {
+    repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+  }
 }
 
 # Find the cells added or resized

@@ -54,6 +54,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the hold misses that the margin left
+# Where padding up to the margin would cost more setup than the path has (the
+# DAC input at 175 MHz), the repair takes it all back, so the ends that still
+# miss get only what the fast corner needs.
+if {[sta::worst_slack_cmd min] < 0.0} {
+  repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

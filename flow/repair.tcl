@@ -2,49 +2,99 @@
 
 source flow/setup.tcl
 
-# Drive each wide net from a grid of buffers over the core
-# Repair alone buffers a net of thousands of loads as one long chain, which
-# left the tile's reset short of its recovery time, so each cell of the grid
-# gets a buffer of its own for the loads inside it.
-set core [$block getCoreArea]
-set buffer_master [$db findMaster sg13g2_buf_16]
-lassign $wide_net_grid columns rows
+# Drive each wide net from a balanced tree of buffers
+# Repair alone buffers a net of thousands of loads as one long chain (22
+# levels on the tile's reset), so each wide net gets a tree of its own first.
+# Every buffer drives at most the kit's fanout limit, and the loads are split
+# in equal groups by place, so every load sits at the same depth.
+set fanout_limit 8
+
+# Split loads into equal groups by place, cutting across the longer side
+proc split_by_place {loads groups} {
+  if {$groups <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {[llength $sorted] * $first_groups / $groups}]
+  return [concat [split_by_place [lrange $sorted 0 $cut-1] $first_groups] \
+    [split_by_place [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
+}
+
+# Hang loads, each {iterm x y}, below a net, one tree level at a time
+proc hang_loads {net loads stem} {
+  upvar #0 fanout_limit limit block block db db tree_buffers buffers tree_depth depth
+  set count [llength $loads]
+  if {$count <= $limit} {
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return 0
+  }
+
+  # Give each group a buffer at its centre
+  set levels [expr {int(ceil(log($count) / log($limit)))}]
+  set groups [expr {min($limit, int(ceil($count / pow($limit, $levels - 1))))}]
+  set master [$db findMaster [lindex {- - sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($levels, 4)}]]]
+  set below 0
+  set index 0
+  foreach group [split_by_place $loads $groups] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set name ${stem}_$index
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+    set below [expr {max($below, [hang_loads $branch $group $name])}]
+    incr index
+  }
+  return [expr {$below + 1}]
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
   set loads {}
+  set clocked 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clocked 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
   }
-  if {[llength $loads] < $wide_net_fanout || [lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} {
+  if {[llength $loads] < $wide_net_fanout || $clocked} {
     continue
   }
-  set cells {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    set column [expr {min($columns - 1, max(0, ([$box xCenter] - [$core xMin]) * $columns / [$core dx]))}]
-    set row [expr {min($rows - 1, max(0, ([$box yCenter] - [$core yMin]) * $rows / [$core dy]))}]
-    dict lappend cells [list $column $row] $iterm
-  }
   regsub -all {[^A-Za-z0-9_]} [$net getName] _ stem
-  foreach cell [dict keys $cells] {
-    lassign $cell column row
-    set buffer [odb::dbInst_create $block $buffer_master ${stem}_grid_buffer_${column}_${row}]
-    set branch [odb::dbNet_create $block ${stem}_grid_${column}_${row}]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm [dict get $cells $cell] {
-      $iterm disconnect
-      $iterm connect $branch
+  set tree_buffers 0
+  set tree_depth [hang_loads $net $loads ${stem}_tree]
+  puts "repair: [$net getName] with [llength $loads] loads driven by a tree of $tree_buffers buffers, $tree_depth levels deep"
+
+  # Hold the trees of the test pins
+  # The functional constraints hold these pins constant, so timing repair
+  # would take their buffers out and leave nets over the fanout limit.
+  if {[$net getName] in {scan_en test_mode}} {
+    foreach inst [$block getInsts] {
+      if {[string match ${stem}_tree_*_buffer [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
     }
-    $buffer setLocation [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / ($columns * 2)}] \
-      [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / ($rows * 2)}]
-    $buffer setPlacementStatus PLACED
   }
-  puts "repair: [$net getName] with [llength $loads] loads driven from [dict size $cells] grid buffers"
 }
 
 estimate_parasitics -placement

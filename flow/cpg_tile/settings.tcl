@@ -51,8 +51,7 @@ set chain_limit 600
 
 # Placement
 set place_density 0.68
-set wide_net_fanout 1000
-set wide_net_grid {4 4}
+set wide_net_fanout 100
 
 # Port buffers
 set port_buffer sg13g2_buf_4

@@ -32,6 +32,12 @@ set east_groups {
   control     {dac_enable clk_sample}
 }
 
+# Port registers
+# The DAC link leaves about a third of the period inside the block, so each
+# DAC port's register stands at the east edge beside its pin.
+set port_register_ports {dac_data* dac_valid dac_enable}
+set port_register_gap 10.0
+
 # Power grid
 set rail_width 0.44
 set strap_width 2.2
@@ -49,8 +55,7 @@ set chain_limit 600
 
 # Placement
 set place_density 0.66
-set wide_net_fanout 1000
-set wide_net_grid {8 4}
+set wide_net_fanout 100
 
 # Port buffers
 set port_buffer sg13g2_buf_4

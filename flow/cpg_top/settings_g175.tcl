@@ -1,0 +1,13 @@
+# Top settings of the 175 MHz grade, over the level's own
+
+# Floorplan
+# The grade keeps the released outline, pin map and grid of the 150 MHz grade.
+set die_size {3298.56 1674.54}
+
+# SRAM clocks
+# At 5.714 ns the read path wants the SRAM clock early and the SRAM inputs
+# want it late. Timed on the first routed layout of the grade, the two
+# balance for the slip-event queue at a lead of about 0.6 ns and for the
+# geometry queues at 0.9 to 1.05 ns, so every pin is held to 0.75 to 0.95 ns.
+set sram_clock_lead 0.75
+set sram_clock_window 0.2
