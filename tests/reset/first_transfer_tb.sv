@@ -3,10 +3,12 @@
 `timescale 1ns/1ps
 
 module first_transfer_tb #(
-    parameter real FABRIC_START = 1.7
+    parameter real FABRIC_START = 1.7,
+    parameter real SAMPLE_PERIOD = 6.667,
+    parameter int M_AXIS_EDGE = 17
 );
 
-    localparam real SAMPLE_HALF_PERIOD = 3.3335;
+    localparam real SAMPLE_HALF_PERIOD = SAMPLE_PERIOD / 2.0;
     localparam real FABRIC_HALF_PERIOD = 5.0;
     localparam real FABRIC_PERIOD = 2.0 * FABRIC_HALF_PERIOD;
     localparam real RELEASE_MARGIN = 2.0;
@@ -28,10 +30,14 @@ module first_transfer_tb #(
     localparam int EPOCH_PULSE = 3;
 
     // Expected first edges, as the specification states them
+    // Only the m_axis figure depends on the sample period. From its input FIFO write on
+    // clk_fabric edge 5 to its output FIFO write, a request takes up to one clk_sample period
+    // plus nine more, which ends in the seventh fabric period at 6.667 ns (60.0 to 66.7 ns) and
+    // in the sixth at 5.714 ns (51.4 to 57.1 ns), at every phase.
     function automatic int expected_edge(input int reset_case, input int port);
         case (port)
             S_AXIS: return 4;
-            M_AXIS: return 17;
+            M_AXIS: return M_AXIS_EDGE;
             DAC_VALID: return (reset_case == FABRIC_ALONE) ? 1 : 5;
             default: return (reset_case == FABRIC_ALONE) ? 1 : 4;
         endcase
@@ -74,7 +80,7 @@ module first_transfer_tb #(
     int failures = 0;
     string case_names [3] = '{"rst_fabric_n alone", "rst_sample_n alone", "both resets"};
 
-    // Clocks, 150 MHz and 100 MHz, unrelated in phase
+    // Clocks, unrelated in phase
     always #(SAMPLE_HALF_PERIOD) clk_sample = ~clk_sample;
 
     initial begin
@@ -318,7 +324,7 @@ module first_transfer_tb #(
     endtask
 
     initial begin
-        $display("reset-first: clk_fabric starts %0.3f ns after clk_sample", FABRIC_START);
+        $display("reset-first: clk_sample period %0.3f ns, clk_fabric starts %0.3f ns after clk_sample", SAMPLE_PERIOD, FABRIC_START);
 
         // Start both domains from reset
         rst_sample_n = 1'b0;
