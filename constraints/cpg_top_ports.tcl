@@ -10,9 +10,17 @@ if {![info exists ::timing_view]} {
 set_load 0.020 [all_outputs]
 
 # Budgets against the mean clock arrival
+# The mean is that of the top's own registers. A session that times the top
+# flat, with the tiles' registers in the design, names the top's reference
+# pins in port_reference instead, as the tiles' registers would move it.
 source /opt/signoff/sdc.tcl
-set sample_outside [at_mean_arrival clk_sample]
-set fabric_outside [at_mean_arrival clk_fabric]
+if {[info exists ::port_reference]} {
+  set sample_outside [list -clock clk_sample -reference_pin [get_pins [dict get $::port_reference clk_sample]]]
+  set fabric_outside [list -clock clk_fabric -reference_pin [get_pins [dict get $::port_reference clk_fabric]]]
+} else {
+  set sample_outside [at_mean_arrival clk_sample]
+  set fabric_outside [at_mean_arrival clk_fabric]
+}
 
 # DAC interface link, east edge
 # A mode file can set the budget in ns; else it is 65% of the period.

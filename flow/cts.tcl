@@ -62,6 +62,37 @@ if {$mended > 0} {
   estimate_parasitics -placement
 }
 
+# Clock each hardened block a buffer later
+# The tree builder drives a block's clock pin early by the latest clock path
+# in its timing view, so the block's registers come out ahead of the top's on
+# average (0.14 ns at the slow corner in the first flat timing at 175 MHz).
+# A buffer in front of each block's clock pin brings the two means together.
+if {[info exists block_clock_buffer]} {
+  set buffer_master [$db findMaster $block_clock_buffer]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} {
+      continue
+    }
+    set pin [$inst findITerm $block_clock_pin]
+    set net [$pin getNet]
+    set name [$inst getName]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    set branch_net [odb::dbNet_create $block ${name}_clock]
+    $branch_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch_net
+    $pin connect $branch_net
+    set box [$pin getBBox]
+    $buffer setLocation [expr {[$box xCenter] - [$buffer_master getWidth] / 2}] \
+      [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name/$block_clock_pin behind ${name}_clock_buffer"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Clock the SRAMs early
 # Each SRAM clock pin gets a buffer beside it, fed from a branch of the tree
 # that leads the registers' mean arrival. The buffer and the wire to it add
@@ -174,14 +205,27 @@ report_worst_slack -min
 
 # Repair setup and hold
 repair_timing -setup -setup_margin $setup_margin
+# Pad hold up to the margin, but not on the ports that take only what the
+# fast corner needs, nor on the outputs that take none
+set exact_chain [port_chain $exact_hold_ports]
+set unpadded_chain [port_chain $unpadded_hold_ports]
+foreach object [concat $exact_chain $unpadded_chain] {
+  $object setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach object $exact_chain {
+  $object setDoNotTouch 0
+}
 
 # Mend the hold misses that the margin left
 # Where padding up to the margin would cost more setup than the path has (the
 # DAC input at 175 MHz), the repair takes it all back, so the ends that still
 # miss get only what the fast corner needs.
-if {[sta::worst_slack_cmd min] < 0.0} {
-  repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+if {[sta::worst_slack_cmd min] < $exact_hold_margin} {
+  repair_timing -hold -hold_margin $exact_hold_margin -hold_missed_only -skip_cell_moves
+}
+foreach object $unpadded_chain {
+  $object setDoNotTouch 0
 }
 detailed_placement
 check_placement

@@ -83,12 +83,25 @@ if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 }
 if {$worst_hold < $eco_hold_margin} {
+  # On the routed layout the outputs left unpadded before take only what the
+  # fast corner needs as well, which is little once the wires are known.
+  set exact_chain [port_chain [concat $exact_hold_ports $unpadded_hold_ports]]
+  set unpadded_chain {}
+  foreach object [concat $exact_chain $unpadded_chain] {
+    $object setDoNotTouch 1
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+  foreach object $exact_chain {
+    $object setDoNotTouch 0
+  }
 
   # Mend the hold misses that the margin left, with only what the fast
   # corner needs, where the margin would cost more setup than the path has
-  if {[sta::worst_slack_cmd min] < 0.0} {
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+  if {[sta::worst_slack_cmd min] < $exact_hold_margin} {
+    repair_timing -hold -hold_margin $exact_hold_margin -hold_missed_only -skip_cell_moves
+  }
+  foreach object $unpadded_chain {
+    $object setDoNotTouch 0
   }
 }
 

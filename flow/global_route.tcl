@@ -53,14 +53,27 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Pad hold up to the margin, but not on the ports that take only what the
+# fast corner needs, nor on the outputs that take none
+set exact_chain [port_chain $exact_hold_ports]
+set unpadded_chain [port_chain $unpadded_hold_ports]
+foreach object [concat $exact_chain $unpadded_chain] {
+  $object setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach object $exact_chain {
+  $object setDoNotTouch 0
+}
 
 # Mend the hold misses that the margin left
 # Where padding up to the margin would cost more setup than the path has (the
 # DAC input at 175 MHz), the repair takes it all back, so the ends that still
 # miss get only what the fast corner needs.
-if {[sta::worst_slack_cmd min] < 0.0} {
-  repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves
+if {[sta::worst_slack_cmd min] < $exact_hold_margin} {
+  repair_timing -hold -hold_margin $exact_hold_margin -hold_missed_only -skip_cell_moves
+}
+foreach object $unpadded_chain {
+  $object setDoNotTouch 0
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -114,6 +114,12 @@ set_case_analysis 0 $test_ports
 # Mend setup at the slow corner
 repair_timing -setup -setup_margin 0.05
 
+# Give back area off the critical paths where the settings ask for it
+if {[info exists area_recovery_percent]} {
+  repair_timing -recover_power $area_recovery_percent -setup_margin $setup_margin
+  repair_timing -setup -setup_margin 0.05
+}
+
 report_worst_slack -max
 report_tns
 

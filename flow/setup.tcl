@@ -83,3 +83,38 @@ set_extraction_rules_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rule
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Find the nets, buffers and inverters from each port that matches patterns
+# to its register, for the hold repairs to leave alone
+proc port_chain {patterns} {
+  global block
+  set objects {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![llength [lmap pattern $patterns {if {[string match $pattern $port]} {set pattern} else continue}]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL" && $net ni $objects} {
+      lappend objects $net
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          continue
+        }
+        set output [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          lappend objects $inst
+          set next [[$inst findITerm $output] getNet]
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+          lappend objects $inst
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $objects
+}

@@ -68,6 +68,11 @@ set clock_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.05
 
+# Ports that the hold repair with its margin leaves alone
+set exact_hold_ports {}
+set unpadded_hold_ports {}
+set exact_hold_margin 0.02
+
 # Post-route ECO
 # Flat timing of R4's layouts showed the tile losing at most 0.1 ps of hold
 # in place against its own timing (fast corner, both modes), far inside

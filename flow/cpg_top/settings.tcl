@@ -38,6 +38,19 @@ set east_groups {
 set port_register_ports {dac_data* dac_valid dac_enable}
 set port_register_gap 10.0
 
+# The DAC input's hold padding is sized to the fast corner's need alone,
+# without the repair's hold margin, because at 175 MHz every 0.1 ns of it
+# costs about 0.25 ns of the 1.18 ns that the DAC budget leaves inside. The
+# DAC outputs get none: their registers stand at the pins, and the layout
+# tool times output ports from an earlier reference arrival than sign-off,
+# which padded outputs that sign-off finds 0.23 ns clear of hold.
+set exact_hold_ports {dac_enable}
+set unpadded_hold_ports {dac_data* dac_valid}
+
+# What the fast corner needs is padded with 20 ps in hand, which covers the
+# difference between the ECO's extraction and the final one.
+set exact_hold_margin 0.02
+
 # Power grid
 set rail_width 0.44
 set strap_width 2.2
@@ -67,6 +80,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_buffer_distance 200
 set clock_max_skew 0.2
+
+# Tile clocks, one buffer later than the tree builder drives them
+set block_clock_pin clk_sample
+set block_clock_buffer sg13g2_buf_8
 
 # SRAM clocks, ahead of the registers' mean arrival at the slow corner
 set sram_clock clk_sample
