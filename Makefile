@@ -306,8 +306,8 @@ signoff: gds views
 	echo "strict antenna check of the top's GDS in the background, log in $(top)/antennas.log"; \
 	$(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 & antennas=$$!; \
 	for level in $(LEVELS); do \
-	  echo "sign-off of $$level$(GRADE_SUFFIX), report in build/signoff/$$level$(GRADE_SUFFIX)/report.json"; \
-	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  echo "sign-off of $${level}$(GRADE_SUFFIX), report in build/signoff/$${level}$(GRADE_SUFFIX)/report.json"; \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for target in reset-x reset-first-transfer scan-check utilization flat-timing tile-check-registers check check-trees \
 	  tile-check-registers-final equiv-final sdc sdc-check; do \
