@@ -38,17 +38,11 @@ set east_groups {
 set port_register_ports {dac_data* dac_valid dac_enable}
 set port_register_gap 10.0
 
-# The DAC input's hold padding is sized to the fast corner's need alone,
-# without the repair's hold margin, because at 175 MHz every 0.1 ns of it
-# costs about 0.25 ns of the 1.18 ns that the DAC budget leaves inside. The
-# DAC outputs get none: their registers stand at the pins, and the layout
-# tool times output ports from an earlier reference arrival than sign-off,
-# which padded outputs that sign-off finds 0.23 ns clear of hold.
-set exact_hold_ports {dac_enable}
-set unpadded_hold_ports {dac_data* dac_valid}
-
+# Ports that the hold repair with its margin leaves alone: none at 150 MHz
 # What the fast corner needs is padded with 20 ps in hand, which covers the
 # difference between the ECO's extraction and the final one.
+set exact_hold_ports {}
+set unpadded_hold_ports {}
 set exact_hold_margin 0.02
 
 # Power grid

@@ -12,3 +12,15 @@ set die_size {3298.56 1674.54}
 set sram_clock_lead 0.75
 set sram_clock_window 0.2
 set clock_buffer_distance 600
+
+# DAC ports
+# The DAC input's hold padding is sized to the fast corner's need alone,
+# without the repair's hold margin, because at 175 MHz every 0.1 ns of it
+# costs about 0.25 ns of the 1.18 ns that the DAC budget leaves inside. The
+# DAC outputs get none before the ECO: their registers stand at the pins,
+# and the layout tool times output ports from an earlier reference arrival
+# than sign-off, which padded outputs that sign-off finds 0.23 ns clear of
+# hold.
+set exact_hold_ports {dac_enable}
+set unpadded_hold_ports {dac_data* dac_valid}
+
