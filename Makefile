@@ -453,6 +453,28 @@ worst-paths:
 	done; \
 	exit $$status
 
+# Slack at the slow corner by path class, for the run records: at detailed
+# placement with ideal clocks, and behind the clock tree. Each level's tables
+# go to CLASSES_OUT/LEVEL_STAGE.txt.
+CLASSES_OUT ?= $(BUILD)/classes
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASSES_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  for stage in place/placed:ideal cts/cts:propagated; do \
+	    database=$${stage%%:*}; \
+	    clocks=$${stage#*:}; \
+	    name=$${level}_$$(basename $$database); \
+	    echo "path classes of $$level from $(BUILD)/$$level/$$database.odb, log in $(CLASSES_OUT)/$$name.log"; \
+	    FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/$$database.odb FLOW_CLOCKS=$$clocks FLOW_OUT=$(CLASSES_OUT)/$$name.txt \
+	      FLOW_SDC=constraints/$${level}$(GRADE_SUFFIX)_func.sdc FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/path_classes.tcl \
+	      > $(CLASSES_OUT)/$$name.log 2>&1 || { status=1; tail -n 5 $(CLASSES_OUT)/$$name.log; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # Strict antenna check of the top's GDS, where a diode protects a gate only
 # from the metal that joins it upward. The GDS is not rebuilt here.
 # ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder,
