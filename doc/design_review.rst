@@ -122,3 +122,53 @@ top-level testbench.
        states. They load on the strobe that enables the pair, which also clears its
        ambiguity, slip count and slip slot.
      - run ``enable``
+
+Speed grade at 175 MHz
+----------------------
+
+The specification's section on the 175 MHz grade was reviewed in one round, by reading
+and arithmetic, before its first run. Each row is a case that held against the grade's
+first plan, the fix taken into the specification, and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - A DAC budget scaled to 65% of 5.714 ns (3.714 ns) takes 0.62 ns from the DAC
+       interface block, whose clock-to-output, setup and wire do not shrink with our
+       clock. Held at 4.333 ns, 1.18 ns is left inside, and ``dac_enable`` used 1.55 ns
+       in the 150 MHz layout, partly in hold buffers.
+     - serious
+     - The DAC budget stays 4.333 ns in and out. Every DAC port has its register locked
+       at its pin with only the port buffer between, and its hold padding is sized to the
+       fast corner's need alone.
+     - sign-off port checks of ``cpg_top_g175`` at 4.333 ns; the DAC paths in the grade's
+       run records; flat timing (``flat-timing``)
+   * - SG-2
+     - The first ``m_axis`` word after a reset spends about 60 ns on ``clk_sample``. At
+       5.714 ns that share shrinks by nearly one fabric period, and a bench that keeps the
+       150 MHz period and its figure of 17 never runs the grade's clock or fails there.
+     - serious
+     - Counts that cross clock domains depend on the sample period. The first-transfer
+       bench takes the period and its expected figures as parameters, and each grade's
+       figures are stated.
+     - ``reset-first-transfer`` at 6.667 and 5.714 ns, four phases each (17 and 16);
+       ``reset-first-transfer-fails``, which sees the bench fail on the other grade's
+       figure
+   * - SG-3
+     - Keeping the die left the tile about 1,200 um2 for upsizing and hold buffers
+       (61.8% placed against the 62% edge of the utilization check), and deriving each
+       outline from its own synthesis at 5.714 ns would give another outline.
+     - serious
+     - The grade keeps the released outlines. The area for its repairs comes back from
+       paths with slack in the tile, and the tile alone may grow to its die limit of
+       635,000 um2 inside the top's row, keeping the top's die, pins and grid.
+     - placed utilization and area added by repair per level in the grade's run records;
+       ``utilization``; die goals of both sign-off names
+

@@ -260,10 +260,10 @@ registers under each tile, the combiner and the DAC registers at the east.
      - size
      - from
    * - tile outline
-     - 751.20 x 839.16 um (core 740.64 x 824.04 um)
-     - 365,451 um2 of cells, with scan flops, at 60% utilization
+     - 749.28 x 839.16 um (core 738.72 x 824.04 um)
+     - 363,804 um2 of cells, with scan flops, at 60% utilization
    * - top outline
-     - 3,301.44 x 1,678.32 um (5.54 mm2, 1.97:1)
+     - 3,298.56 x 1,674.54 um (5.52 mm2, 1.97:1)
      - four tiles and three channels of 19.7 um in a row, the SRAM tiers and the top's
        347,160 um2 of cells at 62%; under the 7 mm2 limit
    * - SRAM area
@@ -297,10 +297,112 @@ Clock tree
 
 The top builds one tree for ``clk_sample``. Its sinks are the top's registers, the SRAM
 clock pins, which are driven early to ease the macros' input hold, and the four tile clock
-pins, which are driven early by the tile's own insertion delay from its timing view. Each
-tile builds its own tree behind one clock gate a pair. ``clk_fabric`` has its own small
-tree at the west. Port budgets count from the mean clock arrival at the port registers,
-and the registers of each port group are held within 2% of the period of that mean.
+pins, which are driven early by the tile's own insertion delay from its timing view. The
+tree builder takes that delay from the latest clock path of the view, which leaves the
+tile's registers about 0.14 ns ahead of the top's on average at the slow corner, so one
+buffer stands in front of each tile's clock pin. Each tile builds its own tree behind one
+clock gate a pair. ``clk_fabric`` has its own small tree at the west. Port budgets count
+from the mean clock arrival over the level's own registers, and the registers of each
+port group are held within 2% of the period of that mean.
+
+Every other net of 100 loads or more (the resets and ``scan_en``) is driven by a
+balanced tree of buffers by place, at most eight loads a buffer, built before timing
+repair. The tile's reset reaches its 3,359 registers through three levels, where repair
+alone strung it through 22.
+
+Speed grade at 175 MHz
+----------------------
+
+The block has a second speed grade, with ``clk_sample`` at 175 MHz (5.714 ns) in ``func``.
+It is built from the same RTL and testbench as the 150 MHz grade, and one commit signs
+off both. ``make GRADE=g175`` selects the grade's constraints
+(``constraints/*_g175_*.sdc``), its settings over each level's own
+(``flow/*/settings_g175.tcl``), its build folder ``build/g175`` and its sign-off names
+``cpg_tile_g175`` and ``cpg_top_g175``. Without ``GRADE`` every file of the 150 MHz grade
+is used as released. Every target of the requirements holds at the grade, with the
+differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 150 MHz grade
+     - 175 MHz grade
+   * - ``clk_sample`` in ``func``
+     - 6.667 ns
+     - 5.714 ns
+   * - ``clk_fabric``, both clocks in ``shift``
+     - 10 ns, 40 ns
+     - 10 ns, 40 ns
+   * - uncertainty, OCV, corners
+     - 200 ps and 300 ps setup, 50 ps hold, 5%, slow for setup, slow and fast for hold
+     - the same
+   * - ``dac_*`` in and out
+     - 4.333 ns (65%)
+     - 4.333 ns, held in ns
+   * - ``s_axis_*``, ``m_axis_*``, ``epoch_pulse``
+     - 4.5 ns, 4.5 ns, 3.3 ns in
+     - the same
+   * - tile port budgets
+     - half the period a side, 3.333 ns
+     - half the period a side, 2.857 ns
+   * - tile reset from the top
+     - 1.5 ns
+     - 1.5 ns
+   * - outline
+     - tile 749.28 x 839.16 um, top 3,298.56 x 1,674.54 um
+     - the same dies, pin map and grid
+   * - SRAM clock lead at the pin
+     - 0.8 to 1.2 ns
+     - 0.75 to 0.95 ns
+   * - cycle counts in the sample domain
+     - epoch latency 4, phase register to ``dac_data`` 11, epoch update 4 cycles a
+       pair, one output word a cycle
+     - the same
+   * - first ``m_axis`` word after a reset
+     - ``clk_fabric`` edge 17
+     - ``clk_fabric`` edge 16
+
+The DAC budget stays 4.333 ns in and out and is not scaled with the period. It is the
+DAC interface block's own clock-to-output and setup with the wire across the die, which do
+not shrink with the sample clock. That leaves 5.714 - 4.333 - 0.2 = 1.18 ns inside the
+block at the slow corner, from the mean clock arrival over the top's registers. Every DAC
+port has its register locked at the east edge beside its pin, with nothing but the port
+buffer between. The hold padding of ``dac_enable`` is sized to the fast corner's need
+alone, with 20 ps in hand, and the DAC outputs get none before the post-route ECO. With
+5% OCV, the clock insertion delay of the top's registers costs these paths about a tenth
+of itself at each corner, so the top's tree places its buffers 600 um apart, where 200 um
+gave 29 levels and a mean insertion of 3.50 ns at the slow corner, and 17 levels and
+2.47 ns now.
+
+The SRAMs' slow clock-to-output is 5.15 to 5.30 ns, so their read data needs the SRAM
+clock early, while the address, data and enable into the SRAM want it late. On the first
+routed layout of the grade the two balance at a lead of about 0.6 ns for the slip-event
+queue and 0.9 to 1.05 ns for the geometry queues, so each SRAM clock pin is held 0.75 to
+0.95 ns ahead of the registers' mean. The flow times each candidate branch with the SRAM's
+clock buffer in place, because the buffer and its wire add 0.1 to 0.3 ns to the branch.
+
+The grade keeps the released outlines rather than deriving them from a synthesis at
+5.714 ns, so that either grade drops into the same place on the chip. The 60% and 62% of
+the requirements are the floorplan's starting figures: the synthesized cells, with scan
+flops, over the core. At 5.714 ns synthesis gives 365,092 um2 in the tile (60.0% of the
+released core) and 347,383 um2 at the top (62.0% with the macros). The utilization check
+reports the placed figure after repair for each level and holds it within 2 points of
+the starting figure. The tile's repair at 5.714 ns adds more than at 150 MHz, so the
+grade's placement gives area back on half of the paths that have slack, and the tile
+stays in its die. It may grow to its die limit of 635,000 um2 inside the top's row if that
+is ever not enough.
+
+Counts that cross from one clock to the other depend on the sample period. The status
+request that the first-transfer bench sends is written into the input FIFO on
+``clk_fabric`` edge 5. Nine ``clk_sample`` edges after the first one that follows (the
+pointer synchronizer, the decoder and the packet multiplexer) the answer is written into
+the output FIFO, and five ``clk_fabric`` edges after the first one that follows that
+write (the pointer synchronizer and the output registers) its first word is taken. The word
+therefore comes on edge 10 + ceil((d + 9 Ts) / 10 ns), where Ts is the sample period and
+d (0 < d <= Ts) is the time from fabric edge 5 to the next sample edge. That is 17 at
+6.667 ns and 16 at 5.714 ns, at every phase. The other first transfers are counted on one
+clock and are the same at both grades.
 
 Status
 ------

@@ -145,7 +145,7 @@ the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
      - 5.524
 
    * - R7
-     - 36651df (``v1.0``)
+     - 36651df (release 1.0)
      - tile, 2 pairs
      - sign-off, SIGNOFF PASS
      - +1.032
@@ -155,13 +155,94 @@ the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
      - 0
      - 0.629
    * - R7
-     - 36651df (``v1.0``)
+     - 36651df (release 1.0)
      - top, 2 pairs
      - sign-off, SIGNOFF PASS
      - +0.548
      - 0
      - +0.111 (fast)
      - 3 gcell edges one track over the derated capacity, none over the tracks
+     - 0
+     - 5.524
+
+   * - R8
+     - 3ef7acf
+     - tile, 175 MHz
+     - routed; sign-off timing only
+     - +0.956
+     - 0
+     - +0.083 (fast)
+     - 0
+     - not run
+     - 0.629
+   * - R8
+     - 3ef7acf
+     - top, 175 MHz
+     - global route, stopped under the slack floor
+     - -0.993 (global route)
+     - -1.659
+     - +0.098 (global route)
+     - not read
+     - not run
+     - 5.524
+   * - R9
+     - ef91b27
+     - tile, 175 MHz
+     - routed; sign-off timing only
+     - +0.549
+     - 0
+     - +0.085 (fast)
+     - 0
+     - not run
+     - 0.629
+   * - R9
+     - ef91b27
+     - top, 175 MHz
+     - routed; sign-off timing and flat timing
+     - +0.094
+     - 0
+     - +0.093 (fast)
+     - not read
+     - not run
+     - 5.524
+   * - R10
+     - 1a8ad00, working tree
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +1.240
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R10
+     - 1a8ad00, working tree
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.458
+     - 0
+     - +0.116 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R10
+     - 1a8ad00, working tree
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.549
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R10
+     - 1a8ad00, working tree
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.093 (fast)
+     - not read
      - 0
      - 5.524
 
@@ -176,3 +257,6 @@ Records:
    r5_release_candidate
    r6_repeat
    r7_release
+   r8_g175_first_placement
+   r9_g175_closure
+   r10_trial_both_grades

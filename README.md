@@ -13,7 +13,7 @@ The picture is the final routed `cpg_top` of run R5, drawn by `flow/picture.tcl`
 reduced by `make doc-images`. Both levels are signed off. In run R5 (commit 54130ac,
 `make signoff` from a clean checkout) the installed `signoff` command gives SIGNOFF PASS
 for `cpg_tile` and for `cpg_top`, and every script of the project passes. Release 1.0 is
-tagged `v1.0`, and `doc/releases.rst` describes it. The RTL is frozen at commit 104f10c.
+commit 36651df, and `doc/releases.rst` describes it. The RTL is frozen at commit 104f10c.
 
 ## Targets and results
 
