@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R5 (commit 54130ac)
+.. |run| replace:: R11 (commit 6186721)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -10,7 +10,8 @@ its supply over its TopMetal2 straps. The ports and their behaviour are in Petre
 interface, and the plan behind the numbers is in Petrel-CPG specification.
 
 Every layout figure on this page comes from run |run|, on the final databases of both
-levels. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
+levels of the 150 MHz grade, unless it names the 175 MHz grade, which has a section of its
+own below. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
 grid figures again from the databases in ``build/``, one file a level and corner in
 ``DIR``. The IR-drop figures are sign-off's, and the antenna figures come from
 ``make top-antennas``, both recorded in the run's record. The reset figures are measured
@@ -203,15 +204,15 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.197% (2.37 mV)
-     - 0.469% (5.63 mV)
-     - 0.67%
-     - 2.33%
+     - 0.215% (2.57 mV)
+     - 0.471% (5.65 mV)
+     - 0.69%
+     - 2.31%
    * - ``VSS``
-     - 0.120% (1.44 mV)
-     - 0.411% (4.93 mV)
-     - 0.53%
-     - 2.47%
+     - 0.137% (1.65 mV)
+     - 0.412% (4.94 mV)
+     - 0.55%
+     - 2.45%
 
 Clocks
 ------
@@ -219,7 +220,7 @@ Clocks
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample``
 tree drives the top's registers, the SRAM clock pins, which it drives early to ease the
-macros' input hold (0.73 ns ahead of the registers' mean at the slow corner), and the four
+macros' input hold (0.77 to 0.96 ns ahead of the registers' mean at the slow corner), and the four
 tile clock pins, which it drives early by the tile's own insertion delay. The table gives the latency from the clock pin of the
 level at each corner, in ns, as ``make clock-report`` measured it in |run|. A pin's
 latency is taken midway between its early and late arrival with the 5% derates, and skew
@@ -234,35 +235,37 @@ counted as registers.
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers
-     - 3.302, 3.359, 3.468, 0.166
-     - 2.085, 2.120, 2.189, 0.103
-     - 1.436, 1.458, 1.503, 0.067
+     - 3.451, 3.515, 3.656, 0.205
+     - 2.185, 2.221, 2.298, 0.113
+     - 1.506, 1.533, 1.573, 0.067
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 2.553 to 2.696
-     - 1.612 to 1.706
-     - 1.109 to 1.178
+     - 2.551 to 2.744
+     - 1.615 to 1.737
+     - 1.118 to 1.204
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.939 to 1.983
-     - 1.230 to 1.269
-     - 0.850 to 0.888
+     - 2.141 to 2.171
+     - 1.357 to 1.384
+     - 0.941 to 0.968
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 0.979, 0.986, 0.994, 0.015
-     - 0.622, 0.630, 0.638, 0.016
-     - 0.431, 0.438, 0.446, 0.015
+     - 1.192, 1.199, 1.205, 0.012
+     - 0.752, 0.762, 0.768, 0.016
+     - 0.516, 0.527, 0.533, 0.017
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.438, 1.460, 1.484, 0.046
-     - 0.902, 0.922, 0.938, 0.036
-     - 0.608, 0.623, 0.637, 0.029
+     - 1.525, 1.559, 1.598, 0.073
+     - 0.951, 0.983, 1.013, 0.062
+     - 0.637, 0.663, 0.686, 0.049
 
-The registers inside a tile are therefore reached about 3.41 ns (slow), 2.17 ns (typical)
-and 1.49 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
-and the tile's own mean.
+The registers inside a tile are therefore reached about 3.72 ns (slow), 2.36 ns (typical)
+and 1.62 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
+and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
+tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
+section Clock tree).
 
 Every port budget counts from the mean latency of the port's clock over the registers of
 the level, not from the clock pin. The SDC names as its reference the register nearest
 that mean at every corner. The port registers are held close to the mean, and in |run|
-the DAC output registers are 57 to 17 ps early at the slow corner and the
-``dac_enable`` and ``epoch_pulse`` registers 25 and 19 ps early.
+the DAC output registers lie from 18 ps early to 32 ps late at the slow corner, and the
+``dac_enable`` and ``epoch_pulse`` registers 2 ps early and 2 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +298,8 @@ the DAC output registers are 57 to 17 ps early at the slow corner and the
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 3.36 ns at the slow corner, 2.12 ns at
-the typical and 1.46 ns at the fast. Because the latency spans 1.9 ns across the corners,
+from the edge at the ``clk_sample`` pin, that is 3.52 ns at the slow corner, 2.22 ns at
+the typical and 1.53 ns at the fast. Because the latency spans 1.9 ns across the corners,
 balance the DAC interface block's clock against the block's insertion delay at every
 corner, for example by timing the link with the Liberty views, rather than with one fixed
 delay. Any difference comes out of the 4.333 ns. A DAC clock that arrives early by d
@@ -371,7 +374,9 @@ changes.
 In every case ``s_axis_tready`` rises after edge 3. After a sample-domain reset this
 holds when the reset cut no packet, because the rest of a cut packet is taken and
 discarded first. The ``m_axis`` figure covers the whole path of a request, through
-``s_axis``, both clock crossings and the decoder, at 150 MHz and 100 MHz.
+``s_axis``, both clock crossings and the decoder, at 150 MHz and 100 MHz. At 175 MHz
+the same word comes on edge 16, at every phase, and the other figures are unchanged (see
+the 175 MHz grade below).
 
 After ``rst_fabric_n`` alone the sample domain runs on. ``dac_valid`` never falls and
 every pulse is an epoch. A pulse that the last edge before the release samples still
@@ -443,7 +448,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,534 at the top and 23,804 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,860 at the top and 25,737 in each tile in
 |run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -459,17 +464,90 @@ does not count.
 
 ``make top-antennas`` checks the top's merged GDS with a stricter copy of the kit's
 antenna deck, in which a diode protects a gate only from the metal that joins it from
-below. In |run| it found no gate over the limit of 200. The worst ratio is 199.0, on a
-net of the top into a NAND gate at (1234.3, 698.1) um, and the worst gate inside a tile
-reads 190.2, on Metal3. 463 gate shapes lie between 150 and 200, so the margin is thin.
-With the 516 tile-input diodes taken out of a copy of the GDS, 26 tile inputs failed with
+below. In |run| it found no gate over the limit of 200. The worst ratio is 199.2, on a
+net of the top at (1332.8, 366.5) um, from Metal3 to Metal4, and the worst gate inside a
+tile reads 197.4, on Metal3. 527 gate shapes lie between 150 and 200, so the margin is
+thin. At 175 MHz the worst ratio is 199.6, with 468 gate shapes between 150 and 200. With
+the 516 tile-input diodes taken out of a copy of the GDS, 26 tile inputs failed with
 ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
-copy of the GDS of run R4, the run before |run|.
+copy of the GDS of run R4.
 
 The same holds one level up. The block's LEF gives the gate area and metal of each input
 pin, but the router of your chip may not count the block's own metal behind the pin. Put
 an antenna diode beside each input pin of the block on your side, as the top does for its
 tiles, or check the merged chip GDS with a deck that counts it.
+
+The 175 MHz grade
+-----------------
+
+The 175 MHz grade is the same block with ``clk_sample`` at 5.714 ns. You build it with
+``make GRADE=g175``, and its hand-off lands in ``build/g175/handoff/`` with its own
+manifest. Its outline, pin map, supply grid and tile placement are those of the 150 MHz
+grade, so either grade drops into the same place on your chip, and every section above
+holds for it except for the figures below, all from |run| on the grade's final databases.
+
+The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
+block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
+the top's registers, and the DAC registers stand at their pins within 30 ps of that mean
+at every corner. The host streams keep 4.5 ns and ``epoch_pulse`` 3.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``cpg_top``, ``clk_sample``, 3557 registers (min, mean, max, skew)
+     - 2.658, 2.718, 2.834, 0.176
+     - 1.663, 1.697, 1.771, 0.108
+     - 1.111, 1.130, 1.182, 0.071
+   * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
+     - 1.514 to 1.843
+     - 0.970 to 1.143
+     - 0.666 to 0.762
+   * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
+     - 1.133 to 1.278
+     - 0.723 to 0.801
+     - 0.494 to 0.540
+   * - ``cpg_tile``, ``clk_sample``, 3359 registers
+     - 1.547, 1.587, 1.617, 0.070
+     - 0.960, 0.996, 1.020, 0.060
+     - 0.639, 0.667, 0.687, 0.048
+   * - ``cpg_top``, ``clk_fabric``, 417 registers
+     - 0.753, 0.765, 0.774, 0.021
+     - 0.472, 0.487, 0.496, 0.023
+     - 0.317, 0.333, 0.341, 0.024
+
+The top's tree places its buffers 600 um apart at this grade, so its insertion delay is
+about 0.8 ns shorter than at 150 MHz. Deliver your DAC clock with 2.72 ns (slow), 1.70 ns
+(typical) and 1.13 ns (fast) of latency from the ``clk_sample`` pin. The margin is thin:
+sign-off gives the top +0.094 ns of setup and +0.093 ns of hold, both on ``dac_enable``,
+and flat timing with the tiles in place gives +0.049 ns and +0.057 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cpg_tile``
+     - ``cpg_top``, with its four tiles
+   * - power, workload activity, typical corner
+     - 42.61 mW (36.58 mW at 150 MHz)
+     - 218.79 mW (191.29 mW at 150 MHz)
+   * - static IR drop, ``VDD``
+     - 0.259% (3.11 mV)
+     - 0.548%
+   * - static IR drop, ``VSS``
+     - 0.157% (1.88 mV)
+     - 0.480%
+   * - both levels, ``VDD`` and ``VSS``
+     - 0.81% and 0.64%, which leaves your chip 2.19% and 2.36%
+     -
+
+The first transfer after each reset is counted as above. At 5.714 ns the first word of
+the status answer on ``m_axis`` comes on ``clk_fabric`` edge 16 at every phase (17 at
+6.667 ns), because about 51 to 57 ns of its path runs on ``clk_sample``. The ``s_axis``,
+``dac_valid`` and ``epoch_pulse`` figures are those of the 150 MHz grade.
 
 Known limitations
 -----------------
@@ -477,8 +555,9 @@ Known limitations
 - Each tile holds two channel pairs, not the planned four, so the block has eight. Three
   or four pairs a tile do not fit the 7 mm2 outline at the specification's utilization.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
-- The antenna margin is thin. In the strict check the worst gate reads 199.0 against a
-  limit of 200, and 463 gate shapes lie between 150 and 200.
+- The antenna margin is thin. In the strict check the worst gate reads 199.2 (150 MHz)
+  and 199.6 (175 MHz) against a limit of 200, with 527 and 468 gate shapes between 150
+  and 200.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.
@@ -493,6 +572,10 @@ Known limitations
   paths are simulated by shifting a pattern through every chain of the routed netlists
   (``make scan-check``).
 - Power comes from a workload run without cell delays, so glitch power is not included.
+- At 175 MHz the top's stand-alone constraints time the DAC ports up to 25 ps apart from
+  the level's own timing at the fast corner (0.0319 against 0.0572 ns of hold), because
+  the written file counts the budgets from one register at every corner. Both are
+  positive.
 - In a gate-level simulation of the block, a register behind a closed clock gate clears
   only on an edge of its reset net. Pulse both resets once before the reset that you
   check from, as the block's own testbench does.

@@ -1,6 +1,149 @@
 Petrel-CPG releases
 ===================
 
+Release 1.1
+-----------
+
+Release 1.1 adds a 175 MHz speed grade of the same block and keeps the 150 MHz grade. It
+is the commit that records run R11, and its RTL, constraints, flow and sign-off
+configuration are those of commit 6186721, on which R11 ran ``make signoff`` for each
+grade from a clean checkout. The RTL and the testbench are those of release 1.0.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS cpg_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+At 150 MHz every script of the project passes as well, so that grade is signed off. At
+175 MHz every script passes but the check of the top's stand-alone constraints, which
+stands open in ``signoff/pending`` (see Known limitations), so that grade is not signed
+off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 150 MHz grade
+     - 175 MHz grade
+   * - sign-off names
+     - ``cpg_tile``, ``cpg_top``
+     - ``cpg_tile_g175``, ``cpg_top_g175``
+   * - ``clk_sample`` in ``func``
+     - 6.667 ns
+     - 5.714 ns
+   * - worst setup, tile and top
+     - +1.240 ns, +0.488 ns
+     - +0.549 ns, +0.094 ns
+   * - worst hold, tile and top (fast corner)
+     - +0.093 ns, +0.117 ns
+     - +0.085 ns, +0.093 ns
+   * - flat timing, setup and hold
+     - +0.431 ns, +0.075 ns
+     - +0.049 ns, +0.057 ns
+   * - placed utilization, tile and top
+     - 61.9%, 62.8%
+     - 61.8%, 62.9%
+   * - cell area added by placement and repair, tile and top
+     - 12,983 um2 (3.6%), 43,981 um2 (12.7%)
+     - 11,242 um2 (3.1%), 46,872 um2 (13.5%)
+   * - power, tile and top with its tiles
+     - 36.58 mW, 191.29 mW
+     - 42.61 mW, 218.79 mW
+   * - first ``m_axis`` word after a reset
+     - ``clk_fabric`` edge 17
+     - edge 16
+   * - hand-off
+     - ``build/handoff/``, 27 files
+     - ``build/g175/handoff/``, 27 files
+
+The cell area added is the placed cell area (``make utilization``) less the synthesized
+cells with their scan flops at the floorplan. Both grades keep the outline, pin map and
+supply grid of release 1.0.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These change the 150 MHz grade's layout as well, which R11 signs off again:
+
+- every net of 100 loads or more (the resets and ``scan_en``) is driven by a balanced tree
+  of buffers by place before timing repair, three levels for the tile's reset where
+  repair alone made 22;
+- each DAC port's register is locked at the east edge in its pin's row;
+- one buffer stands in front of each tile's clock pin, so that the tiles' registers meet
+  the top's mean latency rather than come out ahead of it;
+- the SRAM clock lead is timed at each SRAM's pin with its buffer in place;
+- hold repair mends, with 20 ps in hand, the ends that its margin leaves missing;
+- flat timing counts the top's port budgets from the top's own registers, as the
+  specification does.
+
+Only the 175 MHz grade places the top's clock buffers 600 um apart, holds its SRAM clock
+lead to 0.75 to 0.95 ns, gives back tile area on half of the paths with slack, and pads
+the DAC ports' hold to the fast corner's need alone.
+
+Hand-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff handoff-check SIGNOFF_RUN=R11`` and the same with ``GRADE=g175`` were run on
+the R11 builds. Each grade's manifest lists 27 files, with the commit 6186721 and the
+sign-off runs. The view-load check passes for both, with these worst slacks in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, level and mode
+     - slow setup
+     - slow hold
+     - typical setup
+     - typical hold
+     - fast setup
+     - fast hold
+   * - 150 MHz, ``cpg_tile``, ``func``
+     - +0.969
+     - +0.287
+     - +2.257
+     - +0.148
+     - +2.595
+     - +0.067
+   * - 150 MHz, ``cpg_top``, ``func``
+     - +0.434
+     - +0.335
+     - +1.105
+     - +0.187
+     - +1.447
+     - +0.101
+   * - 175 MHz, ``cpg_tile``, ``func``
+     - +0.379
+     - +0.288
+     - +1.771
+     - +0.146
+     - +2.117
+     - +0.057
+   * - 175 MHz, ``cpg_top``, ``func``
+     - +0.044
+     - +0.135
+     - +0.473
+     - +0.072
+     - +0.720
+     - +0.032
+
+In ``shift`` every setup slack is above 12 ns and the hold slacks are those of ``func``.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- At 175 MHz the top's stand-alone constraints differ from the level's own timing by up
+  to 25 ps of hold at the fast corner and 124 ps at the slow one, over the check's 5 ps.
+  The written SDC counts the port budgets from one register at every corner, and the
+  DAC ports' slack follows the clock path that register shares with them. It stands in
+  ``signoff/pending``.
+- The DAC margin at 175 MHz is thin: +0.094 ns setup and +0.093 ns hold at the top.
+- The antenna margin is thin: 199.2 (150 MHz) and 199.6 (175 MHz) against 200.
+- In R11 the sign-off command found no lock folder beside the clean checkouts, so its lock
+  check was not applicable there; R10, in the project's own tree, passed it.
+- The limitations of release 1.0 below hold for both grades, but for its antenna figure.
+
 Release 1.0
 -----------
 

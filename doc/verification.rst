@@ -113,8 +113,15 @@ Other checks
      - ``utilization``
    * - flat timing
      - the top netlist with each tile's netlist and parasitics, at the slow and fast
-       corners, in both modes
+       corners, in both modes, with the port budgets counted from the top's own
+       registers
      - ``flat-timing``
+   * - first transfer
+     - the first transfer at each port after each reset, on the RTL, at both grades'
+       sample periods (6.667 and 5.714 ns) and four phases of ``clk_fabric`` each, against
+       each grade's figures; and the same bench given the other grade's ``m_axis`` figure,
+       which must fail on exactly that figure
+     - ``reset-first-transfer``, ``reset-first-transfer-fails``
    * - equivalence
      - the placed and the final netlists of each level against the RTL, with
        ``scan_en`` held at 0
@@ -122,7 +129,8 @@ Other checks
 
 Each of these checks was seen to fail once on a bad input: a swapped scan connection, a
 register without its reset, a missing parasitics file, an ``and2`` turned into an
-``or2``, and an unplaced database.
+``or2``, an unplaced database, and the 5.714 ns run given the 150 MHz grade's ``m_axis``
+figure of 17. Each runs at both speed grades with ``GRADE=g175``.
 
 Known weaknesses
 ----------------

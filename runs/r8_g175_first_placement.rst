@@ -176,3 +176,7 @@ The reset trees are deep because repair buffers a net of hundreds or thousands o
 as chains of buffers with two to eight loads each, one after another, and the released
 flow's 4 by 4 grid of buffers in front of the tile's reset left each grid cell's 210 loads
 to that. The fixes are recorded in R9.
+
+The run records of the grade quote each level's worst paths from a sign-off run. This run
+has none: the top stopped at global route, and the tile's sign-off timing output was
+replaced by later runs before the path report existed. The class tables above stand in.

@@ -84,3 +84,7 @@ What did not work. Driving the whole top tree from the registers' mean was not t
 a tile clock pin later than the view asks would cost every path from the top into the
 tiles its hold. A root in the middle of the tile row was not tried either, because the
 path from the east-edge clock pin to ``u_tile_0`` stays 3.3 mm long whatever the root.
+
+The layout of the last step is the one that R11 signed off at 175 MHz, and R11's record
+lists its worst paths. The earlier steps' sign-off timing output was replaced by each
+next step, so their worst paths are not recorded beyond the slacks above.

@@ -6,7 +6,8 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R11 is in ``runs/signoff/``, with the note
+on the lock folder left out.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +247,47 @@ the table, and the sign-off command's output of R5 is in ``runs/signoff/``.
      - 0
      - 5.524
 
+   * - R11
+     - 6186721
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +1.240
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R11
+     - 6186721
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.488
+     - 0
+     - +0.117 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R11
+     - 6186721
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.549
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R11
+     - 6186721
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; stand-alone constraints check open
+     - +0.094
+     - 0
+     - +0.093 (fast)
+     - not read
+     - 0
+     - 5.524
+
 Records:
 
 .. toctree::
@@ -260,3 +302,4 @@ Records:
    r8_g175_first_placement
    r9_g175_closure
    r10_trial_both_grades
+   r11_release_1_1
