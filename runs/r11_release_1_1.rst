@@ -34,6 +34,11 @@ periods, the register columns on the placed and final tile, the clock, reset and
 enable trees, the routed-netlist equivalence and the routed-layout check passed at both
 grades. ``make handoff handoff-check`` wrote and loaded each grade's 27 files.
 
+The post-route ECO keeps its hold margins at 175 MHz, 0.1 ns at the top and 0.05 ns in
+the tile. The grade's flat timing reads the top's worst hold 36 ps below the top's own
+(0.057 against 0.093 ns, both on ``dac_enable``), and the tiles lose at most 0.1 ps of hold
+in place against their own timing, both inside those margins.
+
 Worst paths
 -----------
 
