@@ -141,30 +141,31 @@ endef
 $(eval $(call views,cpg_tile,tile))
 $(eval $(call views,cpg_top,top))
 
-# Hand-off constraints of each level and mode, with the budgets resolved on the
-# routed level and the level's own slack beside them, one session a corner.
-# SDC_OUT chooses the folder that holds LEVEL/sdc/.
+# Hand-off constraints of each level, mode and corner, with the budgets
+# resolved on the routed level and the level's own slack beside them, one
+# session a corner. SDC_OUT chooses the folder that holds LEVEL/sdc/.
 SDC_OUT ?= $(BUILD)
 SDC_MODES ?= func shift
-SDC_CORNERS := slow fast
+SDC_CORNERS := slow typ fast
+sdc_files = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(SDC_OUT)/$1/sdc/$1_$(mode)_$(corner).sdc))
 
 define sdc
 $(call stamp,$(SDC_OUT)/$1/sdc/inputs.sha256,$(BUILD)/$1/final/final.odb flow/write_sdc.tcl \
   /opt/signoff/sdc.tcl $(call level_inputs,$1))
 
-$(foreach mode,$(SDC_MODES),$(SDC_OUT)/$1/sdc/$1_$(mode).sdc) &: $(SDC_OUT)/$1/sdc/inputs.sha256
+$(call sdc_files,$1) &: $(SDC_OUT)/$1/sdc/inputs.sha256
 	for mode in $(SDC_MODES); do \
-	  rm -f $$(@D)/$1_$$$${mode}_slack.txt $$(@D)/$1_$$$${mode}_*_arrival.txt; \
+	  rm -f $$(@D)/$1_$$$${mode}_slack.txt $$(@D)/$1_$$$${mode}.sdc; \
 	  for corner in $(SDC_CORNERS); do \
 	    echo "$1: $$$$mode constraints at the $$$$corner corner, log in $$(@D)/sdc_$$$${mode}_$$$$corner.log"; \
 	    FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/final/final.odb FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner \
-	      FLOW_SDC_CORNERS="$(SDC_CORNERS)" FLOW_OUT=$$(@D) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/write_sdc.tcl 2>&1 \
+	      FLOW_OUT=$$(@D) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/write_sdc.tcl 2>&1 \
 	      | tee $$(@D)/sdc_$$$${mode}_$$$$corner.log || exit 1; \
 	  done; \
 	done
 
 .PHONY: $2-sdc
-$2-sdc: $(foreach mode,$(SDC_MODES),$(SDC_OUT)/$1/sdc/$1_$(mode).sdc)
+$2-sdc: $(call sdc_files,$1)
 endef
 $(eval $(call sdc,cpg_tile,tile))
 $(eval $(call sdc,cpg_top,top))
@@ -328,7 +329,7 @@ SIGNOFF_RUN ?=
 handoff_views = $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef \
   $(BUILD)/$$level/views/$$level.v $(foreach corner,$(CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).spef) \
-  $(SDC_OUT)/$$level/sdc/$${level}_func.sdc $(SDC_OUT)/$$level/sdc/$${level}_shift.sdc
+  $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),$(SDC_OUT)/$$level/sdc/$${level}_$(mode)_$(corner).sdc))
 
 .PHONY: handoff handoff-check
 handoff: views sdc

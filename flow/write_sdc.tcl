@@ -39,34 +39,6 @@ foreach clock [all_clocks] {
   puts "sdc: [get_name $clock] budgets count from [dict get $corner_picks [get_name $clock]] at the $corner corner"
 }
 
-# Measure each flop's clock arrival against the mean
-# The written file has one reference pin a clock for every corner, so it is
-# picked below from the offsets that each corner's session keeps here.
-set arrival_file $out/${level}_${mode}_${corner}_arrival.txt
-set file [open $arrival_file w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  set mean [mean_clock_arrival $name]
-  set flops 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    if {[regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]
-        && [string is double -strict $early] && [string is double -strict $late]} {
-      puts $file [list $name [get_full_name $pin] [expr {($early + $late) / 2.0 - $edge - $mean}]]
-      incr flops
-    }
-  }
-  if {!$flops} {
-    error "sdc: no flop on $name has a rising arrival"
-  }
-  puts [format "sdc: %s reaches %d flops at a mean of %.4f ns at the %s corner" $name $flops $mean $corner]
-}
-close $file
-
 # Report the worst slack, of all paths and of the port paths
 # The port paths are kept apart, because only their budgets count from the
 # reference pins, and the worst path of the level may not reach a port.
@@ -109,79 +81,34 @@ set file [open $slack_file w]
 puts $file [join [lsort -index 0 -decreasing $lines] \n]
 close $file
 
-# Pick each clock's reference pin once every corner is measured
-# The pin is the flop whose arrival is nearest the mean at its worst corner.
-set sdc_corners $corner
-if {[info exists ::env(FLOW_SDC_CORNERS)]} {
-  set sdc_corners [split $::env(FLOW_SDC_CORNERS)]
+# Write this corner's constraints
+# Each corner has a file of its own, because the register nearest the mean
+# arrival differs between corners, and the port budgets count from it. The
+# tool's own header gives way to a title.
+set written $out/${level}_${mode}_$corner.sdc
+write_sdc -digits 6 $written.body
+set file [open $written.body]
+set body [read $file]
+close $file
+file delete $written.body
+set start [string first "current_design" $body]
+if {$start < 0} {
+  error "sdc: $written.body holds no current_design"
 }
-set measured 1
-foreach view_corner $sdc_corners {
-  if {![file exists $out/${level}_${mode}_${view_corner}_arrival.txt]} {
-    set measured 0
+set body [string range $body $start end]
+set counted {}
+foreach {whole pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $body] {
+  if {$pin ni [dict values $corner_picks]} {
+    error "sdc: $written would count from $pin, which is not the $corner corner's reference"
   }
+  lappend counted $pin
 }
-if {$measured} {
-  set offsets {}
-  foreach view_corner $sdc_corners {
-    set file [open $out/${level}_${mode}_${view_corner}_arrival.txt]
-    foreach line [split [string trim [read $file]] \n] {
-      lassign $line name pin offset
-      set gaps {}
-      if {[dict exists $offsets $name $pin]} {
-        set gaps [dict get $offsets $name $pin]
-      }
-      dict set offsets $name $pin [linsert $gaps end [expr {abs($offset)}]]
-    }
-    close $file
-  }
-  set picks {}
-  dict for {name pins} $offsets {
-    set ranked {}
-    dict for {pin gaps} $pins {
-      if {[llength $gaps] == [llength $sdc_corners]} {
-        lappend ranked [list [tcl::mathfunc::max {*}$gaps] $pin $gaps]
-      }
-    }
-    if {![llength $ranked]} {
-      error "sdc: no flop on $name is measured at every corner"
-    }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin gaps
-    dict set picks $name $pin
-    puts [format "sdc: %s budgets count from %s in the written file, off the mean by %s ps at %s" \
-      $name $pin [join [lmap gap $gaps {format %.1f [expr {$gap * 1000}]}] /] [join $sdc_corners /]]
-  }
-  foreach view_corner $sdc_corners {
-    file delete $out/${level}_${mode}_${view_corner}_arrival.txt
-  }
-
-  # Write the constraints with the picked pins
-  # The tool's own header gives way to a title.
-  set written $out/${level}_$mode.sdc
-  write_sdc -digits 6 $written.body
-  set file [open $written.body]
-  set body [read $file]
-  close $file
-  file delete $written.body
-  set start [string first "current_design" $body]
-  if {$start < 0} {
-    error "sdc: $written.body holds no current_design"
-  }
-  set body [string range $body $start end]
-  set swaps {}
-  dict for {name pin} $picks {
-    lappend swaps "-reference_pin \[get_pins {[dict get $corner_picks $name]}\]" "-reference_pin \[get_pins {$pin}\]"
-  }
-  set body [string map $swaps $body]
-  foreach {whole pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $body] {
-    if {$pin ni [dict values $picks]} {
-      error "sdc: $written would count from $pin, which was not picked"
-    }
-  }
-  set file [open $written w]
-  puts $file "# $level $mode mode, generated by flow/write_sdc.tcl from $database"
-  puts $file ""
-  puts -nonewline $file $body
-  close $file
-  puts "sdc: $written written"
+if {![llength $counted]} {
+  error "sdc: $written names no reference pin, so its port budgets would count from the ideal clock"
 }
+set file [open $written w]
+puts $file "# $level $mode mode at the $corner corner, generated by flow/write_sdc.tcl from $database"
+puts $file ""
+puts -nonewline $file $body
+close $file
+puts "sdc: $written written, [llength $counted] budgets counted from the $corner corner's reference pins"

@@ -25,26 +25,6 @@ check() {
     fi
 }
 
-# Run a check that may stand open: it passes when the command passes, and
-# counts as open when it fails and signoff/pending lists its key
-check_open() {
-    local name=$1 key=$2
-    shift 2
-    echo "== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "-- $name: pass ($((SECONDS - start)) s)"
-    elif [ -f signoff/pending ] && grep -q "^$key " signoff/pending; then
-        passed=$((passed + 1))
-        echo "-- $name: open, listed in signoff/pending as $key ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "-- $name: FAIL ($((SECONDS - start)) s)"
-    fi
-}
-
 # Reference model
 check model python3 -m pytest -q tests/test_model.py
 
@@ -117,9 +97,8 @@ check g175-early-tile signoff run signoff/cpg_tile_g175.toml --early build/g175/
 check g175-early-top signoff run signoff/cpg_top_g175.toml --early build/g175/cpg_top/place/placed.def -j "$jobs"
 check g175-equivalence-routed make GRADE=g175 equiv-final
 check g175-flat-timing make GRADE=g175 flat-timing
-check g175-handoff-sdc-write make GRADE=g175 sdc
-check g175-handoff-sdc-tile make GRADE=g175 SDC_LEVELS=cpg_tile sdc-check
-check_open g175-handoff-sdc-top sdc-check-cpg_top_g175 make GRADE=g175 SDC_LEVELS=cpg_top sdc-check
+check g175-handoff-sdc make GRADE=g175 sdc sdc-check
+check g175-handoff make GRADE=g175 handoff handoff-check
 
 echo
 if [ "$failed" -gt 0 ]; then

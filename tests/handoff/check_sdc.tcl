@@ -4,7 +4,7 @@ set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views $::env(CHECK_VIEWS)
-set sdc $::env(CHECK_SDC)/${level}_$mode.sdc
+set sdc $::env(CHECK_SDC)/${level}_${mode}_$corner.sdc
 set slack_file $::env(CHECK_SLACK)/${level}_${mode}_slack.txt
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tolerance 0.005
@@ -31,7 +31,7 @@ foreach line [split [string trim [read $file]] \n] {
   dict set database [lindex $line 0] [lindex $line 1] [lindex $line 2]
 }
 close $file
-set checks [dict get {slow {setup hold port_setup port_hold} fast {hold port_hold}} $corner]
+set checks [dict get {slow {setup hold port_setup port_hold} typ {setup hold port_setup port_hold} fast {hold port_hold}} $corner]
 foreach check $checks {
   if {![dict exists $database $corner $check]} {
     fail "$slack_file gives no $corner $check slack"
@@ -39,8 +39,8 @@ foreach check $checks {
 }
 
 # Read the corner's cells, SRAMs and tile model
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib

@@ -76,10 +76,10 @@ proc load {step strict command} {
 }
 
 # Find every file of the hand-off
-set views [list $folder/$level.gds $folder/$level.lef $folder/$level.v \
-  $folder/${level}_func.sdc $folder/${level}_shift.sdc]
+set views [list $folder/$level.gds $folder/$level.lef $folder/$level.v]
 foreach view_corner {slow typ fast} {
   lappend views $folder/${level}_$view_corner.lib $folder/${level}_$view_corner.spef
+  lappend views $folder/${level}_func_$view_corner.sdc $folder/${level}_shift_$view_corner.sdc
 }
 if {$level eq "cpg_top"} {
   lappend views $tile/cpg_tile.lef $tile/cpg_tile_$corner.lib
@@ -149,9 +149,9 @@ if {$unannotated > 0 || $partial > 0} {
   fail "$unannotated drivers without parasitics and $partial with them in part"
 }
 
-# Read the constraints of the mode
+# Read the constraints of the mode and corner
 # Time the built clock trees, which the routed netlist carries.
-load "SDC ${level}_$mode.sdc" 1 [list read_sdc $folder/${level}_$mode.sdc]
+load "SDC ${level}_${mode}_$corner.sdc" 1 [list read_sdc $folder/${level}_${mode}_$corner.sdc]
 set_propagated_clock [all_clocks]
 
 # Report the worst slacks
