@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R11 (commit 6186721)
+.. |run| replace:: R12 (commit 2a71454)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -44,8 +44,8 @@ Hand-off views
      - SPEF at the slow, typical and fast corners
      - SPEF at the slow, typical and fast corners
    * - constraints
-     - stand-alone SDC for ``func`` and ``shift``
-     - stand-alone SDC for ``func`` and ``shift``
+     - stand-alone SDC for ``func`` and ``shift``, one file a corner
+     - stand-alone SDC for ``func`` and ``shift``, one file a corner
    * - register placement
      -
      - the placement script of the register columns and its check
@@ -262,10 +262,13 @@ tree builder's own balance against the tile's view leaves out (Petrel-CPG specif
 section Clock tree).
 
 Every port budget counts from the mean latency of the port's clock over the registers of
-the level, not from the clock pin. The SDC names as its reference the register nearest
-that mean at every corner. The port registers are held close to the mean, and in |run|
-the DAC output registers lie from 18 ps early to 32 ps late at the slow corner, and the
-``dac_enable`` and ``epoch_pulse`` registers 2 ps early and 2 ps late.
+the level, not from the clock pin. The register nearest that mean differs between
+corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
+``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
+names that corner's register as its reference. Read the file of the corner that you time.
+The port registers are held close to the mean, and in |run| the DAC output registers
+lie from 18 ps early to 32 ps late at the slow corner, and the ``dac_enable`` and
+``epoch_pulse`` registers 2 ps early and 2 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +575,6 @@ Known limitations
   paths are simulated by shifting a pattern through every chain of the routed netlists
   (``make scan-check``).
 - Power comes from a workload run without cell delays, so glitch power is not included.
-- At 175 MHz the top's stand-alone constraints time the DAC ports up to 25 ps apart from
-  the level's own timing at the fast corner (0.0319 against 0.0572 ns of hold), because
-  the written file counts the budgets from one register at every corner. Both are
-  positive.
 - In a gate-level simulation of the block, a register behind a closed clock gate clears
   only on an edge of its reset net. Pulse both resets once before the reset that you
   check from, as the block's own testbench does.

@@ -5,21 +5,23 @@ Release 1.1
 -----------
 
 Release 1.1 adds a 175 MHz speed grade of the same block and keeps the 150 MHz grade. It
-is the commit that records run R11, and its RTL, constraints, flow and sign-off
-configuration are those of commit 6186721, on which R11 ran ``make signoff`` for each
-grade from a clean checkout. The RTL and the testbench are those of release 1.0.
+is the commit that records run R12, and its RTL, constraints, flow and sign-off
+configuration are those of commit 2a71454, on which R12 ran ``make signoff`` for each
+grade from a clean checkout, with the locked limits beside it. The RTL and the testbench
+are those of release 1.0.
 
 ::
 
-    SIGNOFF PASS cpg_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
-    SIGNOFF PASS cpg_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
-    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
-    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS cpg_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS cpg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS cpg_tile_g175: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS cpg_top_g175: 31 passed; not applicable: frozen, rebuilt, faults
 
-At 150 MHz every script of the project passes as well, so that grade is signed off. At
-175 MHz every script passes but the check of the top's stand-alone constraints, which
-stands open in ``signoff/pending`` (see Known limitations), so that grade is not signed
-off.
+Every script of the project passes at both grades as well, so both grades are signed off.
+Run R11 on commit 6186721 gave the same sign-off figures, but its stand-alone constraints
+of the top at 175 MHz missed the level's own timing by up to 124 ps, because one file
+served every corner. Commit 2a71454 writes one file a corner, and changes nothing else
+that the layout or sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +57,8 @@ off.
      - ``clk_fabric`` edge 17
      - edge 16
    * - hand-off
-     - ``build/handoff/``, 27 files
-     - ``build/g175/handoff/``, 27 files
+     - ``build/handoff/``, 35 files
+     - ``build/g175/handoff/``, 35 files
 
 The cell area added is the placed cell area (``make utilization``) less the synthesized
 cells with their scan flops at the floorplan. Both grades keep the outline, pin map and
@@ -65,7 +67,7 @@ supply grid of release 1.0.
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-These change the 150 MHz grade's layout as well, which R11 signs off again:
+These change the 150 MHz grade's layout as well, which R11 and R12 sign off again:
 
 - every net of 100 loads or more (the resets and ``scan_en``) is driven by a balanced tree
   of buffers by place before timing repair, three levels for the tile's reset where
@@ -78,6 +80,10 @@ These change the 150 MHz grade's layout as well, which R11 signs off again:
 - flat timing counts the top's port budgets from the top's own registers, as the
   specification does.
 
+The stand-alone SDC of each level and mode is now written one file a corner, each counting
+the port budgets from that corner's reference register. That changes the hand-off of both
+grades (35 files, where release 1.0 had 27) and no layout.
+
 Only the 175 MHz grade places the top's clock buffers 600 um apart, holds its SRAM clock
 lead to 0.75 to 0.95 ns, gives back tile area on half of the paths with slack, and pads
 the DAC ports' hold to the fast corner's need alone.
@@ -85,9 +91,10 @@ the DAC ports' hold to the fast corner's need alone.
 Hand-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff handoff-check SIGNOFF_RUN=R11`` and the same with ``GRADE=g175`` were run on
-the R11 builds. Each grade's manifest lists 27 files, with the commit 6186721 and the
-sign-off runs. The view-load check passes for both, with these worst slacks in ns.
+``make handoff handoff-check SIGNOFF_RUN=R12`` and the same with ``GRADE=g175`` ran on the
+R12 builds. Each grade's manifest lists 35 files, with the commit 2a71454 and the
+sign-off runs. The view-load check passes for both, with these worst slacks in ns, each
+session reading its own corner's SDC.
 
 .. list-table::
    :header-rows: 1
@@ -102,46 +109,42 @@ sign-off runs. The view-load check passes for both, with these worst slacks in n
    * - 150 MHz, ``cpg_tile``, ``func``
      - +0.969
      - +0.287
-     - +2.257
-     - +0.148
-     - +2.595
-     - +0.067
+     - +2.256
+     - +0.147
+     - +2.596
+     - +0.068
    * - 150 MHz, ``cpg_top``, ``func``
      - +0.434
      - +0.335
-     - +1.105
+     - +1.102
      - +0.187
-     - +1.447
+     - +1.445
      - +0.101
    * - 175 MHz, ``cpg_tile``, ``func``
      - +0.379
-     - +0.288
-     - +1.771
-     - +0.146
-     - +2.117
+     - +0.287
+     - +1.772
+     - +0.145
+     - +2.116
      - +0.057
    * - 175 MHz, ``cpg_top``, ``func``
-     - +0.044
-     - +0.135
-     - +0.473
-     - +0.072
-     - +0.720
-     - +0.032
+     - +0.049
+     - +0.259
+     - +0.472
+     - +0.070
+     - +0.718
+     - +0.057
 
 In ``shift`` every setup slack is above 12 ns and the hold slacks are those of ``func``.
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- At 175 MHz the top's stand-alone constraints differ from the level's own timing by up
-  to 25 ps of hold at the fast corner and 124 ps at the slow one, over the check's 5 ps.
-  The written SDC counts the port budgets from one register at every corner, and the
-  DAC ports' slack follows the clock path that register shares with them. It stands in
-  ``signoff/pending``.
 - The DAC margin at 175 MHz is thin: +0.094 ns setup and +0.093 ns hold at the top.
 - The antenna margin is thin: 199.2 (150 MHz) and 199.6 (175 MHz) against 200.
-- In R11 the sign-off command found no lock folder beside the clean checkouts, so its lock
-  check was not applicable there; R10, in the project's own tree, passed it.
+- The 175 MHz grade's limits files are not among the locked limits. They copy the
+  released ones with the grade's period and DAC budget, and the sign-off command's lock
+  check notes that their limits are the project's own.
 - The limitations of release 1.0 below hold for both grades, but for its antenna figure.
 
 Release 1.0

@@ -6,8 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R11 is in ``runs/signoff/``, with the note
-on the lock folder left out.
+the table, and the sign-off command's output of R12 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +286,46 @@ on the lock folder left out.
      - not read
      - 0
      - 5.524
+   * - R12
+     - 2a71454
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +1.240
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R12
+     - 2a71454
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.488
+     - 0
+     - +0.117 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R12
+     - 2a71454
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.549
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R12
+     - 2a71454
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.094
+     - 0
+     - +0.093 (fast)
+     - not read
+     - 0
+     - 5.524
 
 Records:
 
@@ -303,3 +342,4 @@ Records:
    r9_g175_closure
    r10_trial_both_grades
    r11_release_1_1
+   r12_per_corner_constraints

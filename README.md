@@ -11,19 +11,17 @@ testbench: `clk_sample` at 150 MHz, and at 175 MHz (`make GRADE=g175`).
 ![cpg_top routed: four tiles along the north edge, SRAMs along the south](doc/images/cpg_top_routed.png)
 
 The picture is the final routed `cpg_top` of run R5, drawn by `flow/picture.tcl` and
-reduced by `make doc-images`. In run R11 (commit 6186721, `make signoff` of each grade from
+reduced by `make doc-images`. In run R12 (commit 2a71454, `make signoff` of each grade from
 a clean checkout) the installed `signoff` command gives SIGNOFF PASS for `cpg_tile`,
-`cpg_top`, `cpg_tile_g175` and `cpg_top_g175`. Every script of the project passes at
-150 MHz, so that grade is signed off. At 175 MHz every script passes but one: the top's
-stand-alone constraints, written for the hand-off, time the DAC ports up to 25 ps apart
-from the level's own session, so that grade is not signed off and the item stands in
-`signoff/pending`. Release 1.1 is described in `doc/releases.rst`; release 1.0 is commit
-36651df. The RTL is frozen at commit 104f10c and did not change for the 175 MHz grade.
+`cpg_top`, `cpg_tile_g175` and `cpg_top_g175`, and every script of the project passes at
+both grades, so both grades are signed off. Release 1.1 is described in
+`doc/releases.rst`; release 1.0 is commit 36651df. The RTL is frozen at commit 104f10c and
+did not change for the 175 MHz grade.
 
 ## Targets and results
 
-Every figure comes from run R11 on commit 6186721. The runs are in `runs/runs.rst`, and the
-sign-off command's output of R11 is in `runs/signoff/`. Slacks are sign-off's, setup at
+Every figure comes from run R12 on commit 2a71454. The runs are in `runs/runs.rst`, and the
+sign-off command's output of R12 is in `runs/signoff/`. Slacks are sign-off's, setup at
 the slow corner and hold at the worst corner (the fast one).
 
 | target | limit | 150 MHz grade | 175 MHz grade |
@@ -51,7 +49,7 @@ the slow corner and hold at the worst corner (the fast one).
 | mutants | sign-off's mutant check | pass; five survivors, each shown in `doc/verification.rst` to change no output that the interface fixes | the same |
 | bit-sliced register columns | each bit within one row of its site, in order | 10 of 10 checks on the placed and on the final tile | the same |
 | netlists equal to the RTL (`make equiv-final`) | proved | routed netlists of both levels | the same |
-| stand-alone constraints against the level's own timing (`make sdc-check`) | within 5 ps | pass | tile pass; top FAIL, hold 0.0319 ns against 0.0572 ns (open) |
+| stand-alone constraints against the level's own timing (`make sdc-check`), every corner | within 5 ps | pass | pass |
 | power, workload activity | none | tile 36.58 mW, top 191.29 mW with its four tiles | tile 42.61 mW, top 218.79 mW |
 
 ### Cells
@@ -59,7 +57,7 @@ the slow corner and hold at the worst corner (the fast one).
 The requirements plan about 113,000 placed cells with four channel pairs a tile. Four or
 three pairs a tile would not fit the 7 mm2 outline at the specification's utilization, so
 `PAIRS_PER_TILE` is 2, inside the accepted range of 2 to 5 (runs R1 and R2). The block
-therefore has eight channel pairs, and fewer cells than planned. Figures from R11.
+therefore has eight channel pairs, and fewer cells than planned. Figures from R12.
 
 | count | `cpg_tile`, 150 / 175 MHz | `cpg_top`, 150 / 175 MHz | whole block, 150 / 175 MHz |
 |---|---|---|---|
@@ -68,16 +66,10 @@ therefore has eight channel pairs, and fewer cells than planned. Figures from R1
 | placed at sign-off, with tree, repair and hold buffers and antenna diodes, without fill | 22,749 / 22,993 | 20,805 / 20,364 | 111,801 / 112,336 |
 | planned, four pairs a tile | about 22,000 | about 25,000 | about 113,000 |
 
-## What is closed and what is open
+## Known limitations
 
-At 175 MHz the top's stand-alone constraints check stands open in `signoff/pending`. The
-written SDC counts the port budgets from one register for both corners, while the level's
-own session takes the register nearest the mean at each corner. The DAC ports' slack
-depends on how much clock path that register shares with the DAC registers, so the two
-read the DAC paths up to 25 ps apart at the fast corner (0.0319 against 0.0572 ns) and
-124 ps at the slow one. Both are positive, as is sign-off's. These points are known and
-stay as they are. The integration notes list them with the figures that a chip team
-needs.
+Both grades are signed off, and no item stands open. These points are known and stay as
+they are. The integration notes list them with the figures that a chip team needs.
 
 - The DAC margin at 175 MHz is thin: +0.094 ns setup and +0.093 ns hold at the top,
   +0.049 ns and +0.057 ns flat. Your DAC clock must arrive with the block's mean latency
@@ -94,15 +86,17 @@ needs.
 - Equivalence is proved with scan off. The scan paths are simulated by shifting through
   every chain.
 - Power comes from a run without cell delays, so glitch power is left out.
-- In R11 the sign-off command found no lock folder beside the clean checkouts, so its
-  lock check was not applicable there. R10, in the project's own tree, passed it.
+- The 175 MHz grade's limits files copy the released limits with its period and DAC
+  budget, and are not among the locked limits, which the sign-off command's lock check
+  notes.
 
 ## Hand-off
 
 `make handoff` writes the views of each level to `build/handoff/cpg_tile` and
 `build/handoff/cpg_top`, and `make GRADE=g175 handoff` those of the 175 MHz grade to
 `build/g175/handoff/`: the GDS, the LEF, Liberty and SPEF at the slow, typical and fast
-corners, the final netlist with scan, and the stand-alone SDC of `func` and `shift`. The
+corners, the final netlist with scan, and the stand-alone SDC of `func` and `shift` at
+each of the three corners. The
 tile's folder also holds the register placement script, its plan and its check. A
 manifest lists every file with its SHA-256, the commit and the sign-off run. The folder is
 built, not committed. `make handoff-check` loads each level's views in a clean timing
@@ -128,9 +122,9 @@ each step.
 | `make report` | timing, congestion and layout pictures |
 | `make route gds views` | clock trees, routing, post-route ECO, fill, GDS and the views of both levels |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` at both levels and every script of the project |
-| `make handoff SIGNOFF_RUN=R11` | the hand-off views of both levels in `build/handoff/`, with a manifest |
+| `make handoff SIGNOFF_RUN=R12` | the hand-off views of both levels in `build/handoff/`, with a manifest |
 | `make handoff-check` | loads each level's hand-off views and reports the worst setup and hold slack of each mode |
-| `make sdc sdc-check` | writes the stand-alone SDC and compares its timing with the flow's |
+| `make sdc sdc-check` | writes the stand-alone SDC of each mode and corner and compares its timing with the flow's |
 | `make register-kit` | the tile's register placement script, plan and check, runnable on your own database |
 | `make top-antennas` | the strict antenna deck on the top's merged GDS |
 | `make reset-x reset-first-transfer` | four-state reset, and the first transfer at each port after each reset at both grades' periods |
