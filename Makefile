@@ -476,6 +476,67 @@ path-classes:
 	done; \
 	exit $$status
 
+# Power of each level by cell class, from the power table of a sign-off run
+# and the layout that it read, for the run records. SIGNOFF_DIR holds the
+# sign-off folders by name, and each level's table goes to
+# POWER_OUT/NAME.txt and NAME.csv. OpenROAD reads the run here, as for the
+# worst paths, because the layout tool does not read the sign-off database.
+SIGNOFF_DIR ?= build/signoff
+POWER_OUT ?= $(BUILD)/power_classes
+
+.PHONY: power-classes
+power-classes:
+	@mkdir -p $(POWER_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  name=$${level}$(GRADE_SUFFIX); \
+	  log=$(POWER_OUT)/$$name.log; \
+	  echo "power classes of $$name from $(SIGNOFF_DIR)/$$name, log in $$log"; \
+	  if FLOW_LEVEL=$$level FLOW_IN=$(SIGNOFF_DIR)/$$name FLOW_OUT=$(POWER_OUT) \
+	    $(OPENROAD) flow/power_classes.tcl > $$log 2>&1; then \
+	    cat $(POWER_OUT)/$$name.txt; \
+	  else \
+	    status=1; \
+	    grep '^power classes: ' $$log || tail -n 5 $$log; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Cells that placement, repair, the clock tree, the ECO and routing added over
+# the synthesized netlist with its scan flops, by class, at detailed
+# placement, behind the clock tree and in the final database. REPAIR_BUILD
+# names the build folder that is read, and each level's table goes to
+# REPAIR_OUT/LEVEL_repair_classes.txt. An added cell of no class fails.
+REPAIR_BUILD ?= $(BUILD)
+REPAIR_OUT ?= $(BUILD)/repair_classes
+REPAIR_STAGES := place/placed cts/cts final/final
+
+.PHONY: repair-classes
+repair-classes:
+	@mkdir -p $(REPAIR_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  rm -f $(REPAIR_OUT)/$${level}_repair_classes.txt; \
+	  log=$(REPAIR_OUT)/$${level}_scan.log; \
+	  echo "repair classes of $$level: synthesized cells from $(REPAIR_BUILD)/$$level/scan/scan.odb, log in $$log"; \
+	  if ! FLOW_LEVEL=$$level FLOW_IN=$(REPAIR_BUILD)/$$level/scan/scan.odb FLOW_OUT=$(REPAIR_OUT) \
+	    $(PNR_RUN) flow/repair_classes.tcl > $$log 2>&1; then \
+	    status=1; \
+	    grep '^repair classes: ' $$log || tail -n 5 $$log; \
+	    continue; \
+	  fi; \
+	  grep '^repair classes: ' $$log; \
+	  for database in $(REPAIR_STAGES); do \
+	    log=$(REPAIR_OUT)/$${level}_$$(basename $$database).log; \
+	    echo "repair classes of $$level from $(REPAIR_BUILD)/$$level/$$database.odb, log in $$log"; \
+	    FLOW_LEVEL=$$level FLOW_IN=$(REPAIR_BUILD)/$$level/$$database.odb FLOW_OUT=$(REPAIR_OUT) \
+	      FLOW_BASE=$(REPAIR_OUT)/$${level}_scan.tsv $(PNR_RUN) flow/repair_classes.tcl > $$log 2>&1 || status=1; \
+	    grep '^repair classes: ' $$log || tail -n 5 $$log; \
+	  done; \
+	  cat $(REPAIR_OUT)/$${level}_repair_classes.txt 2>/dev/null || true; \
+	done; \
+	exit $$status
+
 # Strict antenna check of the top's GDS, where a diode protects a gate only
 # from the metal that joins it upward. The GDS is not rebuilt here.
 # ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder,
