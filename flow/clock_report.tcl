@@ -222,5 +222,58 @@ dict for {group entry} $port_groups {
   figure ${group}_min_ns $low
   figure ${group}_max_ns $high
 }
+# Count each tree's buffers, gates and levels from its clock port
+# A level is a buffer, inverter or gate between the port and a register.
+foreach clock [lsort [dict keys $registers]] {
+  set buffers 0
+  set gates 0
+  set deepest 0
+  set sinks 0
+  set nets [list [list [[$block findBTerm $clock] getNet] 0]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net depth
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+          incr gates
+          set output [$inst findITerm GCLK]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              break
+            }
+          }
+        } else {
+          incr sinks
+          set deepest [expr {max($deepest, $depth)}]
+          continue
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+    set nets $next
+  }
+  puts [format "clocks: %-10s tree of %d buffers and %d gates to %d sinks, at most %d levels" \
+    $clock $buffers $gates $sinks $deepest]
+  figure ${clock}_tree_buffers $buffers
+  figure ${clock}_tree_gates $gates
+  figure ${clock}_tree_sinks $sinks
+  figure ${clock}_tree_levels $deepest
+}
+
 close $figures
 puts "clocks: figures in $out/clocks_${level}_$corner.txt"

@@ -26,9 +26,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Size the leaf clusters from the leaf buffer
+# The leaf buffer must drive its cluster's clock pins and wire within the
+# slew aim at the slow corner. Its output slew table gives the load it can
+# drive, the fanout limit caps the pins, and the wire that is left sets the
+# cluster's span, taking the wire of eight pins as twice their span.
+set leaf_options {}
+if {[info exists clock_leaf_buffer]} {
+  set liberty [read [set file [open $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]]]
+  close $file
+
+  # Find the largest register clock pin
+  set pin_load 0.0
+  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {![string match sg13g2_*df* $master]} {
+      continue
+    }
+    set start [string first "cell ($master)" $liberty]
+    regexp -start [string first "pin (CLK)" $liberty $start] {capacitance : ([0-9.eE+-]+);} $liberty -> load
+    set pin_load [expr {max($pin_load, $load)}]
+  }
+
+  # Read the load that meets the slew aim, rising and falling
+  set start [string first "pin (X)" $liberty [string first "cell ($clock_leaf_buffer)" $liberty]]
+  set leaf_load ""
+  foreach edge {rise fall} {
+    set table [string first "${edge}_transition (" $liberty $start]
+    regexp -start $table {index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);\s*values \(([^;]+)\);} $liberty -> slews loads rows
+    set slews [split [string map {" " ""} $slews] ,]
+    set loads [split [string map {" " ""} $loads] ,]
+    set rows [lmap row [regexp -all -inline {"[^"]+"} $rows] {split [string map {" " "" "\"" ""} $row] ,}]
+
+    # Take the row at the aim as input slew
+    set row 0
+    while {$row < [llength $slews] - 2 && [lindex $slews [expr {$row + 1}]] < $clock_leaf_slew} {
+      incr row
+    }
+    set share [expr {($clock_leaf_slew - [lindex $slews $row]) / ([lindex $slews [expr {$row + 1}]] - [lindex $slews $row])}]
+    set curve [lmap low [lindex $rows $row] high [lindex $rows [expr {$row + 1}]] {expr {$low + $share * ($high - $low)}}]
+
+    # Find the load whose output slew is the aim
+    set column 0
+    while {$column < [llength $loads] - 2 && [lindex $curve [expr {$column + 1}]] < $clock_leaf_slew} {
+      incr column
+    }
+    set low [lindex $curve $column]
+    set high [lindex $curve [expr {$column + 1}]]
+    set load [expr {[lindex $loads $column] + ($clock_leaf_slew - $low) / ($high - $low) * ([lindex $loads [expr {$column + 1}]] - [lindex $loads $column])}]
+    if {$leaf_load eq "" || $load < $leaf_load} {
+      set leaf_load $load
+    }
+  }
+
+  set clock_cluster_size [expr {min($clock_fanout_limit, int(floor($leaf_load / $pin_load)))}]
+  set wire [expr {($leaf_load - $clock_cluster_size * $pin_load) / $clock_wire_capacitance}]
+  set clock_cluster_diameter [expr {int(floor($wire / 2.0))}]
+  puts [format "cts: %s drives %.1f fF at a %.2f ns slew, so %d clock pins of %.2f fF and %.0f um of wire, a span of %d um" \
+    $clock_leaf_buffer [expr {$leaf_load * 1000}] $clock_leaf_slew $clock_cluster_size [expr {$pin_load * 1000}] $wire $clock_cluster_diameter]
+  set_cts_config -sink_clustering_max_diameter $clock_cluster_diameter
+  set leaf_options [list -sink_clustering_buffer $clock_leaf_buffer]
+}
+
 # Build the trees
 set_cts_config -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$leaf_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -57,11 +57,20 @@ set wide_net_fanout 100
 set port_buffer sg13g2_buf_4
 
 # Clock tree
-# IHP's cells allow a fanout of 8, clock nets included.
+# IHP's cells allow a fanout of 8, clock nets included. The leaf clusters are
+# sized from the leaf buffer at the slow corner (flow/cts.tcl). The slew aim
+# keeps the clock pins under sign-off's 150 ps at the typical corner, where
+# edges are about two thirds of the slow corner's.
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_cluster_size 8
-set clock_buffer_distance 200
+set clock_leaf_buffer sg13g2_buf_4
+set clock_leaf_slew 0.2
+set clock_fanout_limit 8
+set clock_wire_capacitance 0.21e-3 ;# pF a micron, Metal2 and Metal3 as placement estimates them
+# Trunk buffers 600 um apart reach the far rows with fewer levels than 200 um:
+# 7 levels against 11, and a mean insertion 0.39 ns shorter on the placed
+# tile in R14.
+set clock_buffer_distance 600
 set clock_max_skew 0.15
 
 # Timing repair

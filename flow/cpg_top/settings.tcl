@@ -72,7 +72,10 @@ set port_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_buffer_distance 200
+# Buffers 600 um apart give the die's trunk fewer levels than 200 um. In R12
+# the 175 MHz top had them and a mean register latency of 2.72 ns at the slow
+# corner, against 3.51 ns for the 150 MHz top at 200 um.
+set clock_buffer_distance 600
 set clock_max_skew 0.2
 
 # Tile clocks, one buffer later than the tree builder drives them

@@ -11,7 +11,6 @@ set die_size {3298.56 1674.54}
 # geometry queues at 0.9 to 1.05 ns, so every pin is held to 0.75 to 0.95 ns.
 set sram_clock_lead 0.75
 set sram_clock_window 0.2
-set clock_buffer_distance 600
 
 # DAC ports
 # The DAC input's hold padding is sized to the fast corner's need alone,
