@@ -245,6 +245,27 @@ top-check-trees: $(top)/final/final.odb
 
 check-trees: tile-check-trees top-check-trees
 
+# Clock-gate enables of each level, before the tree with the branch margin
+# and behind it with propagated clocks
+gate_check_run = GATE_CLOCKS=$3 FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/$2 FLOW_SDC=constraints/$1$(GRADE_SUFFIX)_func.sdc \
+  FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_gates.tcl
+
+.PHONY: gate-check gate-check-fails
+gate-check: $(tile)/place/placed.odb $(tile)/cts/cts.odb $(top)/place/placed.odb $(top)/cts/cts.odb
+	@status=0; \
+	$(foreach level,cpg_tile cpg_top, \
+	  $(call gate_check_run,$(level),place/placed.odb,ideal) | grep -e '^gates: ' -e '^FAIL' || status=1; \
+	  $(call gate_check_run,$(level),cts/cts.odb,propagated) | grep -e '^gates: ' -e '^FAIL' || status=1;) \
+	exit $$status
+
+# The same check with a margin that no enable meets, which it must fail
+gate-check-fails: $(tile)/place/placed.odb
+	@if GATE_MARGIN=10.0 $(call gate_check_run,cpg_tile,place/placed.odb,ideal) > $(tile)/gate_check_fails.log 2>&1; then \
+	  echo "gate check: passed with a 10 ns margin, log in $(tile)/gate_check_fails.log"; exit 1; \
+	fi
+	@grep '^gates: .* timed' $(tile)/gate_check_fails.log
+	@echo "gate check: fails with a 10 ns margin, as it must"
+
 # Register columns of the final tile, after the clock tree, routing and ECO
 .PHONY: tile-check-registers-final
 tile-check-registers-final: $(tile)/final/final.odb
@@ -311,7 +332,7 @@ signoff: gds views
 	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for target in reset-x reset-first-transfer scan-check utilization flat-timing tile-check-registers check check-trees \
-	  tile-check-registers-final equiv-final sdc sdc-check; do \
+	  gate-check tile-check-registers-final equiv-final sdc sdc-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	python3 tests/check_route.py || status=1; \

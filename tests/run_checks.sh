@@ -56,6 +56,8 @@ check pictures make report
 # Clock trees, routing, GDS and the tile's views
 check routing make route gds views
 check clock-trees make check-trees
+check gate-timing make gate-check
+check gate-timing-fails make gate-check-fails
 check registers-final make tile-check-registers-final
 check register-check-test make register-check-test
 check routed-layout python3 tests/check_route.py
@@ -90,6 +92,7 @@ check g175-floorplan make GRADE=g175 check
 check g175-utilization make GRADE=g175 utilization
 check g175-routing make GRADE=g175 route gds views
 check g175-clock-trees make GRADE=g175 check-trees
+check g175-gate-timing make GRADE=g175 gate-check
 check g175-registers-final make GRADE=g175 tile-check-registers-final
 check g175-routed-layout env FLOW_BUILD=build/g175 FLOW_GRADE=g175 python3 tests/check_route.py
 check g175-scan-shift make GRADE=g175 scan-check

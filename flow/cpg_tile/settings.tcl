@@ -73,6 +73,11 @@ set clock_wire_capacitance 0.21e-3 ;# pF a micron, Metal2 and Metal3 as placemen
 set clock_buffer_distance 600
 set clock_max_skew 0.15
 
+# Clock gates
+# Before the tree a gate's enable must have this much setup to spare, the
+# delay of the branch from the gate to its registers at the slow corner.
+set gate_branch_margin 0.5
+
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.05

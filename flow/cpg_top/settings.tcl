@@ -78,6 +78,11 @@ set clock_cluster_size 8
 set clock_buffer_distance 600
 set clock_max_skew 0.2
 
+# Clock gates
+# Before the tree a gate's enable must have this much setup to spare, the
+# delay of the branch from the gate to its registers at the slow corner.
+set gate_branch_margin 0.5
+
 # Tile clocks, one buffer later than the tree builder drives them
 set block_clock_pin clk_sample
 set block_clock_buffer sg13g2_buf_8
