@@ -61,6 +61,62 @@ proc hang_loads {net loads stem} {
   return [expr {$below + 1}]
 }
 
+# Give each group of constant loads its own tie cell
+# Synthesis ties every constant pin (the SRAMs' fixed inputs and the reset
+# pins of registers without a reset) to one tie cell. A tie cell serves up
+# to the fanout limit of loads near it, so the loads are split into such
+# groups by place, in place of a buffer tree on a constant or a cell a pin.
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $tie_masters} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      break
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  # Place by the pins, since an SRAM's tied pins lie far from its origin
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    incr tie_cells
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+  set index 0
+  foreach group [split_by_place $loads [expr {int(ceil([llength $loads] / double($fanout_limit)))}]] {
+    set tie [odb::dbInst_create $block $master ${stem}_$index]
+    set branch [odb::dbNet_create $block ${stem}_$index]
+    [$tie findITerm [[$output getMTerm] getName]] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr tie_cells
+    incr index
+  }
+  puts "repair: [$inst getName] with [llength $loads] loads split over $index tie cells"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -98,10 +154,6 @@ foreach net [$block getNets] {
 }
 
 estimate_parasitics -placement
-
-# Give the tie cells their own places
-repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Mend slew, load and fanout
 # Free the test pins while doing so, because the functional constraints hold
