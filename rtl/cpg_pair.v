@@ -79,6 +79,15 @@ module cpg_pair (
 
     wire        gated_clk;
     wire        gate_enable;
+    wire        geometry_0_clk;
+    wire        geometry_1_clk;
+    wire        geometry_2_clk;
+    wire        differential_clk;
+    wire        config_a_clk;
+    wire        config_b_clk;
+    wire        config_c_clk;
+    wire        parameter_clk;
+    wire        truth_clk;
     wire        write_geometry_0;
     wire        write_geometry_1;
     wire        write_geometry_2;
@@ -152,6 +161,74 @@ module cpg_pair (
         .gated_clk   (gated_clk)
     );
 
+    // Gate each seldom-loaded group from the free-running clock, never from
+    // gated_clk, so that no register sits behind two gates. A bus write opens
+    // the pair gate by itself, so its decode alone is the group enable.
+    cpg_clock_gate u_geometry_0_gate (
+        .clk         (clk),
+        .enable      (write_geometry_0),
+        .test_enable (test_mode),
+        .gated_clk   (geometry_0_clk)
+    );
+
+    cpg_clock_gate u_geometry_1_gate (
+        .clk         (clk),
+        .enable      (write_geometry_1),
+        .test_enable (test_mode),
+        .gated_clk   (geometry_1_clk)
+    );
+
+    cpg_clock_gate u_geometry_2_gate (
+        .clk         (clk),
+        .enable      (write_geometry_2),
+        .test_enable (test_mode),
+        .gated_clk   (geometry_2_clk)
+    );
+
+    cpg_clock_gate u_differential_gate (
+        .clk         (clk),
+        .enable      (write_differential),
+        .test_enable (test_mode),
+        .gated_clk   (differential_clk)
+    );
+
+    cpg_clock_gate u_config_a_gate (
+        .clk         (clk),
+        .enable      (write_config_a),
+        .test_enable (test_mode),
+        .gated_clk   (config_a_clk)
+    );
+
+    cpg_clock_gate u_config_b_gate (
+        .clk         (clk),
+        .enable      (write_config_b),
+        .test_enable (test_mode),
+        .gated_clk   (config_b_clk)
+    );
+
+    cpg_clock_gate u_config_c_gate (
+        .clk         (clk),
+        .enable      (write_config_c),
+        .test_enable (test_mode),
+        .gated_clk   (config_c_clk)
+    );
+
+    // An epoch load needs run, which holds the pair gate open, so it is the
+    // whole enable
+    cpg_clock_gate u_parameter_gate (
+        .clk         (clk),
+        .enable      (epoch_load),
+        .test_enable (test_mode),
+        .gated_clk   (parameter_clk)
+    );
+
+    cpg_clock_gate u_truth_gate (
+        .clk         (clk),
+        .enable      (strobe),
+        .test_enable (test_mode),
+        .gated_clk   (truth_clk)
+    );
+
     // Register the strobe
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -183,59 +260,75 @@ module cpg_pair (
     end
 
     // Write the shadow registers
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge geometry_0_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_phase <= 48'd0;
             shadow_gain_base <= 8'd0;
             shadow_gain_rover <= 8'd0;
+        end else begin
+            shadow_phase <= par_data[47:0];
+            shadow_gain_base <= par_data[55:48];
+            shadow_gain_rover <= par_data[63:56];
+        end
+    end
+
+    always @(posedge geometry_1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             shadow_frequency <= 56'd0;
+        end else begin
+            shadow_frequency <= par_data[55:0];
+        end
+    end
+
+    always @(posedge geometry_2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             shadow_rate <= 24'd0;
             shadow_code_rate <= 32'd0;
+        end else begin
+            shadow_rate <= par_data[23:0];
+            shadow_code_rate <= par_data[55:24];
+        end
+    end
+
+    always @(posedge differential_clk or negedge rst_n) begin
+        if (!rst_n) begin
             shadow_diff_rate <= 32'd0;
             shadow_diff_code_rate <= 32'd0;
         end else begin
-            if (write_geometry_0) begin
-                shadow_phase <= par_data[47:0];
-                shadow_gain_base <= par_data[55:48];
-                shadow_gain_rover <= par_data[63:56];
-            end
-            if (write_geometry_1) begin
-                shadow_frequency <= par_data[55:0];
-            end
-            if (write_geometry_2) begin
-                shadow_rate <= par_data[23:0];
-                shadow_code_rate <= par_data[55:24];
-            end
-            if (write_differential) begin
-                shadow_diff_rate <= par_data[31:0];
-                shadow_diff_code_rate <= par_data[63:32];
-            end
+            shadow_diff_rate <= par_data[31:0];
+            shadow_diff_code_rate <= par_data[63:32];
         end
     end
 
     // Hold the configuration words
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge config_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             config_rover_offset <= 48'd0;
             config_first_word <= 4'd0;
+        end else begin
+            config_rover_offset <= par_data[63:16];
+            config_first_word <= par_data[5:2];
+        end
+    end
+
+    always @(posedge config_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
             config_base_code <= 62'd0;
+        end else begin
+            config_base_code <= par_data[63:2];
+        end
+    end
+
+    always @(posedge config_c_clk or negedge rst_n) begin
+        if (!rst_n) begin
             config_rover_code <= 62'd0;
         end else begin
-            if (write_config_a) begin
-                config_rover_offset <= par_data[63:16];
-                config_first_word <= par_data[5:2];
-            end
-            if (write_config_b) begin
-                config_base_code <= par_data[63:2];
-            end
-            if (write_config_c) begin
-                config_rover_code <= par_data[63:2];
-            end
+            config_rover_code <= par_data[63:2];
         end
     end
 
     // Load rates and gains
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge parameter_clk or negedge rst_n) begin
         if (!rst_n) begin
             rate <= 24'd0;
             gain_base <= 8'd0;
@@ -243,7 +336,7 @@ module cpg_pair (
             code_rate <= 32'd0;
             rover_code_rate <= 32'd0;
             diff_rate <= 32'd0;
-        end else if (epoch_load) begin
+        end else begin
             rate <= shadow_rate;
             gain_base <= shadow_gain_base;
             gain_rover <= shadow_gain_rover;
@@ -292,6 +385,7 @@ module cpg_pair (
         .clk             (clk),
         .gated_clk       (gated_clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .write_command_a (write_slip_a),
         .write_command_b (write_slip_b),
         .command         (par_data),
@@ -494,11 +588,11 @@ module cpg_pair (
     );
 
     // Capture truth before the load edge
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge truth_clk or negedge rst_n) begin
         if (!rst_n) begin
             truth_word_0 <= 64'd0;
             truth_word_1 <= 64'd0;
-        end else if (strobe) begin
+        end else begin
             truth_word_0 <= {rover_offset[47:32], phase};
             truth_word_1 <= {rover_offset[31:0], enabled, epoch_load, ramp_running, late, slip_count, ambiguity};
         end

@@ -4,6 +4,7 @@ module cpg_slip_ramp (
     input  wire        clk,
     input  wire        gated_clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        write_command_a,
     input  wire        write_command_b,
     input  wire [63:0] command,
@@ -44,6 +45,8 @@ module cpg_slip_ramp (
     wire [45:0] operand_quotient;
     wire        operand_extra;
     wire        late_set;
+    wire        command_a_clk;
+    wire        command_b_clk;
 
     // Compare counter and offset one edge ahead, to keep the compare off the rover adder path
     assign offset_next = write_command_b ? command[57:32] : slot_offset;
@@ -71,40 +74,65 @@ module cpg_slip_ramp (
     assign ramp_operand = active ? ({2'b00, operand_quotient} ^ {48{operand_sign}}) : 48'd0;
     assign ramp_carry = active & (operand_sign ^ operand_extra);
 
+    // Gate the slot words from the free-running clock. A bus write opens the
+    // pair gate by itself, and a clear on the same edge still blocks the write.
+    cpg_clock_gate u_command_a_gate (
+        .clk         (clk),
+        .enable      (write_command_a & !clear),
+        .test_enable (test_mode),
+        .gated_clk   (command_a_clk)
+    );
+
+    cpg_clock_gate u_command_b_gate (
+        .clk         (clk),
+        .enable      (write_command_b & !clear),
+        .test_enable (test_mode),
+        .gated_clk   (command_b_clk)
+    );
+
     // Hold the slip command
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge command_a_clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_full <= 1'b0;
-            slot_armed <= 1'b0;
             slot_now <= 1'b0;
             slot_sign <= 1'b0;
             slot_quotient <= 46'd0;
             slot_remainder <= 16'd0;
+        end else begin
+            slot_now <= command[63];
+            slot_sign <= command[62];
+            slot_quotient <= command[61:16];
+            slot_remainder <= command[15:0];
+        end
+    end
+
+    always @(posedge command_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
             slot_offset <= 26'd0;
             slot_length <= 16'd0;
             slot_amount <= 11'd0;
+        end else begin
+            slot_offset <= command[57:32];
+            slot_length <= command[31:16];
+            slot_amount <= command[10:0];
+        end
+    end
+
+    // Fill and empty the slot
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_full <= 1'b0;
+            slot_armed <= 1'b0;
         end else if (clear) begin
             slot_full <= 1'b0;
             slot_armed <= 1'b0;
-        end else begin
-            if (write_command_a) begin
-                slot_now <= command[63];
-                slot_sign <= command[62];
-                slot_quotient <= command[61:16];
-                slot_remainder <= command[15:0];
-            end
-            if (write_command_b) begin
-                slot_offset <= command[57:32];
-                slot_length <= command[31:16];
-                slot_amount <= command[10:0];
-                slot_full <= 1'b1;
-                slot_armed <= slot_now | (strobe & run);
-            end else if (start) begin
-                slot_full <= 1'b0;
-                slot_armed <= 1'b0;
-            end else if (strobe & run & slot_full) begin
-                slot_armed <= 1'b1;
-            end
+        end else if (write_command_b) begin
+            slot_full <= 1'b1;
+            slot_armed <= slot_now | (strobe & run);
+        end else if (start) begin
+            slot_full <= 1'b0;
+            slot_armed <= 1'b0;
+        end else if (strobe & run & slot_full) begin
+            slot_armed <= 1'b1;
         end
     end
 
