@@ -13,17 +13,18 @@ module cpg_async_fifo (
     input  wire        rd_clear,
     output reg         rd_valid,
     output reg  [32:0] rd_data,
-    input  wire        rd_ready
+    input  wire        rd_ready,
+    input  wire        test_mode
 );
 
-    reg  [32:0] memory [0:7];
-    reg         write_running;
-    reg  [3:0]  write_binary;
-    reg  [3:0]  write_gray;
-    reg  [3:0]  read_binary;
-    reg  [3:0]  read_gray;
-    wire [3:0]  write_gray_sync;
-    wire [3:0]  read_gray_sync;
+    reg  [263:0] memory;
+    reg          write_running;
+    reg  [3:0]   write_binary;
+    reg  [3:0]   write_gray;
+    reg  [3:0]   read_binary;
+    reg  [3:0]   read_gray;
+    wire [3:0]   write_gray_sync;
+    wire [3:0]   read_gray_sync;
 
     function [3:0] gray_to_binary;
         input [3:0] gray;
@@ -94,12 +95,24 @@ module cpg_async_fifo (
         end
     end
 
-    // Store the word
-    always @(posedge wr_clk) begin
-        if (write_accept) begin
-            memory[write_binary[2:0]] <= wr_data;
+    // Store the word, each entry on its own gated write clock
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : g_entry
+            wire entry_clk;
+
+            cpg_clock_gate u_entry_gate (
+                .clk         (wr_clk),
+                .enable      (write_accept & (write_binary[2:0] == w)),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                memory[33*w +: 33] <= wr_data;
+            end
         end
-    end
+    endgenerate
 
     // Read side state
     wire       empty = (read_gray == write_gray_sync);
@@ -133,7 +146,7 @@ module cpg_async_fifo (
         if (!rd_rst_n) begin
             rd_data <= 33'd0;
         end else if (read_accept) begin
-            rd_data <= memory[read_binary[2:0]];
+            rd_data <= memory[33*read_binary[2:0] +: 33];
         end
     end
 

@@ -11,7 +11,8 @@ module cpg_divider #(
     input  wire [DIVISOR_WIDTH-1:0]  divisor,
     output reg                       done,
     output reg  [DIVIDEND_WIDTH-1:0] quotient,
-    output reg  [DIVISOR_WIDTH-1:0]  remainder
+    output reg  [DIVISOR_WIDTH-1:0]  remainder,
+    input  wire                      test_mode
 );
 
     localparam [5:0] STEPS = DIVIDEND_WIDTH / 2;
@@ -49,28 +50,53 @@ module cpg_divider #(
         end
     end
 
-    // Shift two quotient bits a step
+    // Flag the last step
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            steps_left <= 6'd0;
             done <= 1'b0;
         end else begin
             done <= steps_left == 6'd1;
-            if (start) begin
-                steps_left <= STEPS;
-            end else if (busy) begin
-                steps_left <= steps_left - 6'd1;
-            end
         end
     end
 
-    always @(posedge clk) begin
+    // Load the operands and shift two quotient bits a step
+    wire divisor_clk;
+    wire step_clk;
+
+    cpg_clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_mode),
+        .gated_clk   (divisor_clk)
+    );
+
+    cpg_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (start | busy),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge divisor_clk) begin
+        divisor_single <= {2'b00, divisor};
+        divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+    end
+
+    always @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            steps_left <= 6'd0;
+        end else if (start) begin
+            steps_left <= STEPS;
+        end else begin
+            steps_left <= steps_left - 6'd1;
+        end
+    end
+
+    always @(posedge step_clk) begin
         if (start) begin
             quotient <= dividend;
             remainder <= {DIVISOR_WIDTH{1'b0}};
-            divisor_single <= {2'b00, divisor};
-            divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-        end else if (busy) begin
+        end else begin
             quotient <= {quotient[DIVIDEND_WIDTH-3:0], digit};
             remainder <= next_remainder[DIVISOR_WIDTH-1:0];
         end

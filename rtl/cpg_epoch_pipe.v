@@ -11,7 +11,8 @@ module cpg_epoch_pipe (
     output reg         strobe,
     output reg         load,
     output reg  [3:0]  record_status,
-    output reg  [31:0] epoch_number
+    output reg  [31:0] epoch_number,
+    input  wire        test_mode
 );
 
     reg pulse_sample;
@@ -48,15 +49,28 @@ module cpg_epoch_pipe (
         if (!rst_n) begin
             strobe <= 1'b0;
             load <= 1'b0;
-            record_status <= 4'd0;
-            epoch_number <= 32'hFFFF_FFFF;
         end else begin
             strobe <= strobe_pending;
             load <= strobe_pending & preload_status[0];
-            if (strobe_pending) begin
-                record_status <= preload_status;
-                epoch_number <= epoch_number + 32'd1;
-            end
+        end
+    end
+
+    wire epoch_clk;
+
+    cpg_clock_gate u_epoch_gate (
+        .clk         (clk),
+        .enable      (strobe_pending),
+        .test_enable (test_mode),
+        .gated_clk   (epoch_clk)
+    );
+
+    always @(posedge epoch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_status <= 4'd0;
+            epoch_number <= 32'hFFFF_FFFF;
+        end else begin
+            record_status <= preload_status;
+            epoch_number <= epoch_number + 32'd1;
         end
     end
 

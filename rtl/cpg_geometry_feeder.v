@@ -49,7 +49,9 @@ module cpg_geometry_feeder (
     input  wire        preload_ready,
 
     output reg  [15:0] epochs_not_applied,
-    output reg  [15:0] preload_cycles
+    output reg  [15:0] preload_cycles,
+
+    input  wire        test_mode
 );
 
     `include "cpg_config.vh"
@@ -64,30 +66,30 @@ module cpg_geometry_feeder (
     localparam DONE         = 3'd4;
     localparam MISMATCH     = 3'd5;
 
-    reg  [2:0]  state;
-    reg  [31:0] target_epoch;
-    reg  [4:0]  read_pair;
-    reg  [1:0]  read_step;
-    reg  [7:0]  read_address;
-    reg         reads_done;
+    reg  [2:0]   state;
+    reg  [31:0]  target_epoch;
+    reg  [4:0]   read_pair;
+    reg  [1:0]   read_step;
+    reg  [7:0]   read_address;
+    reg          reads_done;
 
-    reg         stage1_valid;
-    reg  [1:0]  stage1_kind;
-    reg  [4:0]  stage1_pair;
-    reg         stage2_valid;
-    reg  [1:0]  stage2_kind;
-    reg  [4:0]  stage2_pair;
+    reg          stage1_valid;
+    reg  [1:0]   stage1_kind;
+    reg  [4:0]   stage1_pair;
+    reg          stage2_valid;
+    reg  [1:0]   stage2_kind;
+    reg  [4:0]   stage2_pair;
 
-    reg  [63:0] fifo_data [0:3];
-    reg  [1:0]  fifo_kind [0:3];
-    reg  [4:0]  fifo_pair [0:3];
-    reg  [1:0]  fifo_write_pointer;
-    reg  [1:0]  fifo_read_pointer;
-    reg  [2:0]  fifo_count;
-    reg  [2:0]  words_pending;
+    reg  [255:0] fifo_data;
+    reg  [7:0]   fifo_kind;
+    reg  [19:0]  fifo_pair;
+    reg  [1:0]   fifo_write_pointer;
+    reg  [1:0]   fifo_read_pointer;
+    reg  [2:0]   fifo_count;
+    reg  [2:0]   words_pending;
 
-    reg         counting;
-    reg  [15:0] cycle_count;
+    reg          counting;
+    reg  [15:0]  cycle_count;
 
     // Target epoch and its bank
     wire        target_bank = target_epoch[2];
@@ -126,8 +128,8 @@ module cpg_geometry_feeder (
     assign diff_wr_ready = ~read_diff;
 
     // Offer the head word to the bus
-    wire [1:0]  head_kind = fifo_kind[fifo_read_pointer];
-    wire [4:0]  head_pair = fifo_pair[fifo_read_pointer];
+    wire [1:0]  head_kind = fifo_kind[2*fifo_read_pointer +: 2];
+    wire [4:0]  head_pair = fifo_pair[5*fifo_read_pointer +: 5];
     wire        pop = preload_valid & preload_ready;
     wire        push = stage2_valid & ~strobe;
     wire        last_word = pop & (head_pair == LAST_PAIR) & (head_kind == 2'd3);
@@ -135,7 +137,7 @@ module cpg_geometry_feeder (
     assign preload_valid = (fifo_count != 3'd0) & ~strobe;
     assign preload_pair = head_pair;
     assign preload_kind = {2'd0, head_kind};
-    assign preload_data = fifo_data[fifo_read_pointer];
+    assign preload_data = fifo_data[64*fifo_read_pointer +: 64];
 
     // Report the preload state
     assign preload_status[0] = state == DONE;
@@ -144,10 +146,19 @@ module cpg_geometry_feeder (
     assign preload_status[3] = ~preload_status[0] & ~preload_status[1] & ~preload_status[2];
 
     // Aim at the epoch after the current one
-    always @(posedge clk or negedge rst_n) begin
+    wire target_clk;
+
+    cpg_clock_gate u_target_gate (
+        .clk         (clk),
+        .enable      (strobe),
+        .test_enable (test_mode),
+        .gated_clk   (target_clk)
+    );
+
+    always @(posedge target_clk or negedge rst_n) begin
         if (!rst_n) begin
             target_epoch <= 32'd0;
-        end else if (strobe) begin
+        end else begin
             target_epoch <= epoch_number + 32'd1;
         end
     end
@@ -158,7 +169,6 @@ module cpg_geometry_feeder (
             state <= WAIT_COMMIT;
             read_pair <= 5'd0;
             read_step <= 2'd0;
-            read_address <= 8'd0;
             reads_done <= 1'b0;
         end else if (strobe) begin
             state <= WAIT_COMMIT;
@@ -170,7 +180,6 @@ module cpg_geometry_feeder (
                     end
                     read_pair <= 5'd0;
                     read_step <= 2'd0;
-                    read_address <= {target_epoch[1:0], 6'd1};
                     reads_done <= 1'b0;
                 end
                 HEADER_WAIT: begin
@@ -184,9 +193,6 @@ module cpg_geometry_feeder (
                     end
                 end
                 SENDING: begin
-                    if (read_geo) begin
-                        read_address <= read_address + 8'd1;
-                    end
                     if (read_word) begin
                         read_step <= read_step + 2'd1;
                         if (read_step == 2'd3) begin
@@ -204,6 +210,26 @@ module cpg_geometry_feeder (
                     state <= state;
                 end
             endcase
+        end
+    end
+
+    // Restart the read address in WAIT_COMMIT and step it while sending
+    wire read_address_clk;
+
+    cpg_clock_gate u_read_address_gate (
+        .clk         (clk),
+        .enable      ((~strobe & (state == WAIT_COMMIT)) | ((state == SENDING) & read_geo)),
+        .test_enable (test_mode),
+        .gated_clk   (read_address_clk)
+    );
+
+    always @(posedge read_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_address <= 8'd0;
+        end else if (state == WAIT_COMMIT) begin
+            read_address <= {target_epoch[1:0], 6'd1};
+        end else begin
+            read_address <= read_address + 8'd1;
         end
     end
 
@@ -257,33 +283,77 @@ module cpg_geometry_feeder (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            fifo_data[fifo_write_pointer] <= (stage2_kind == 2'd3) ? diff_read_data : geo_read_data;
-            fifo_kind[fifo_write_pointer] <= stage2_kind;
-            fifo_pair[fifo_write_pointer] <= stage2_pair;
+    // Write each buffer entry on its own gated clock
+    wire [63:0] push_data = (stage2_kind == 2'd3) ? diff_read_data : geo_read_data;
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_entry
+            wire entry_clk;
+
+            cpg_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (push & (fifo_write_pointer == e)),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                fifo_data[64*e +: 64] <= push_data;
+                fifo_kind[2*e +: 2] <= stage2_kind;
+                fifo_pair[5*e +: 5] <= stage2_pair;
+            end
         end
-    end
+    endgenerate
 
     // Count bus cycles of the preload
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counting <= 1'b0;
-            cycle_count <= 16'd0;
-            preload_cycles <= 16'd0;
         end else if (strobe) begin
             counting <= 1'b0;
         end else begin
-            if (counting) begin
-                cycle_count <= cycle_count + 16'd1;
-            end else if (pop) begin
+            if (~counting & pop) begin
                 counting <= 1'b1;
-                cycle_count <= 16'd1;
             end
             if (last_word) begin
                 counting <= 1'b0;
-                preload_cycles <= cycle_count + 16'd1;
             end
+        end
+    end
+
+    wire cycle_count_clk;
+    wire preload_cycles_clk;
+
+    cpg_clock_gate u_cycle_count_gate (
+        .clk         (clk),
+        .enable      (~strobe & (counting | pop)),
+        .test_enable (test_mode),
+        .gated_clk   (cycle_count_clk)
+    );
+
+    cpg_clock_gate u_preload_cycles_gate (
+        .clk         (clk),
+        .enable      (~strobe & last_word),
+        .test_enable (test_mode),
+        .gated_clk   (preload_cycles_clk)
+    );
+
+    always @(posedge cycle_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count <= 16'd0;
+        end else if (counting) begin
+            cycle_count <= cycle_count + 16'd1;
+        end else begin
+            cycle_count <= 16'd1;
+        end
+    end
+
+    always @(posedge preload_cycles_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preload_cycles <= 16'd0;
+        end else begin
+            preload_cycles <= cycle_count + 16'd1;
         end
     end
 
@@ -302,10 +372,19 @@ module cpg_geometry_feeder (
     end
 
     // Count epochs that did not load
-    always @(posedge clk or negedge rst_n) begin
+    wire not_applied_clk;
+
+    cpg_clock_gate u_not_applied_gate (
+        .clk         (clk),
+        .enable      (strobe & ~load),
+        .test_enable (test_mode),
+        .gated_clk   (not_applied_clk)
+    );
+
+    always @(posedge not_applied_clk or negedge rst_n) begin
         if (!rst_n) begin
             epochs_not_applied <= 16'd0;
-        end else if (strobe & ~load) begin
+        end else begin
             epochs_not_applied <= epochs_not_applied + 16'd1;
         end
     end

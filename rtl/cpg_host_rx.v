@@ -74,19 +74,20 @@ module cpg_host_rx (
 
     // Cross to the sample domain
     cpg_async_fifo u_fifo (
-        .wr_clk   (clk_fabric),
-        .wr_rst_n (rst_fabric_n_sync),
-        .wr_clear (sample_reset),
-        .wr_valid (write_word),
-        .wr_data  ({input_last, input_data}),
-        .wr_full  (),
-        .wr_count (fifo_count),
-        .rd_clk   (clk_sample),
-        .rd_rst_n (rst_sample_n_sync),
-        .rd_clear (fabric_reset),
-        .rd_valid (rx_valid),
-        .rd_data  ({rx_last, rx_data}),
-        .rd_ready (rx_ready)
+        .wr_clk    (clk_fabric),
+        .wr_rst_n  (rst_fabric_n_sync),
+        .wr_clear  (sample_reset),
+        .wr_valid  (write_word),
+        .wr_data   ({input_last, input_data}),
+        .wr_full   (),
+        .wr_count  (fifo_count),
+        .rd_clk    (clk_sample),
+        .rd_rst_n  (rst_sample_n_sync),
+        .rd_clear  (fabric_reset),
+        .rd_valid  (rx_valid),
+        .rd_data   ({rx_last, rx_data}),
+        .rd_ready  (rx_ready),
+        .test_mode (test_mode)
     );
 
 endmodule

@@ -34,19 +34,20 @@ module cpg_host_tx (
 
     // Cross to the fabric domain
     cpg_async_fifo u_fifo (
-        .wr_clk   (clk_sample),
-        .wr_rst_n (rst_sample_n_sync),
-        .wr_clear (fabric_reset),
-        .wr_valid (tx_valid & tx_ready),
-        .wr_data  ({tx_last, tx_data}),
-        .wr_full  (fifo_full),
-        .wr_count (),
-        .rd_clk   (clk_fabric),
-        .rd_rst_n (rst_fabric_n_sync),
-        .rd_clear (sample_reset),
-        .rd_valid (fifo_valid),
-        .rd_data  ({fifo_last, fifo_data}),
-        .rd_ready (fifo_take)
+        .wr_clk    (clk_sample),
+        .wr_rst_n  (rst_sample_n_sync),
+        .wr_clear  (fabric_reset),
+        .wr_valid  (tx_valid & tx_ready),
+        .wr_data   ({tx_last, tx_data}),
+        .wr_full   (fifo_full),
+        .wr_count  (),
+        .rd_clk    (clk_fabric),
+        .rd_rst_n  (rst_fabric_n_sync),
+        .rd_clear  (sample_reset),
+        .rd_valid  (fifo_valid),
+        .rd_data   ({fifo_last, fifo_data}),
+        .rd_ready  (fifo_take),
+        .test_mode (test_mode)
     );
 
     // Load the link register when it is free or taken

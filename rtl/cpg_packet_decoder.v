@@ -46,7 +46,8 @@ module cpg_packet_decoder (
     output reg         status_valid,
     output reg  [31:0] status_data,
     output reg         status_last,
-    input  wire        status_ready
+    input  wire        status_ready,
+    input  wire        test_mode
 );
 
     `include "cpg_config.vh"
@@ -206,15 +207,10 @@ module cpg_packet_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= ST_HEADER;
-            header <= 32'd0;
-            header_last <= 1'b0;
             error_code <= 3'd0;
             count_error <= 1'b0;
-            remaining <= 12'd0;
             high_half <= 1'b0;
-            word_address <= 9'd0;
             response_status <= 1'b0;
-            slip_write_pointer <= 8'd0;
             scale <= 3'd0;
             commit_valid <= 1'b0;
             config_valid <= 1'b0;
@@ -226,23 +222,13 @@ module cpg_packet_decoder (
             case (state)
                 ST_HEADER: begin
                     if (word_taken) begin
-                        header <= rx_data;
-                        header_last <= rx_last;
                         state <= ST_CHECK;
                     end
                 end
 
                 // Check the header and set up the payload
                 ST_CHECK: begin
-                    remaining <= length;
                     high_half <= 1'b0;
-                    if (op_slip) begin
-                        word_address <= {1'b0, slip_write_pointer[6:0], 1'b0};
-                    end else if (op_diff) begin
-                        word_address <= {1'b0, address[7:0]};
-                    end else begin
-                        word_address <= address[8:0];
-                    end
 
                     if (fabric_reset) begin
                         state <= ST_HEADER;
@@ -281,12 +267,8 @@ module cpg_packet_decoder (
                         response_status <= 1'b0;
                         state <= ST_RESPOND;
                     end else if (word_taken) begin
-                        remaining <= remaining - 12'd1;
                         if (op_wide) begin
                             high_half <= ~high_half;
-                        end
-                        if (write_start) begin
-                            word_address <= word_address + 9'd1;
                         end
                         if (rx_last) begin
                             state <= ST_FINISH;
@@ -310,9 +292,6 @@ module cpg_packet_decoder (
                     if (~write_pending) begin
                         if (op_reg) begin
                             scale <= held_word[2:0];
-                        end
-                        if (op_slip) begin
-                            slip_write_pointer <= slip_write_pointer + length[8:1];
                         end
                         if (op_commit) begin
                             commit_valid <= 1'b1;
@@ -358,20 +337,122 @@ module cpg_packet_decoder (
         end
     end
 
-    // Hold payload words
-    // The low half of a 64-bit word waits here for its high half, and a register word waits
-    // here for tlast.
-    always @(posedge clk) begin
-        if (payload_word & ~high_half) begin
-            held_word <= rx_data;
+    // Take the header
+    wire header_clk;
+
+    cpg_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      ((state == ST_HEADER) & word_taken),
+        .test_enable (test_mode),
+        .gated_clk   (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header <= 32'd0;
+            header_last <= 1'b0;
+        end else begin
+            header <= rx_data;
+            header_last <= rx_last;
         end
     end
 
+    // Count the payload words left
+    wire remaining_clk;
+
+    cpg_clock_gate u_remaining_gate (
+        .clk         (clk),
+        .enable      ((state == ST_CHECK) | payload_word),
+        .test_enable (test_mode),
+        .gated_clk   (remaining_clk)
+    );
+
+    always @(posedge remaining_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 12'd0;
+        end else if (state == ST_CHECK) begin
+            remaining <= length;
+        end else begin
+            remaining <= remaining - 12'd1;
+        end
+    end
+
+    // Step the word address
+    wire word_address_clk;
+
+    cpg_clock_gate u_word_address_gate (
+        .clk         (clk),
+        .enable      ((state == ST_CHECK) | write_start),
+        .test_enable (test_mode),
+        .gated_clk   (word_address_clk)
+    );
+
+    always @(posedge word_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_address <= 9'd0;
+        end else if (state == ST_CHECK) begin
+            if (op_slip) begin
+                word_address <= {1'b0, slip_write_pointer[6:0], 1'b0};
+            end else if (op_diff) begin
+                word_address <= {1'b0, address[7:0]};
+            end else begin
+                word_address <= address[8:0];
+            end
+        end else begin
+            word_address <= word_address + 9'd1;
+        end
+    end
+
+    // Publish the slip events of a finished packet
+    wire slip_pointer_clk;
+
+    cpg_clock_gate u_slip_pointer_gate (
+        .clk         (clk),
+        .enable      ((state == ST_FINISH) & ~write_pending & op_slip),
+        .test_enable (test_mode),
+        .gated_clk   (slip_pointer_clk)
+    );
+
+    always @(posedge slip_pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slip_write_pointer <= 8'd0;
+        end else begin
+            slip_write_pointer <= slip_write_pointer + length[8:1];
+        end
+    end
+
+    // Hold payload words
+    // The low half of a 64-bit word waits here for its high half, and a register word waits
+    // here for tlast.
+    wire held_word_clk;
+
+    cpg_clock_gate u_held_word_gate (
+        .clk         (clk),
+        .enable      (payload_word & ~high_half),
+        .test_enable (test_mode),
+        .gated_clk   (held_word_clk)
+    );
+
+    always @(posedge held_word_clk) begin
+        held_word <= rx_data;
+    end
+
     // Collect and send the configuration words
-    always @(posedge clk) begin
-        if (payload_word & op_config) begin
+    wire config_shift_in = payload_word & op_config;
+    wire config_shift_out = (state == ST_CONFIG) & config_ready;
+    wire config_clk;
+
+    cpg_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (config_shift_in | config_shift_out),
+        .test_enable (test_mode),
+        .gated_clk   (config_clk)
+    );
+
+    always @(posedge config_clk) begin
+        if (config_shift_in) begin
             config_words <= {rx_data, config_words[191:32]};
-        end else if ((state == ST_CONFIG) & config_ready) begin
+        end else begin
             config_words <= {64'd0, config_words[191:64]};
         end
     end
@@ -387,7 +468,6 @@ module cpg_packet_decoder (
             diff_wr_valid <= 1'b0;
             slip_wr_valid <= 1'b0;
             nav_wr_valid <= 1'b0;
-            write_address <= 9'd0;
         end else begin
             if (geo_wr_ready) begin
                 geo_wr_valid <= 1'b0;
@@ -406,17 +486,31 @@ module cpg_packet_decoder (
                 diff_wr_valid <= op_diff;
                 slip_wr_valid <= op_slip;
                 nav_wr_valid <= op_nav;
-                write_address <= word_address;
             end
         end
     end
 
-    // Assemble the write data
-    always @(posedge clk) begin
-        if (write_start) begin
-            write_data[63:32] <= rx_data;
-            write_data[31:0] <= op_wide ? held_word : rx_data;
+    // Assemble the write address and data
+    wire write_clk;
+
+    cpg_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_start),
+        .test_enable (test_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_address <= 9'd0;
+        end else begin
+            write_address <= word_address;
         end
+    end
+
+    always @(posedge write_clk) begin
+        write_data[63:32] <= rx_data;
+        write_data[31:0] <= op_wide ? held_word : rx_data;
     end
 
     // Bit 8 of a geometry address carries the bank. It never takes a carry on a
@@ -463,8 +557,6 @@ module cpg_packet_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_valid <= 1'b0;
-            status_data <= 32'd0;
-            status_last <= 1'b0;
             response_index <= 4'd0;
         end else if (fabric_reset) begin
             status_valid <= 1'b0;
@@ -472,8 +564,6 @@ module cpg_packet_decoder (
         end else if (response_load) begin
             if (state == ST_RESPOND) begin
                 status_valid <= 1'b1;
-                status_data <= response_word;
-                status_last <= response_final;
                 if (response_final) begin
                     response_index <= 4'd0;
                 end else begin
@@ -485,16 +575,57 @@ module cpg_packet_decoder (
         end
     end
 
+    // Register the response word
+    wire status_clk;
+
+    cpg_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (~fabric_reset & response_load & (state == ST_RESPOND)),
+        .test_enable (test_mode),
+        .gated_clk   (status_clk)
+    );
+
+    always @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_data <= 32'd0;
+            status_last <= 1'b0;
+        end else begin
+            status_data <= response_word;
+            status_last <= response_final;
+        end
+    end
+
     // Count errors
-    always @(posedge clk or negedge rst_n) begin
+    wire error_clk;
+    wire bank_reject_clk;
+
+    cpg_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      (count_error),
+        .test_enable (test_mode),
+        .gated_clk   (error_clk)
+    );
+
+    cpg_clock_gate u_bank_reject_gate (
+        .clk         (clk),
+        .enable      (count_error & (error_code == ERROR_BANK)),
+        .test_enable (test_mode),
+        .gated_clk   (bank_reject_clk)
+    );
+
+    always @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_errors <= 16'd0;
-            bank_rejects <= 16'd0;
-        end else if (count_error) begin
+        end else begin
             packet_errors <= packet_errors + 16'd1;
-            if (error_code == ERROR_BANK) begin
-                bank_rejects <= bank_rejects + 16'd1;
-            end
+        end
+    end
+
+    always @(posedge bank_reject_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_rejects <= 16'd0;
+        end else begin
+            bank_rejects <= bank_rejects + 16'd1;
         end
     end
 

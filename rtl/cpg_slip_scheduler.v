@@ -23,7 +23,8 @@ module cpg_slip_scheduler (
     slip_kind,
     slip_data,
     slips_late,
-    slips_dropped
+    slips_dropped,
+    test_mode
 );
 
     `include "cpg_config.vh"
@@ -53,6 +54,7 @@ module cpg_slip_scheduler (
     output wire [63:0]      slip_data;
     output reg  [15:0]      slips_late;
     output reg  [15:0]      slips_dropped;
+    input  wire             test_mode;
 
     localparam IDLE           = 3'd0;
     localparam READ_SECOND    = 3'd1;
@@ -111,7 +113,8 @@ module cpg_slip_scheduler (
         .divisor   ({1'b0, event_length} + 17'd1),
         .done      (divide_done),
         .quotient  (quotient),
-        .remainder (remainder)
+        .remainder (remainder),
+        .test_mode (test_mode)
     );
 
     // Send commands A and B
@@ -132,7 +135,6 @@ module cpg_slip_scheduler (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            slip_read_pointer <= 8'd0;
             send_now <= 1'b0;
             send_at_offset <= 1'b0;
         end else begin
@@ -156,7 +158,6 @@ module cpg_slip_scheduler (
                         state <= DIVIDE;
                     end else if (~future) begin
                         state <= IDLE;
-                        slip_read_pointer <= slip_read_pointer + 8'd1;
                     end
                 end
                 DIVIDE: begin
@@ -173,37 +174,89 @@ module cpg_slip_scheduler (
                 end
                 SEND_B: begin
                     state <= IDLE;
-                    slip_read_pointer <= slip_read_pointer + 8'd1;
                 end
             endcase
         end
     end
 
-    // Hold the event fields
-    always @(posedge clk) begin
-        if (state == CAPTURE_FIRST) begin
-            event_epoch <= queue_read_data[31:26];
-            event_offset <= queue_read_data[25:0];
-        end
-        if (state == CAPTURE_SECOND) begin
-            event_pair <= queue_read_data[31:27];
-            event_amount <= queue_read_data[26:16];
-            event_length <= queue_read_data[15:0];
+    // Pop the event once it is sent or dropped
+    wire read_pointer_clk;
+
+    cpg_clock_gate u_read_pointer_gate (
+        .clk         (clk),
+        .enable      (((state == DECIDE) & ~divide_start & ~future) | send_b),
+        .test_enable (test_mode),
+        .gated_clk   (read_pointer_clk)
+    );
+
+    always @(posedge read_pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slip_read_pointer <= 8'd0;
+        end else begin
+            slip_read_pointer <= slip_read_pointer + 8'd1;
         end
     end
 
+    // Hold the event fields
+    wire first_word_clk;
+    wire second_word_clk;
+
+    cpg_clock_gate u_first_word_gate (
+        .clk         (clk),
+        .enable      (state == CAPTURE_FIRST),
+        .test_enable (test_mode),
+        .gated_clk   (first_word_clk)
+    );
+
+    cpg_clock_gate u_second_word_gate (
+        .clk         (clk),
+        .enable      (state == CAPTURE_SECOND),
+        .test_enable (test_mode),
+        .gated_clk   (second_word_clk)
+    );
+
+    always @(posedge first_word_clk) begin
+        event_epoch <= queue_read_data[31:26];
+        event_offset <= queue_read_data[25:0];
+    end
+
+    always @(posedge second_word_clk) begin
+        event_pair <= queue_read_data[31:27];
+        event_amount <= queue_read_data[26:16];
+        event_length <= queue_read_data[15:0];
+    end
+
     // Count late and dropped events
-    always @(posedge clk or negedge rst_n) begin
+    wire late_clk;
+    wire dropped_clk;
+
+    cpg_clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (send_b & send_now),
+        .test_enable (test_mode),
+        .gated_clk   (late_clk)
+    );
+
+    cpg_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      ((state == DECIDE) & ~future & ~pair_on),
+        .test_enable (test_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    always @(posedge late_clk or negedge rst_n) begin
         if (!rst_n) begin
             slips_late <= 16'd0;
+        end else begin
+            slips_late <= slips_late + 16'd1;
+        end
+    end
+
+    always @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n) begin
             slips_dropped <= 16'd0;
         end else begin
-            if (send_b & send_now) begin
-                slips_late <= slips_late + 16'd1;
-            end
-            if ((state == DECIDE) & ~future & ~pair_on) begin
-                slips_dropped <= slips_dropped + 16'd1;
-            end
+            slips_dropped <= slips_dropped + 16'd1;
         end
     end
 

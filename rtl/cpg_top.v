@@ -208,7 +208,8 @@ module cpg_top (
         .status_valid       (status_valid),
         .status_data        (status_data),
         .status_last        (status_last),
-        .status_ready       (status_ready)
+        .status_ready       (status_ready),
+        .test_mode          (test_mode)
     );
 
     // Epoch pipe
@@ -231,7 +232,8 @@ module cpg_top (
         .strobe         (strobe),
         .load           (load),
         .record_status  (record_status),
-        .epoch_number   (epoch_number)
+        .epoch_number   (epoch_number),
+        .test_mode      (test_mode)
     );
 
     // Geometry queues and differential table
@@ -325,7 +327,8 @@ module cpg_top (
         .preload_data       (preload_data),
         .preload_ready      (preload_ready),
         .epochs_not_applied (epochs_not_applied),
-        .preload_cycles     (preload_cycles)
+        .preload_cycles     (preload_cycles),
+        .test_mode          (test_mode)
     );
 
     // Slip queue and scheduler
@@ -373,7 +376,8 @@ module cpg_top (
         .slip_kind          (slip_kind),
         .slip_data          (slip_data),
         .slips_late         (slips_late),
-        .slips_dropped      (slips_dropped)
+        .slips_dropped      (slips_dropped),
+        .test_mode          (test_mode)
     );
 
     // Parameter bus
@@ -495,7 +499,8 @@ module cpg_top (
         .record_last      (record_last),
         .record_ready     (record_ready),
         .truth_dropped    (truth_dropped),
-        .truth_incomplete (truth_incomplete)
+        .truth_incomplete (truth_incomplete),
+        .test_mode        (test_mode)
     );
 
     cpg_packet_mux u_packet_mux (
@@ -513,7 +518,8 @@ module cpg_top (
         .tx_valid     (tx_valid),
         .tx_data      (tx_data),
         .tx_last      (tx_last),
-        .tx_ready     (tx_ready)
+        .tx_ready     (tx_ready),
+        .test_mode    (test_mode)
     );
 
     // Combiner and DAC port

@@ -18,7 +18,8 @@ module cpg_truth_collector (
     output reg         record_last,
     input  wire        record_ready,
     output reg  [15:0] truth_dropped,
-    output reg  [15:0] truth_incomplete
+    output reg  [15:0] truth_incomplete,
+    input  wire        test_mode
 );
 
     `include "cpg_config.vh"
@@ -129,15 +130,41 @@ module cpg_truth_collector (
     end
 
     // Hold the sampled word in record order
-    // Word 1 goes out high half first, so its halves are swapped here.
-    always @(posedge clk) begin
+    // Word 1 goes out high half first, so its halves are swapped here. The high half loads
+    // only on a sample and the low half also on each word sent, so each has its own gate.
+    wire hold_high_clk;
+    wire hold_low_clk;
+
+    cpg_clock_gate u_hold_high_gate (
+        .clk         (clk),
+        .enable      (sample),
+        .test_enable (test_mode),
+        .gated_clk   (hold_high_clk)
+    );
+
+    cpg_clock_gate u_hold_low_gate (
+        .clk         (clk),
+        .enable      (sample | emit_pair),
+        .test_enable (test_mode),
+        .gated_clk   (hold_low_clk)
+    );
+
+    always @(posedge hold_high_clk) begin
+        if (truth_word) begin
+            hold[63:32] <= tile_data[31:0];
+        end else begin
+            hold[63:32] <= tile_data[63:32];
+        end
+    end
+
+    always @(posedge hold_low_clk) begin
         if (sample) begin
             if (truth_word) begin
-                hold <= {tile_data[31:0], tile_data[63:32]};
+                hold[31:0] <= tile_data[63:32];
             end else begin
-                hold <= tile_data;
+                hold[31:0] <= tile_data[31:0];
             end
-        end else if (emit_pair) begin
+        end else begin
             hold[31:0] <= hold[63:32];
         end
     end
@@ -152,8 +179,6 @@ module cpg_truth_collector (
             start_pending <= 1'b0;
             cut <= 1'b0;
             pair_words_left <= 7'd0;
-            record_epoch <= 32'd0;
-            record_flags <= 4'd0;
         end else if (fabric_reset) begin
             record_valid <= 1'b0;
             stage <= STAGE_IDLE;
@@ -212,8 +237,6 @@ module cpg_truth_collector (
             // Start a record on each strobe, cutting the one still open
             if (strobe_taken) begin
                 start_pending <= 1'b1;
-                record_epoch <= epoch_number;
-                record_flags <= record_status;
                 if (record_alive) begin
                     cut <= 1'b1;
                 end
@@ -221,18 +244,57 @@ module cpg_truth_collector (
         end
     end
 
+    // Take the epoch and status of a new record
+    wire record_clk;
+
+    cpg_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (strobe_taken),
+        .test_enable (test_mode),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_epoch <= 32'd0;
+            record_flags <= 4'd0;
+        end else begin
+            record_epoch <= epoch_number;
+            record_flags <= record_status;
+        end
+    end
+
     // Count records cut or dropped
-    always @(posedge clk or negedge rst_n) begin
+    wire dropped_clk;
+    wire incomplete_clk;
+
+    cpg_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      (strobe_dropped),
+        .test_enable (test_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    cpg_clock_gate u_incomplete_gate (
+        .clk         (clk),
+        .enable      (strobe_taken & record_alive),
+        .test_enable (test_mode),
+        .gated_clk   (incomplete_clk)
+    );
+
+    always @(posedge dropped_clk or negedge rst_n) begin
         if (!rst_n) begin
             truth_dropped <= 16'd0;
+        end else begin
+            truth_dropped <= truth_dropped + 16'd1;
+        end
+    end
+
+    always @(posedge incomplete_clk or negedge rst_n) begin
+        if (!rst_n) begin
             truth_incomplete <= 16'd0;
         end else begin
-            if (strobe_dropped) begin
-                truth_dropped <= truth_dropped + 16'd1;
-            end
-            if (strobe_taken & record_alive) begin
-                truth_incomplete <= truth_incomplete + 16'd1;
-            end
+            truth_incomplete <= truth_incomplete + 16'd1;
         end
     end
 
