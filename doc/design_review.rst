@@ -172,3 +172,64 @@ first plan, the fix taken into the specification, and the run or test that cover
      - placed utilization and area added by repair per level in the grade's run records;
        ``utilization``; die goals of both sign-off names
 
+
+Power recovery (release 1.2)
+----------------------------
+
+The specification's section on clock gating and leaner trees was reviewed in one round,
+by reading and arithmetic, before its first run. Each row is a case that held against
+the first plan of the release, the fix taken into the specification, and the run or test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - A new gate behind the pair's gate puts two gates and their buffers in series on
+       its branches, a few hundred ps at the slow corner. The tree builder delays every
+       other branch to balance them, so the tile's 1.56 ns insertion grows, and with it
+       the top's latency, which clocks each tile pin early by that insertion. The
+       balancing buffers burn power on the busiest registers.
+     - serious
+     - Gates are not nested. Each new gate is fed from the free-running clock, and its
+       enable is the group's load enable together with the pair's gate enable. The tile's
+       mean insertion at the slow corner stays at or below 1.56 ns.
+     - sign-off goal on ``clock_arrival_clk_sample_func_slow_1p08V_125C_ns`` of both tile
+       names; ``clock-report`` (tree levels and insertion per corner) in the release's run
+       records
+   * - PR-2
+     - The navigation window moves on the code NCO's bit boundary, and the slip ramp's
+       running registers load on the ramp compare. Both classes closed at 175 MHz only
+       after repair. As gate enables they must arrive before the gate's earlier clock and
+       its setup time, which first placement with ideal clocks does not show.
+     - serious
+     - Those groups keep their multiplexer. Every gate's enable is checked from placement
+       on with a margin for the gate's branch delay, and again with propagated clocks
+       behind the tree.
+     - ``gate-check`` at both grades (placed with the branch margin, and after the tree);
+       ``gate-check-fails``; sign-off's slack check, which times every gate's enable
+   * - PR-3
+     - The top tree's 600 um spacing saves about 3 mW at 150 MHz but nothing at 175 MHz,
+       which has it, while the gates' own power and any balancing buffers count against
+       both grades.
+     - serious
+     - Savings are budgeted for each grade, the gates' own power included, and checked on
+       the first routed tile of each grade. A shortfall is met with another saving, never
+       a lower target.
+     - ``power-classes`` on the first routed tile of each grade; sign-off goal on
+       ``power_mw`` of both top names (153.0 and 175.0 mW)
+   * - PR-4
+     - Gates inserted by synthesis would not be in the RTL. The benches, the four-state
+       run and the mutants would never see the gates that timing and power are signed off
+       with, and equivalence would have to prove a multiplexer equal to a gated clock.
+     - serious
+     - Every new gate is written in the RTL as an instance of ``cpg_clock_gate``.
+       Synthesis keeps instantiated gates and infers none.
+     - bench, coverage and mutants on the RTL; ``reset-x``; equivalence of the placed and
+       routed netlists; scan shift through every chain

@@ -44,3 +44,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into the eight chains after the floorplan, and the RTL ties scan_out low"
+
+# Release 1.2: the tile's mean clock insertion at the slow corner stays at
+# the released 1.56 ns, because the top clocks each tile pin early by it
+[[goal]]
+figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
+max = 1.56

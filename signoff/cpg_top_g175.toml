@@ -121,3 +121,14 @@ scheme = "other"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode passes each reset pin around its synchronizer to every register of its domain, and the tester holds both pins high while the chains shift"
+
+# Release 1.2: the block's power on the workload at the typical corner, 20%
+# under release 1.1's 218.79 mW, and the mean clk_sample latency of the top's
+# registers at the slow corner
+[[goal]]
+figure = "power_mw"
+max = 175.0
+
+[[goal]]
+figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
+max = 2.8
