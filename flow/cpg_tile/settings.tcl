@@ -4,7 +4,11 @@ set sram_masters {}
 set block_masters {}
 
 # Floorplan
+# The utilization sized the outline from the first release's synthesis. Every
+# later release keeps that outline, so that it drops into the same place
+# on the chip, whatever its own synthesis gives.
 set utilization 0.60
+set die_size {749.28 839.16}
 set aspect_ratio [expr {900.0 / 810.0}]
 set core_margin 5.0
 set signal_layers {Metal2 Metal4}

@@ -4,7 +4,11 @@ set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 set block_masters {cpg_tile}
 
 # Floorplan
+# The utilization sized the outline from the first release's synthesis. Every
+# later release keeps that outline, pin map and grid, so that it drops into the same place
+# on the chip, whatever its own synthesis gives.
 set utilization 0.62
+set die_size {3298.56 1674.54}
 set aspect_ratio 0.5
 set core_margin 20.0
 set signal_layers {Metal2 Metal5}

@@ -1,9 +1,5 @@
 # Top settings of the 175 MHz grade, over the level's own
 
-# Floorplan
-# The grade keeps the released outline, pin map and grid of the 150 MHz grade.
-set die_size {3298.56 1674.54}
-
 # SRAM clocks
 # At 5.714 ns the read path wants the SRAM clock early and the SRAM inputs
 # want it late. Timed on the first routed layout of the grade, the two
