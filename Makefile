@@ -411,11 +411,12 @@ scan-check: $(tile)/place/placed.odb $(top)/place/placed.odb
 UTILIZATION_DB ?= place/placed.odb
 utilization_run = FLOW_LEVEL=$1 FLOW_IN=$(BUILD)/$1/$(UTILIZATION_DB) FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/utilization.tcl
 
+UTILIZATION_LEVELS ?= cpg_tile cpg_top
+
 .PHONY: utilization
-utilization: $(tile)/$(UTILIZATION_DB) $(top)/$(UTILIZATION_DB)
+utilization: $(foreach level,$(UTILIZATION_LEVELS),$(BUILD)/$(level)/$(UTILIZATION_DB))
 	@status=0; \
-	$(call utilization_run,cpg_tile) || status=1; \
-	$(call utilization_run,cpg_top) || status=1; \
+	$(foreach level,$(UTILIZATION_LEVELS),$(call utilization_run,$(level)) || status=1;) \
 	exit $$status
 
 # Flat timing of the top with each tile's netlist and parasitics in place,

@@ -3,7 +3,7 @@
 set sample_period 6.667
 source [file join [file dirname [info script]] cpg_tile_clocks.tcl]
 
-# Keep the pair clock gates under their enables, because test_mode is tied
+# Keep the clock gates under their enables, because test_mode is tied
 # low in functional use.
 set_case_analysis 0 [get_ports test_mode]
 

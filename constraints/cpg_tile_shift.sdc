@@ -3,7 +3,7 @@
 set sample_period 40.0
 source [file join [file dirname [info script]] cpg_tile_clocks.tcl]
 
-# Open every pair clock gate, because the chains pass through disabled
+# Open every clock gate, because the chains pass through disabled
 # pairs too and must shift on every edge.
 set_case_analysis 1 [get_ports test_mode]
 

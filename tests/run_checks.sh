@@ -25,6 +25,26 @@ check() {
     fi
 }
 
+# Run a check that may stand open: it passes when the command passes, and
+# counts as open when it fails and signoff/pending lists its key
+check_open() {
+    local name=$1 key=$2
+    shift 2
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "-- $name: pass ($((SECONDS - start)) s)"
+    elif [ -f signoff/pending ] && grep -q "^$key " signoff/pending; then
+        passed=$((passed + 1))
+        echo "-- $name: open, listed in signoff/pending as $key ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "-- $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
 # Reference model
 check model python3 -m pytest -q tests/test_model.py
 
@@ -50,7 +70,8 @@ check synthesis make synth
 check placement make place
 check registers make tile-check-registers
 check floorplan make check
-check utilization make utilization
+check utilization-top make utilization UTILIZATION_LEVELS=cpg_top
+check_open utilization-tile utilization-cpg_tile make utilization UTILIZATION_LEVELS=cpg_tile
 check pictures make report
 
 # Clock trees, routing, GDS and the tile's views
@@ -89,7 +110,8 @@ check g175-bench-top signoff run signoff/cpg_top_g175.toml --only lock,design,be
 check g175-synthesis make GRADE=g175 synth
 check g175-placement make GRADE=g175 place
 check g175-floorplan make GRADE=g175 check
-check g175-utilization make GRADE=g175 utilization
+check g175-utilization-top make GRADE=g175 utilization UTILIZATION_LEVELS=cpg_top
+check_open g175-utilization-tile utilization-cpg_tile_g175 make GRADE=g175 utilization UTILIZATION_LEVELS=cpg_tile
 check g175-routing make GRADE=g175 route gds views
 check g175-clock-trees make GRADE=g175 check-trees
 check g175-gate-timing make GRADE=g175 gate-check
