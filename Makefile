@@ -397,8 +397,8 @@ sine-table-check:
 # Small copies of the final layout pictures for the documents (ImageMagick)
 .PHONY: doc-images
 doc-images: $(tile)/final/layout.png $(top)/final/layout.png
-	convert $(top)/final/layout.png -resize 900x -colors 64 doc/images/cpg_top_routed.png
-	convert $(tile)/final/layout.png -resize 400x -colors 64 doc/images/cpg_tile_routed.png
+	convert $(top)/final/layout.png -resize 900x -colors 64 doc/images/cpg_top$(GRADE_SUFFIX)_routed.png
+	convert $(tile)/final/layout.png -resize 400x -colors 64 doc/images/cpg_tile$(GRADE_SUFFIX)_routed.png
 
 # Scan shift through every chain of each level, on the final netlist where it
 # is newer than the stitching, else on the placed one

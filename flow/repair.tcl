@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
   set index 0
   foreach group [split_by_place $loads [expr {int(ceil([llength $loads] / double($fanout_limit)))}]] {
     set tie [odb::dbInst_create $block $master ${stem}_$index]
-    set branch [odb::dbNet_create $block ${stem}_$index]
+    set branch [odb::dbNet_create $block ${stem}_${index}_out]
     [$tie findITerm [[$output getMTerm] getName]] connect $branch
     foreach load $group {
       set iterm [lindex $load 0]
