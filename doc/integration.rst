@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R12 (commit 2a71454)
+.. |run| replace:: R17 (commit 8b660a7)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -16,6 +16,41 @@ grid figures again from the databases in ``build/``, one file a level and corner
 ``DIR``. The IR-drop figures are sign-off's, and the antenna figures come from
 ``make top-antennas``, both recorded in the run's record. The reset figures are measured
 on the RTL by ``make reset-first-transfer``.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 keeps the outline, pins, supply grid, ports, cycle counts and first-transfer
+figures of release 1.1 at both grades, so the block drops into the same place. It adds
+clock gates on the register groups that seldom load and builds shallower clock trees.
+If your chip used release 1.1, change these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - DAC clock latency from the ``clk_sample`` pin, 150 MHz (slow, typical, fast)
+     - 3.52, 2.22, 1.53 ns
+     - 2.33, 1.46, 0.98 ns
+   * - DAC clock latency from the ``clk_sample`` pin, 175 MHz
+     - 2.72, 1.70, 1.13 ns
+     - 2.20, 1.39, 0.92 ns
+   * - ``clk_fabric`` mean latency, slow corner, 150 and 175 MHz
+     - 1.20 and 0.77 ns
+     - 1.09 and 1.08 ns
+   * - power with the workload, typical corner, 150 and 175 MHz
+     - 191.29 and 218.79 mW
+     - 119.45 and 139.14 mW
+   * - static IR drop of both levels, ``VDD``, 150 and 175 MHz
+     - 0.69% and 0.81%
+     - 0.49% and 0.58%
+
+Rebalance the DAC interface block's clock to the new latency at every corner, since every
+DAC budget counts from the mean latency of ``clk_sample`` over the top's registers. Read
+the new Liberty views, which carry the new arcs, and the new SPEF. The supply may be sized
+for the lower power, and your share of the IR-drop budget grows by the same margin.
 
 Hand-off views
 --------------
@@ -204,15 +239,15 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.215% (2.57 mV)
-     - 0.471% (5.65 mV)
-     - 0.69%
-     - 2.31%
+     - 0.197% (2.36 mV)
+     - 0.294% (3.53 mV)
+     - 0.49%
+     - 2.51%
    * - ``VSS``
-     - 0.137% (1.65 mV)
-     - 0.412% (4.94 mV)
-     - 0.55%
-     - 2.45%
+     - 0.117% (1.41 mV)
+     - 0.258% (3.09 mV)
+     - 0.38%
+     - 2.62%
 
 Clocks
 ------
@@ -220,12 +255,13 @@ Clocks
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample``
 tree drives the top's registers, the SRAM clock pins, which it drives early to ease the
-macros' input hold (0.77 to 0.96 ns ahead of the registers' mean at the slow corner), and the four
+macros' input hold (0.88 to 1.11 ns ahead of the registers' mean at the slow corner), and the four
 tile clock pins, which it drives early by the tile's own insertion delay. The table gives the latency from the clock pin of the
 level at each corner, in ns, as ``make clock-report`` measured it in |run|. A pin's
 latency is taken midway between its early and late arrival with the 5% derates, and skew
 is the maximum less the minimum over the registers. Clock gates and macros are not
-counted as registers.
+counted as registers. The trees run through the block's clock gates (24 in each tile, 41
+on ``clk_sample`` and 8 on ``clk_fabric`` at the top), which ``test_mode`` opens.
 
 .. list-table::
    :header-rows: 1
@@ -235,28 +271,28 @@ counted as registers.
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers
-     - 3.451, 3.515, 3.656, 0.205
-     - 2.185, 2.221, 2.298, 0.113
-     - 1.506, 1.533, 1.573, 0.067
+     - 2.243, 2.331, 2.460, 0.217
+     - 1.402, 1.464, 1.551, 0.150
+     - 0.925, 0.976, 1.034, 0.109
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 2.551 to 2.744
-     - 1.615 to 1.737
-     - 1.118 to 1.204
+     - 1.223 to 1.447
+     - 0.769 to 0.912
+     - 0.510 to 0.604
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 2.141 to 2.171
-     - 1.357 to 1.384
-     - 0.941 to 0.968
+     - 1.213 to 1.447
+     - 0.757 to 0.899
+     - 0.504 to 0.603
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.192, 1.199, 1.205, 0.012
-     - 0.752, 0.762, 0.768, 0.016
-     - 0.516, 0.527, 0.533, 0.017
+     - 1.082, 1.093, 1.109, 0.027
+     - 0.683, 0.697, 0.711, 0.028
+     - 0.459, 0.473, 0.484, 0.025
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.525, 1.559, 1.598, 0.073
-     - 0.951, 0.983, 1.013, 0.062
-     - 0.637, 0.663, 0.686, 0.049
+     - 1.138, 1.184, 1.244, 0.106
+     - 0.705, 0.742, 0.777, 0.072
+     - 0.457, 0.486, 0.508, 0.051
 
-The registers inside a tile are therefore reached about 3.72 ns (slow), 2.36 ns (typical)
-and 1.62 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
+The registers inside a tile are therefore reached about 2.53 ns (slow), 1.58 ns (typical)
+and 1.04 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
 and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
@@ -267,8 +303,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 18 ps early to 32 ps late at the slow corner, and the ``dac_enable`` and
-``epoch_pulse`` registers 2 ps early and 2 ps late.
+lie from 77 to 20 ps early at the slow corner, the ``dac_enable`` register 70 ps early and
+the ``epoch_pulse`` register 39 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +337,9 @@ lie from 18 ps early to 32 ps late at the slow corner, and the ``dac_enable`` an
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 3.52 ns at the slow corner, 2.22 ns at
-the typical and 1.53 ns at the fast. Because the latency spans 1.9 ns across the corners,
+from the edge at the ``clk_sample`` pin, that is 2.33 ns at the slow corner, 1.46 ns at
+the typical and 0.98 ns at the fast (3.52, 2.22 and 1.53 ns in release 1.1). Because the
+latency spans 1.35 ns across the corners,
 balance the DAC interface block's clock against the block's insertion delay at every
 corner, for example by timing the link with the Liberty views, rather than with one fixed
 delay. Any difference comes out of the 4.333 ns. A DAC clock that arrives early by d
@@ -451,7 +488,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 129,860 at the top and 25,737 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 130,380 at the top and 24,749 in each tile in
 |run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -467,10 +504,10 @@ does not count.
 
 ``make top-antennas`` checks the top's merged GDS with a stricter copy of the kit's
 antenna deck, in which a diode protects a gate only from the metal that joins it from
-below. In |run| it found no gate over the limit of 200. The worst ratio is 199.2, on a
-net of the top at (1332.8, 366.5) um, from Metal3 to Metal4, and the worst gate inside a
-tile reads 197.4, on Metal3. 527 gate shapes lie between 150 and 200, so the margin is
-thin. At 175 MHz the worst ratio is 199.6, with 468 gate shapes between 150 and 200. With
+below. In |run| it found no gate over the limit of 200. The worst ratio is 199.8, on a
+net of the top at (337.8, 169.1) um, on Metal4, and the worst gate inside a tile reads
+196.3, on Metal3. 455 gate shapes lie between 150 and 200, so the margin is thin. At
+175 MHz the worst ratio is 199.1, with 396 gate shapes between 150 and 200. With
 the 516 tile-input diodes taken out of a copy of the GDS, 26 tile inputs failed with
 ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
 copy of the GDS of run R4.
@@ -491,8 +528,8 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 30 ps of that mean
-at every corner. The host streams keep 4.5 ns and ``epoch_pulse`` 3.3 ns.
+the top's registers, and the DAC registers stand at their pins within 91 ps of that mean
+at every corner (41 to 91 ps late at the slow corner). The host streams keep 4.5 ns and ``epoch_pulse`` 3.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -502,31 +539,31 @@ at every corner. The host streams keep 4.5 ns and ``epoch_pulse`` 3.3 ns.
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers (min, mean, max, skew)
-     - 2.658, 2.718, 2.834, 0.176
-     - 1.663, 1.697, 1.771, 0.108
-     - 1.111, 1.130, 1.182, 0.071
+     - 2.132, 2.202, 2.295, 0.163
+     - 1.336, 1.386, 1.454, 0.118
+     - 0.885, 0.923, 0.975, 0.090
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.514 to 1.843
-     - 0.970 to 1.143
-     - 0.666 to 0.762
+     - 1.231 to 1.452
+     - 0.793 to 0.914
+     - 0.535 to 0.611
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.133 to 1.278
-     - 0.723 to 0.801
-     - 0.494 to 0.540
+     - 1.176 to 1.267
+     - 0.748 to 0.794
+     - 0.507 to 0.530
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.547, 1.587, 1.617, 0.070
-     - 0.960, 0.996, 1.020, 0.060
-     - 0.639, 0.667, 0.687, 0.048
+     - 1.144, 1.179, 1.221, 0.078
+     - 0.708, 0.742, 0.771, 0.063
+     - 0.460, 0.488, 0.508, 0.048
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 0.753, 0.765, 0.774, 0.021
-     - 0.472, 0.487, 0.496, 0.023
-     - 0.317, 0.333, 0.341, 0.024
+     - 1.065, 1.078, 1.094, 0.030
+     - 0.671, 0.686, 0.699, 0.029
+     - 0.451, 0.464, 0.474, 0.024
 
-The top's tree places its buffers 600 um apart at this grade, so its insertion delay is
-about 0.8 ns shorter than at 150 MHz. Deliver your DAC clock with 2.72 ns (slow), 1.70 ns
-(typical) and 1.13 ns (fast) of latency from the ``clk_sample`` pin. The margin is thin:
-sign-off gives the top +0.094 ns of setup and +0.093 ns of hold, both on ``dac_enable``,
-and flat timing with the tiles in place gives +0.049 ns and +0.057 ns.
+Deliver your DAC clock with 2.20 ns (slow), 1.39 ns (typical) and 0.92 ns (fast) of
+latency from the ``clk_sample`` pin (2.72, 1.70 and 1.13 ns in release 1.1). The margin is
+thin: sign-off gives ``dac_enable`` +0.317 ns of setup and +0.070 ns of hold, the top's
+worst setup is +0.132 ns on the reset into a tile, and flat timing with the tiles in place
+gives +0.059 ns and +0.037 ns.
 
 .. list-table::
    :header-rows: 1
@@ -535,16 +572,16 @@ and flat timing with the tiles in place gives +0.049 ns and +0.057 ns.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 42.61 mW (36.58 mW at 150 MHz)
-     - 218.79 mW (191.29 mW at 150 MHz)
+     - 26.65 mW (22.85 mW at 150 MHz)
+     - 139.14 mW (119.45 mW at 150 MHz)
    * - static IR drop, ``VDD``
-     - 0.259% (3.11 mV)
-     - 0.548%
+     - 0.237% (2.85 mV)
+     - 0.343%
    * - static IR drop, ``VSS``
-     - 0.157% (1.88 mV)
-     - 0.480%
+     - 0.136% (1.64 mV)
+     - 0.301%
    * - both levels, ``VDD`` and ``VSS``
-     - 0.81% and 0.64%, which leaves your chip 2.19% and 2.36%
+     - 0.58% and 0.44%, which leaves your chip 2.42% and 2.56%
      -
 
 The first transfer after each reset is counted as above. At 5.714 ns the first word of
@@ -558,9 +595,13 @@ Known limitations
 - Each tile holds two channel pairs, not the planned four, so the block has eight. Three
   or four pairs a tile do not fit the 7 mm2 outline at the specification's utilization.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
-- The antenna margin is thin. In the strict check the worst gate reads 199.2 (150 MHz)
-  and 199.6 (175 MHz) against a limit of 200, with 527 and 468 gate shapes between 150
+- The antenna margin is thin. In the strict check the worst gate reads 199.8 (150 MHz)
+  and 199.1 (175 MHz) against a limit of 200, with 455 and 396 gate shapes between 150
   and 200.
+- The tile's utilization is 56.8% placed (150 MHz) and 56.5% (175 MHz), under the
+  specification's 60% within 2 points, because release 1.2 keeps the released outline
+  while its gated tile synthesizes 9% smaller. The outline, pins and grid are those of
+  release 1.1.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.

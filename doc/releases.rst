@@ -1,6 +1,153 @@
 Petrel-CPG releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 cuts the block's power by more than a third at both grades. Clock gates in
+the RTL replace the enable multiplexers of the register groups that seldom load (1,594
+registers in each tile and 1,733 at the top), and both levels build shallower clock trees.
+It is the commit that records run R17, and its RTL, constraints, flow and sign-off
+configuration are those of commit 8b660a7, on which R17 ran ``make signoff`` for each grade
+from a clean checkout, with the locked limits beside it. The testbench is that of release
+1.0, and every cycle count, truth record and first-transfer figure is unchanged.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every script of the project passes at both grades but the tile's utilization and
+floorplan checks, which stand open in ``signoff/pending``: the release keeps the released
+outline, and the gated tile synthesizes 9% smaller, so it places at 56.8% and 56.5%
+against 60% within 2 points. Release 1.2 is therefore not signed off by the project's own
+definition while that item is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 150 MHz grade
+     - 175 MHz grade
+   * - power, ``cpg_top`` with its four tiles
+     - 119.45 mW (191.29 mW in 1.1; target 153.0 mW)
+     - 139.14 mW (218.79 mW in 1.1; target 175.0 mW)
+   * - power, one tile
+     - 22.85 mW (36.58 mW)
+     - 26.65 mW (42.61 mW)
+   * - mean ``clk_sample`` latency of the top's registers, slow corner
+     - 2.336 ns (3.511 ns; target 2.8 ns)
+     - 2.204 ns (2.718 ns; target 2.8 ns)
+   * - mean insertion of the tile, slow corner
+     - 1.182 ns (1.555 ns; target 1.56 ns)
+     - 1.176 ns (1.587 ns; target 1.56 ns)
+   * - worst setup, tile and top
+     - +1.094 ns, +0.849 ns
+     - +0.303 ns, +0.133 ns
+   * - worst hold, tile and top (fast corner)
+     - +0.084 ns, +0.121 ns
+     - +0.080 ns, +0.070 ns
+   * - flat timing, setup and hold
+     - +0.616 ns, +0.090 ns
+     - +0.059 ns, +0.037 ns
+   * - clock-gate enables behind the tree, worst setup and hold
+     - +0.782 ns, +0.353 ns
+     - +0.550 ns, +0.341 ns
+   * - placed utilization, tile and top
+     - 56.8% (open), 62.2%
+     - 56.5% (open), 62.3%
+   * - cell area added by placement and repair, tile and top
+     - 13,800 um2 (4.2%), 41,653 um2 (13.0%)
+     - 11,033 um2 (3.3%), 42,452 um2 (13.2%)
+   * - static IR drop, both levels, ``VDD``
+     - 0.49%
+     - 0.58%
+   * - hand-off
+     - ``build/handoff/``, 35 files
+     - ``build/g175/handoff/``, 35 files
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each pair has eleven more clock gates and the top 49, each fed from its domain's
+  free-running clock, opened by ``test_mode`` and enabled by the condition that selected
+  the multiplexer it replaces (Petrel-CPG specification, section Clock gating).
+- Both levels place their trunk buffers 600 um apart, and the tile's leaf clusters are
+  sized from the leaf buffer at the slow corner.
+- The 150 MHz grade takes the released outline from its settings instead of from its own
+  synthesis, as the 175 MHz grade did.
+- Each tie cell serves at most eight loads near it, in place of a buffer tree on the top's
+  tie-high net.
+- Sign-off judges the block's power, the top's latency and the tile's insertion as goals,
+  and ``make gate-check``, ``power-classes`` and ``repair-classes`` are new.
+- The 175 MHz grade's limits files are now among the locked limits.
+
+Hand-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff handoff-check SIGNOFF_RUN=R17`` and the same with ``GRADE=g175`` ran on the
+R17 builds. Each grade's manifest lists 35 files and the sign-off runs, with commit
+8b660a7 marked dirty because the recording run had rewritten ``runs/signoff.csv``. The
+view-load check passes for both, with these worst slacks in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, level and mode
+     - slow setup
+     - slow hold
+     - typical setup
+     - typical hold
+     - fast setup
+     - fast hold
+   * - 150 MHz, ``cpg_tile``, ``func``
+     - +0.791
+     - +0.214
+     - +2.213
+     - +0.126
+     - +2.576
+     - +0.063
+   * - 150 MHz, ``cpg_top``, ``func``
+     - +0.616
+     - +0.352
+     - +1.282
+     - +0.196
+     - +1.560
+     - +0.103
+   * - 175 MHz, ``cpg_tile``, ``func``
+     - +0.059
+     - +0.223
+     - +1.798
+     - +0.126
+     - +2.138
+     - +0.058
+   * - 175 MHz, ``cpg_top``, ``func``
+     - +0.084
+     - +0.168
+     - +0.603
+     - +0.085
+     - +0.796
+     - +0.041
+
+In ``shift`` every setup slack is above 12 ns and the hold slacks are those of ``func``.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tile's utilization is open at both grades, as above.
+- The clock-gate check before the tree allows 0.5 ns for a gate's branch, less than the
+  0.95 ns (tile) and 0.73 ns (top) by which the gates of R17 lead their registers. The
+  check behind the tree and sign-off's slack check time every gate.
+- The clock skew rose with the gates' branches in the tile at 150 MHz and at the top,
+  against the plan's aim of the released figures, with every slack positive.
+- The antenna margin is thin: 199.8 (150 MHz) and 199.1 (175 MHz) against 200.
+- The locked testbench never runs an epoch longer than 1,024 samples, so slip offsets of
+  2,048 or more are untested, and a mutant of the tile's sample counter survives.
+- The other limitations of release 1.1 hold, but for its figures of the DAC margin and
+  of the lock.
+
 Release 1.1
 -----------
 
@@ -142,9 +289,9 @@ Known limitations of release 1.1
 
 - The DAC margin at 175 MHz is thin: +0.094 ns setup and +0.093 ns hold at the top.
 - The antenna margin is thin: 199.2 (150 MHz) and 199.6 (175 MHz) against 200.
-- The 175 MHz grade's limits files are not among the locked limits. They copy the
-  released ones with the grade's period and DAC budget, and the sign-off command's lock
-  check notes that their limits are the project's own.
+- The 175 MHz grade's limits files were not among the locked limits in this release.
+  They copied the released ones with the grade's period and DAC budget, and the sign-off
+  command's lock check noted that their limits were the project's own.
 - The limitations of release 1.0 below hold for both grades, but for its antenna figure.
 
 Release 1.0

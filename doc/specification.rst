@@ -36,7 +36,8 @@ holds the host links, the control units, the six SRAMs and the combiner.
      - tile
      - carrier NCO, rover offset with slip ramp, ambiguity and slip count, base and rover
        Gold-code generators with code NCOs, navigation window, four sine and cosine
-       tables, wipe-on and gain, one clock gate
+       tables, wipe-on and gain, the pair's clock gate and eleven gates of seldom-loaded
+       groups
    * - ``cpg_tile_sum``
      - tile
      - masked sum of the pairs into four 19-bit partial sums
@@ -295,20 +296,174 @@ top, because the drops of the two levels add.
 Clock tree
 ----------
 
-The top builds one tree for ``clk_sample``. Its sinks are the top's registers, the SRAM
-clock pins, which are driven early to ease the macros' input hold, and the four tile clock
-pins, which are driven early by the tile's own insertion delay from its timing view. The
-tree builder takes that delay from the latest clock path of the view, which leaves the
-tile's registers about 0.14 ns ahead of the top's on average at the slow corner, so one
-buffer stands in front of each tile's clock pin. Each tile builds its own tree behind one
-clock gate a pair. ``clk_fabric`` has its own small tree at the west. Port budgets count
-from the mean clock arrival over the level's own registers, and the registers of each
-port group are held within 2% of the period of that mean.
+The top builds one tree for ``clk_sample``. Its sinks are the top's registers and clock
+gates, the SRAM clock pins, which are driven early to ease the macros' input hold, and the
+four tile clock pins, which are driven early by the tile's own insertion delay from its
+timing view. The tree builder takes that delay from the latest clock path of the view,
+which leaves the tile's registers about 0.14 ns ahead of the top's on average at the slow
+corner, so one buffer stands in front of each tile's clock pin. ``clk_fabric`` has its own
+small tree at the west. Port budgets count from the mean clock arrival over the level's
+own registers, and the registers of each port group are held within 2% of the period of
+that mean.
+
+Both levels place their trunk buffers 600 um apart, which reaches the far rows with fewer
+levels than 200 um and so gives a shorter insertion and fewer buffers. The tile's leaf
+clusters are sized from the leaf buffer (``sg13g2_buf_4``) at the slow corner. Its slew
+table gives the load it drives at a 0.2 ns slew, 115 fF, which is the fanout limit of eight
+register clock pins (2.75 fF each) and 444 um of wire, so a cluster may span 222 um,
+taking the wire of eight pins as twice their span. A slew of 0.2 ns at the slow corner is
+about 0.13 ns at the typical corner, under sign-off's 150 ps. ``flow/cts.tcl`` derives
+these figures from the kit's tables on every run.
 
 Every other net of 100 loads or more (the resets and ``scan_en``) is driven by a
 balanced tree of buffers by place, at most eight loads a buffer, built before timing
 repair. The tile's reset reaches its 3,359 registers through three levels, where repair
-alone strung it through 22.
+alone strung it through 22. A constant net gets no tree: each tie cell serves at most
+eight loads near it.
+
+Clock gating
+------------
+
+A group of at least eight registers that share one load enable and hold their value for
+most cycles has its own clock gate in place of the enable's multiplexer. Each gate is an
+instance of ``cpg_clock_gate`` in the RTL, so the benches, the four-state run, the mutants
+and equivalence see the gates that timing and power are signed off with. Gates are never
+nested: every gate is fed from the free-running clock of its domain. Its enable is the
+condition that selected the multiplexer before, so every register loads on exactly the
+edge it did, and no cycle count at a port, truth record or first-transfer figure depends
+on the gates. Every gate is open while ``test_mode`` is 1, so in ``shift`` every register
+shifts on its chain at 25 MHz.
+
+Each pair has twelve gates, 797 registers behind the eleven new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - enable
+   * - ``u_clock_gate``
+     - phase, frequency, rover offset, code NCOs, navigation window, slip ramp, table and
+       product stages
+     - 677
+     - pair enabled, pending enable with the strobe, parameter write, navigation response
+   * - ``u_geometry_0_gate``
+     - shadow phase and gains
+     - 64
+     - geometry word 0 written
+   * - ``u_geometry_1_gate``
+     - shadow frequency
+     - 56
+     - geometry word 1 written
+   * - ``u_geometry_2_gate``
+     - shadow rate and code rate
+     - 56
+     - geometry word 2 written
+   * - ``u_differential_gate``
+     - shadow differential rate and code rate
+     - 64
+     - differential word written
+   * - ``u_config_a_gate``, ``u_config_b_gate``, ``u_config_c_gate``
+     - held configuration words
+     - 52, 62, 62
+     - configuration word written
+   * - ``u_parameter_gate``
+     - rate, gains, code rates, differential rate
+     - 136
+     - epoch load
+   * - ``u_truth_gate``
+     - truth captures
+     - 128
+     - strobe
+   * - ``u_command_a_gate``, ``u_command_b_gate`` (slip slot)
+     - pending slip command
+     - 64, 53
+     - slip word written and no configuration clear on the same edge
+
+A parameter write implies ``par_write`` and an epoch load implies that the pair runs, and
+either opens the pair's gate, so each of those enables is the write or load alone. The
+truth captures were on the free-running clock and stay off the pair's gate.
+
+At the top 49 gates hold 1,733 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers
+     - groups
+   * - ``cpg_packet_decoder``
+     - 10
+     - 424
+     - header, remaining count, word address, slip write pointer, held word,
+       configuration words, write address and data, status word, error counters
+   * - ``cpg_geometry_feeder``
+     - 9
+     - 372
+     - target epoch, read address, the four word-buffer entries, cycle counts, epochs not
+       applied
+   * - ``cpg_truth_collector``
+     - 5
+     - 132
+     - held truth halves, record epoch and flags, dropped and incomplete counters
+   * - ``cpg_async_fifo`` (two)
+     - 16
+     - 528
+     - one gate a storage word, on the clock that writes it (``clk_fabric`` for the
+       host input, ``clk_sample`` for the host output)
+   * - ``cpg_epoch_pipe``
+     - 1
+     - 36
+     - epoch number and record status
+   * - ``cpg_slip_scheduler``, ``cpg_divider``
+     - 7
+     - 207
+     - read pointer, event words, counters, divisor, quotient and remainder
+   * - ``cpg_packet_mux``
+     - 1
+     - 34
+     - outgoing word
+
+These stay ungated. Registers that load on every cycle have no enable to turn into a gate:
+the combiner, the parameter bus, the repeater and truth-capture registers under the tiles,
+the table and product stages, the tile port and the tile sum. The FIFOs' read data
+registers keep their enable because it qualifies the crossing, and the ``m_axis`` data
+registers because they are port registers. The navigation window words and the slip
+ramp's running registers (ramp remainder, ambiguity, slip count) keep the pair's gate
+alone, because their enables follow the code NCO's bit boundary and the ramp compare,
+which are short path classes at 175 MHz. Groups under eight registers keep their
+multiplexer.
+
+A gate is clocked ahead of its registers by the delay of its own branch, and its setup time
+adds to the enable's path. ``make gate-check`` therefore times every gate's enable on the
+placed design with ideal clocks, where setup must cover a margin of 0.5 ns for that branch
+(the gate, one buffer level and the leaf at the slow corner), and again behind the tree
+with propagated clocks, where setup and hold must be non-negative at the slow and fast
+corners. Sign-off times every gate as well. Nothing in the constraints is relaxed for a
+gate.
+
+The gates serve the power targets of the block, at both grades, on the workload of the
+top's bench at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 150 MHz grade
+     - 175 MHz grade
+   * - power of ``cpg_top`` with its four tiles
+     - at most 153.0 mW (191.29 mW in release 1.1)
+     - at most 175.0 mW (218.79 mW)
+   * - mean ``clk_sample`` latency of the top's registers, slow corner
+     - at most 2.8 ns (3.51 ns)
+     - at most 2.8 ns (2.72 ns)
+   * - mean insertion of the tile, slow corner
+     - at most 1.56 ns
+     - at most 1.56 ns
+
+Sign-off judges all three as goals of each level.
 
 Speed grade at 175 MHz
 ----------------------
@@ -373,7 +528,7 @@ alone, with 20 ps in hand, and the DAC outputs get none before the post-route EC
 5% OCV, the clock insertion delay of the top's registers costs these paths about a tenth
 of itself at each corner, so the top's tree places its buffers 600 um apart, where 200 um
 gave 29 levels and a mean insertion of 3.50 ns at the slow corner, and 17 levels and
-2.47 ns now.
+2.47 ns in the grade's first layouts. From release 1.2 both grades have this spacing.
 
 The SRAMs' slow clock-to-output is 5.15 to 5.30 ns, so their read data needs the SRAM
 clock early, while the address, data and enable into the SRAM want it late. On the first
@@ -407,6 +562,9 @@ clock and are the same at both grades.
 Status
 ------
 
-The RTL is frozen at the commit that made the truth record's applied bit follow the
-recorded strobe. Both levels were routed and signed off on it. A later change of the RTL
-needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at the commit that made the truth record's applied bit follow the
+recorded strobe, and both levels were routed and signed off on it for releases 1.0 and
+1.1. Release 1.2 changes it for the clock gates alone, for the power that sign-off's
+per-instance report put in registers that hold their value and in the clock tree. A later
+change of the RTL needs a reason from a report, a review or a failing test, named in its
+commit.

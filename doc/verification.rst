@@ -60,32 +60,42 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks run on the RTL in CI. The ten runs reach 99.3% of
-the lines and 98.8% of the branches. What they miss is the decoder's handling of a
+the lines and 98.8% of the branches at the top, and 100% and 99.6% in the tile. What they miss is the decoder's handling of a
 fabric reset at three points of a packet, one default arm of its state machine, one arm
 of the navigation window's fill, and the reset synchronizer's bypass in test mode.
 
-At the top, 30 of 30 mutants over all modules and 19 of 20 in control logic are caught.
-The survivor is ``config_pending`` of pair 7 without its reset. After a reset such a pair
-still thinks a configuration is pending, but its enable was cleared, so the next strobe
-leaves it disabled and loads nothing. Its only trace is two reads of navigation buffer A,
-which can delay a host write to that buffer by one cycle in the first twenty cycles after
-the reset, and the interface leaves that latency open. No test written from the
-interface can see it, so it stays a survivor.
+The draw follows the RTL, so the clock gates of release 1.2 moved it. In R17 the top's
+draw catches 30 of 30 mutants over all modules and 18 of 20 in control logic. Its two
+survivors:
 
-The tile's own draw catches 93.3% over all modules and 90% in control logic. Its four
-survivors were each built into a copy of the RTL and run through all ten runs with a
-signature of every output port on every edge. The signatures equal the original's in
-every run, so none of them changes what the interface fixes:
+- ``config_pending`` of pair 7 without its reset. After a reset such a pair still thinks a
+  configuration is pending, but its enable was cleared, so the next strobe leaves it
+  disabled and loads nothing. Its only trace is two reads of navigation buffer A, which
+  can delay a host write to that buffer by one cycle in the first twenty cycles after the
+  reset, and the interface leaves that latency open.
+- ``u_geometry_feeder.read_address`` without its reset. After a reset the feeder waits
+  for a committed bank, and the gate of that register is open on every waiting cycle, so
+  the register is loaded on the first edge after the reset and before any read of the
+  geometry queues uses it.
+
+The second is argued from the RTL, not from a run. The tile's draw catches 29 of 30 and
+17 of 20. Three of its survivors were built into a copy of release 1.1's RTL and run
+through all ten runs with a signature of every output port on every edge, and the
+signatures equal the original's in every run. The code that they mutate is the same in
+release 1.2, and those runs were not repeated on it:
 
 - The navigation arbiter granting pair 0 when nothing asks only rewrites the index that
   the pair already awaits, or one that its next request replaces.
-- ``slot_sign`` without its reset is written by every slip command before the slot is
-  armed, and a slot armed without one steps by zero.
 - ``early_valid`` without its reset matters only once the pair may ask for words, which
   takes a configuration whose restart clears it.
 - A disabled pair allowed to ask for words, as if enabled, fetches two words of its store
   once after reset, which its first configuration discards. Its only trace is the timing
   of host writes to the navigation buffers, which the interface leaves open.
+
+The fourth is new in R17 and is a gap of the bench: bit 11 of the tile's epoch-relative
+sample counter stuck at 0. A slip whose offset is 2,048 samples or more would then start
+on the next strobe instead of its own sample. The bench runs every epoch at the shortest
+interval of 1,024 samples, so it never schedules such an offset.
 
 Other checks
 ------------
@@ -126,11 +136,23 @@ Other checks
      - the placed and the final netlists of each level against the RTL, with
        ``scan_en`` held at 0
      - ``equiv-place``, ``equiv-final``
+   * - clock-gate enables
+     - every gate's enable on the placed design with ideal clocks, with 0.5 ns of setup
+       to spare for the gate's branch, and behind the tree with propagated clocks, at
+       the slow and fast corners
+     - ``gate-check``, ``gate-check-fails``
 
 Each of these checks was seen to fail once on a bad input: a swapped scan connection, a
 register without its reset, a missing parasitics file, an ``and2`` turned into an
-``or2``, an unplaced database, and the 5.714 ns run given the 150 MHz grade's ``m_axis``
-figure of 17. Each runs at both speed grades with ``GRADE=g175``.
+``or2``, an unplaced database, the 5.714 ns run given the 150 MHz grade's ``m_axis``
+figure of 17, and a gate margin of 10 ns, which no enable meets. Each runs at both speed
+grades with ``GRADE=g175``.
+
+The block's power on the workload, the top's mean ``clk_sample`` latency and the tile's
+mean insertion at the slow corner are goals of the sign-off configurations, so the
+sign-off command judges them with its own figures. ``make power-classes`` sums a sign-off
+run's power by cell class, and ``make repair-classes`` sums the cells that placement,
+repair, the tree and the ECO added over synthesis by class, for the run records.
 
 Known weaknesses
 ----------------
@@ -142,3 +164,9 @@ Known weaknesses
   without the collision.
 - The bench judges the ramp flag and the ambiguity only from two edges after a ramp's
   first or last increment, since the interface does not fix those edges.
+- Every epoch of the bench is 1,024 samples long, so slip offsets of 2,048 samples or
+  more are not tested, and the tile's counter mutant above survives.
+- The gate check before the tree allows 0.5 ns for a gate's branch, while the gates of
+  R17 lead their registers by up to 0.95 ns in the tile and 0.73 ns at the top, so it
+  would miss an enable short by up to 0.45 ns. The check behind the tree and sign-off's
+  slack check time every gate.

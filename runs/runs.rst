@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R12 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R17 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +326,186 @@ the table, and the sign-off command's output of R12 is in ``runs/signoff/``.
      - not read
      - 0
      - 5.524
+   * - R13
+     - b447ada
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes; power baseline
+     - +1.240
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R13
+     - b447ada
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes; power baseline
+     - +0.488
+     - 0
+     - +0.117 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R13
+     - b447ada
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes; power baseline
+     - +0.549
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R13
+     - b447ada
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes; power baseline
+     - +0.094
+     - 0
+     - +0.093 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R14
+     - 3bec7b4 settings, 1.1 RTL
+     - tile, 150 MHz
+     - final database and views, flow only
+     - +1.220 (flow)
+     - 0
+     - +0.062 (flow, fast)
+     - 0
+     - not run
+     - 0.629
+   * - R14
+     - 3bec7b4 settings, 1.1 RTL
+     - top, 150 MHz
+     - final database and views, flow only
+     - +0.812 (flow)
+     - 0
+     - +0.106 (flow, fast)
+     - 0
+     - not run
+     - 5.524
+   * - R15
+     - a728ac1
+     - tile, 150 MHz
+     - final database; stopped in sign-off, die sized from synthesis
+     - +0.899 (flow)
+     - 0
+     - +0.065 (flow, fast)
+     - 0
+     - not run
+     - 0.574
+   * - R15
+     - a728ac1
+     - top, 150 MHz
+     - final database; stopped in sign-off, die sized from synthesis
+     - +0.612 (flow)
+     - 0
+     - +0.103 (flow, fast)
+     - 0
+     - not run
+     - 5.123
+   * - R15
+     - a728ac1
+     - tile, 175 MHz
+     - final database; stopped in sign-off
+     - +0.162 (flow)
+     - 0
+     - +0.055 (flow, fast)
+     - 0
+     - not run
+     - 0.629
+   * - R15
+     - a728ac1
+     - top, 175 MHz
+     - final database; stopped in sign-off
+     - +0.160 (flow)
+     - 0
+     - +0.031 (flow, fast)
+     - 0
+     - not run
+     - 5.524
+   * - R16
+     - 737ec6b
+     - tile, 150 MHz
+     - sign-off, FAIL on the record only
+     - +1.094
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R16
+     - 737ec6b
+     - top, 150 MHz
+     - sign-off, stopped: netlist names a tie cell and its net alike
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 5.524
+   * - R16
+     - 737ec6b
+     - tile, 175 MHz
+     - sign-off, FAIL on the record only
+     - +0.303
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R16
+     - 737ec6b
+     - top, 175 MHz
+     - sign-off, stopped: netlist names a tie cell and its net alike
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 5.524
+   * - R17
+     - 8b660a7
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes but the tile's utilization (open)
+     - +1.094
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R17
+     - 8b660a7
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes but the tile's utilization (open)
+     - +0.849
+     - 0
+     - +0.121 (fast)
+     - not read
+     - 0
+     - 5.524
+   * - R17
+     - 8b660a7
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes but the tile's utilization (open)
+     - +0.303
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 0.629
+   * - R17
+     - 8b660a7
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes but the tile's utilization (open)
+     - +0.133
+     - 0
+     - +0.070 (fast)
+     - not read
+     - 0
+     - 5.524
 
 Records:
 
@@ -343,3 +523,8 @@ Records:
    r10_trial_both_grades
    r11_release_1_1
    r12_per_corner_constraints
+   r13_power_baseline
+   r14_shorter_trees
+   r15_gates_first_run
+   r16_tie_names
+   r17_release_1_2

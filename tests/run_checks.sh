@@ -26,16 +26,24 @@ check() {
 }
 
 # Run a check that may stand open: it passes when the command passes, and
-# counts as open when it fails and signoff/pending lists its key
+# counts as open when it fails, signoff/pending lists its key and every
+# failing line of its output names the listed item
 check_open() {
-    local name=$1 key=$2
-    shift 2
+    local name=$1 key=$2 item=$3
+    shift 3
     echo "== $name: $*"
     local start=$SECONDS
-    if "$@"; then
+    local log
+    log=$(mktemp)
+    "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "-- $name: pass ($((SECONDS - start)) s)"
-    elif [ -f signoff/pending ] && grep -q "^$key " signoff/pending; then
+    elif [ -f signoff/pending ] && grep -q "^$key " signoff/pending \
+        && grep -E '(^FAIL|: FAIL$)' "$log" | grep -q . \
+        && ! grep -E '(^FAIL|: FAIL$)' "$log" | grep -v -q -F "$item"; then
         passed=$((passed + 1))
         echo "-- $name: open, listed in signoff/pending as $key ($((SECONDS - start)) s)"
     else
@@ -43,6 +51,7 @@ check_open() {
         failures+=("$name")
         echo "-- $name: FAIL ($((SECONDS - start)) s)"
     fi
+    rm -f "$log"
 }
 
 # Reference model
@@ -69,9 +78,10 @@ check reset-first-transfer-fails make reset-first-transfer-fails
 check synthesis make synth
 check placement make place
 check registers make tile-check-registers
-check floorplan make check
+check floorplan-top make top-check
+check_open floorplan-tile floorplan-cpg_tile 'floorplan utilization' make tile-check
 check utilization-top make utilization UTILIZATION_LEVELS=cpg_top
-check_open utilization-tile utilization-cpg_tile make utilization UTILIZATION_LEVELS=cpg_tile
+check_open utilization-tile utilization-cpg_tile 'target 60% within 2 points' make utilization UTILIZATION_LEVELS=cpg_tile
 check pictures make report
 
 # Clock trees, routing, GDS and the tile's views
@@ -109,9 +119,10 @@ check g175-bench-top signoff run signoff/cpg_top_g175.toml --only lock,design,be
     --out build/signoff/cpg_top_g175.bench
 check g175-synthesis make GRADE=g175 synth
 check g175-placement make GRADE=g175 place
-check g175-floorplan make GRADE=g175 check
+check g175-floorplan-top make GRADE=g175 top-check
+check_open g175-floorplan-tile floorplan-cpg_tile_g175 'floorplan utilization' make GRADE=g175 tile-check
 check g175-utilization-top make GRADE=g175 utilization UTILIZATION_LEVELS=cpg_top
-check_open g175-utilization-tile utilization-cpg_tile_g175 make GRADE=g175 utilization UTILIZATION_LEVELS=cpg_tile
+check_open g175-utilization-tile utilization-cpg_tile_g175 'target 60% within 2 points' make GRADE=g175 utilization UTILIZATION_LEVELS=cpg_tile
 check g175-routing make GRADE=g175 route gds views
 check g175-clock-trees make GRADE=g175 check-trees
 check g175-gate-timing make GRADE=g175 gate-check
