@@ -50,3 +50,33 @@ reason = "scan flops are swapped in and stitched into the eight chains after the
 [[goal]]
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 1.56
+
+# Slips past sample 2048 in epochs longer than the locked bench's, with the
+# tile inside the top's RTL as in the design's own bench
+[[extra_bench]]
+top = "cpg_top_long_epoch_tb"
+files = [
+  "rtl/cpg_async_fifo.v",
+  "rtl/cpg_combiner.v",
+  "rtl/cpg_divider.v",
+  "rtl/cpg_epoch_pipe.v",
+  "rtl/cpg_geometry_feeder.v",
+  "rtl/cpg_host_rx.v",
+  "rtl/cpg_host_tx.v",
+  "rtl/cpg_nav_fetcher.v",
+  "rtl/cpg_packet_decoder.v",
+  "rtl/cpg_packet_mux.v",
+  "rtl/cpg_parameter_arbiter.v",
+  "rtl/cpg_reset_sync.v",
+  "rtl/cpg_slip_scheduler.v",
+  "rtl/cpg_sram_256x32.v",
+  "rtl/cpg_sram_256x64.v",
+  "rtl/cpg_sync.v",
+  "rtl/cpg_top.v",
+  "rtl/cpg_truth_collector.v",
+  "tb/cpg_model_pkg.sv",
+  "tests/bench/cpg_top_long_epoch_tb.sv",
+]
+inc = ["rtl", "tb"]
+timescale = "1ns/1ps"
+plusargs = ["+epoch=5000 +seed=1", "+epoch=4096 +seed=2"]

@@ -132,3 +132,11 @@ max = 175.0
 [[goal]]
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 2.8
+
+# Slips past sample 2048 in epochs longer than the locked bench's
+[[extra_bench]]
+top = "cpg_top_long_epoch_tb"
+files = ["tb/cpg_model_pkg.sv", "tests/bench/cpg_top_long_epoch_tb.sv"]
+inc = ["rtl", "tb"]
+timescale = "1ns/1ps"
+plusargs = ["+epoch=5000 +seed=1", "+epoch=4096 +seed=2"]
