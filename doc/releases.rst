@@ -143,8 +143,10 @@ Known limitations of release 1.2
 - The clock skew rose with the gates' branches in the tile at 150 MHz and at the top,
   against the plan's aim of the released figures, with every slack positive.
 - The antenna margin is thin: 199.8 (150 MHz) and 199.1 (175 MHz) against 200.
-- The locked testbench never runs an epoch longer than 1,024 samples, so slip offsets of
-  2,048 or more are untested, and a mutant of the tile's sample counter survives.
+- The locked testbench never runs an epoch longer than 1,024 samples. Commit 2ea9af4,
+  after R17, adds a long-epoch bench that tests slip offsets up to 4,001 and catches the
+  tile's counter mutant that survived in R17. Sign-off counts it in its coverage and
+  mutant checks, not at a release, and the layout and sign-off files are those of R17.
 - The other limitations of release 1.1 hold, but for its figures of the DAC margin and
   of the lock.
 

@@ -92,10 +92,33 @@ release 1.2, and those runs were not repeated on it:
   once after reset, which its first configuration discards. Its only trace is the timing
   of host writes to the navigation buffers, which the interface leaves open.
 
-The fourth is new in R17 and is a gap of the bench: bit 11 of the tile's epoch-relative
-sample counter stuck at 0. A slip whose offset is 2,048 samples or more would then start
-on the next strobe instead of its own sample. The bench runs every epoch at the shortest
-interval of 1,024 samples, so it never schedules such an offset.
+The fourth, new in R17, was a gap of the bench: bit 11 of the tile's epoch-relative
+sample counter stuck at 0. A slip whose offset is 2,048 samples or more then starts on
+the next strobe instead of its own sample, and the bench runs every epoch at the
+shortest interval of 1,024 samples, so it never schedules such an offset. The long-epoch
+bench below catches it, so with it the tile's draw catches 18 of 20 in control logic.
+
+For the second survivor of the top, the mutant was also built into a copy of the RTL and
+every output port recorded on every edge of both clocks, in all ten runs at both sample
+periods, from a zero start and three random starts. All 80 signatures equal the
+original's. The address reaches the SRAM only in the feeder's sending state, which is
+entered only on an edge that reloads it.
+
+Long-epoch bench
+----------------
+
+``tests/bench/cpg_top_long_epoch_tb.sv`` is a second self-checking bench of ``cpg_top``,
+written against the interface with the locked bench's model. It runs epochs of 5,000 and
+4,096 samples (``+epoch=5000 +seed=1`` and ``+epoch=4096 +seed=2``), with every pair
+enabled and slips at offsets from 1,000 to 4,001 on both pairs of every tile, two ramps
+across a load edge, a second slip on one pair that starts late behind the first, and an
+offset past the end of its epoch. Slips of an odd amount over one sample flip the rover by
+half a cycle, so ``dac_data`` shows a start that is one sample off. The bench compares
+``dac_data`` with the model on every edge, every truth record word under the model's masks
+and the status counters at the end. Each run takes under a second. It passes at 6.667
+and 5.714 ns and fails on the counter mutant, on which the locked bench passes. Sign-off
+runs it as an extra bench of the coverage and mutant checks at every name, where it does
+not count at a release.
 
 Other checks
 ------------
@@ -164,8 +187,9 @@ Known weaknesses
   without the collision.
 - The bench judges the ramp flag and the ambiguity only from two edges after a ramp's
   first or last increment, since the interface does not fix those edges.
-- Every epoch of the bench is 1,024 samples long, so slip offsets of 2,048 samples or
-  more are not tested, and the tile's counter mutant above survives.
+- Every epoch of the locked bench is 1,024 samples long. Slip offsets of 2,048 samples or
+  more are tested only by the long-epoch bench, which sign-off does not count at a
+  release.
 - The gate check before the tree allows 0.5 ns for a gate's branch, while the gates of
   R17 lead their registers by up to 0.95 ns in the tile and 0.73 ns at the top, so it
   would miss an enable short by up to 0.45 ns. The check behind the tree and sign-off's

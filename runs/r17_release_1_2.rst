@@ -347,5 +347,28 @@ and 17 of 20. The survivors are ``config_pending`` of a pair without its reset, 
 navigation arbiter's constant, ``early_valid`` without its reset, a disabled pair allowed
 to ask for words, all as before, and bit 11 of the tile's epoch-relative sample counter
 stuck at 0, which is new. The locked bench runs every epoch at the shortest interval of
-1,024 samples, so no slip offset reaches 2,048. ``doc/verification.rst`` lists it as a
-weakness of the bench.
+1,024 samples, so no slip offset reaches 2,048.
+
+After R17, commit 2ea9af4 adds a long-epoch bench of ``cpg_top`` as an extra bench of the
+coverage and mutant checks. ``signoff run --only lock,design,bench,coverage,mutants`` of
+``cpg_tile`` and ``cpg_top`` on it then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - lines and branches
+     - mutants, all and control
+     - survivors
+   * - ``cpg_top``
+     - 99.3%, 98.8%
+     - 30 of 30, 18 of 20
+     - ``config_pending``, ``read_address``
+   * - ``cpg_tile``
+     - 100%, 99.6%
+     - 29 of 30, 18 of 20
+     - the arbiter's constant, ``early_valid``, a disabled pair's requests
+
+The counter mutant is caught by the run ``epoch=5000,seed=1``. The 175 MHz names were
+not run with it; the bench was run by hand at 5.714 ns, where it passes on the RTL and
+fails on the mutant.

@@ -63,7 +63,7 @@ are sign-off's, setup at the slow corner and hold at the worst corner (the fast 
 | output words | 1 a cycle | 1 | 1 |
 | first `m_axis` word after a reset (`make reset-first-transfer`) | stated per grade | `clk_fabric` edge 17 | edge 16 |
 | coverage | 90% of lines and of branches | top 99.3% and 98.8%, tile 100% and 99.6% | the same |
-| mutants | sign-off's mutant check | pass; six survivors, listed in `doc/verification.rst` | the same |
+| mutants | sign-off's mutant check | pass; six survivors in R17, five with the long-epoch bench added after it, each listed in `doc/verification.rst` | the same |
 | bit-sliced register columns | each bit within one row of its site, in order | 10 of 10 checks on the placed and on the final tile | the same |
 | netlists equal to the RTL (`make equiv-final`) | proved | routed netlists of both levels | the same |
 | stand-alone constraints against the level's own timing (`make sdc-check`), every corner | within 5 ps | pass | pass |
@@ -116,8 +116,9 @@ figures that a chip team needs.
 - Equivalence is proved with scan off. The scan paths are simulated by shifting through
   every chain.
 - Power comes from a run without cell delays, so glitch power is left out.
-- The locked testbench runs every epoch at 1,024 samples, so no slip offset of 2,048
-  samples or more is tested, and a mutant of the tile's sample counter survives.
+- The locked testbench runs every epoch at 1,024 samples. Slips at offsets of 2,048
+  samples or more are tested by the long-epoch bench of commit 2ea9af4, which came after
+  R17 and which sign-off counts in its coverage and mutant checks but not at a release.
 
 ## Hand-off
 
