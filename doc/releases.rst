@@ -9,7 +9,8 @@ the RTL replace the enable multiplexers of the register groups that seldom load 
 registers in each tile and 1,733 at the top), and both levels build shallower clock trees.
 It is the commit that records run R17, and its RTL, constraints, flow and sign-off
 configuration are those of commit 8b660a7, on which R17 ran ``make signoff`` for each grade
-from a clean checkout, with the locked limits beside it. The testbench is that of release
+from a clean checkout, with the locked limits beside it, but for the long-epoch bench
+that commit 2ea9af4 adds to the sign-off configurations' coverage and mutant checks. The testbench is that of release
 1.0, and every cycle count, truth record and first-transfer figure is unchanged.
 
 ::
