@@ -372,3 +372,11 @@ coverage and mutant checks. ``signoff run --only lock,design,bench,coverage,muta
 The counter mutant is caught by the run ``epoch=5000,seed=1``. The 175 MHz names were
 not run with it; the bench was run by hand at 5.714 ns, where it passes on the RTL and
 fails on the mutant.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 0c2d1eb, with an empty ``HOME`` and the locked
+limits beside it, gave 51 passed and 0 failed in 20 minutes. The tile's utilization and
+floorplan checks count as open at both grades, listed in ``signoff/pending``, and every
+other check passed.
