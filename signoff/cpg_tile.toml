@@ -51,6 +51,12 @@ reason = "scan flops are swapped in and stitched into the eight chains after the
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 1.56
 
+# Release 1.3: one die for both grades, 578,929 um2 from the trial
+# placements of both, with room for two more rows under the cap of 590,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 585000.0
+
 # Slips past sample 2048 in epochs longer than the locked bench's, with the
 # tile inside the top's RTL as in the design's own bench
 [[extra_bench]]

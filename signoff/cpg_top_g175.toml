@@ -122,16 +122,24 @@ from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode passes each reset pin around its synchronizer to every register of its domain, and the tester holds both pins high while the chains shift"
 
-# Release 1.2: the block's power on the workload at the typical corner, 20%
-# under release 1.1's 218.79 mW, and the mean clk_sample latency of the top's
-# registers at the slow corner
+# The block's power on the workload at the typical corner: release 1.2
+# set it 20% under release 1.1's 218.79 mW, and release 1.3 holds it at
+# release 1.2's own figure. The mean clk_sample latency of the top's
+# registers at the slow corner follows.
 [[goal]]
 figure = "power_mw"
-max = 175.0
+max = 139.14
 
 [[goal]]
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 2.8
+
+# Release 1.3: one die for both grades, 5,152,506 um2 derived at 62% from
+# the shared tiles, with about 1% of room, under the
+# cap of 5,250,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5200000.0
 
 # Slips past sample 2048 in epochs longer than the locked bench's
 [[extra_bench]]

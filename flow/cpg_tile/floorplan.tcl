@@ -34,7 +34,7 @@ set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
 # Take a fixed outline where the settings give one
-# A speed grade keeps the released die, so that it drops into the same place.
+# Both grades share one die, so that either drops into the same place.
 if {[info exists die_size]} {
   lassign $die_size die_width die_height
   set sites [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]

@@ -4,11 +4,14 @@ set sram_masters {}
 set block_masters {}
 
 # Floorplan
-# The utilization sized the outline from the first release's synthesis. Every
-# later release keeps that outline, so that it drops into the same place
-# on the chip, whatever its own synthesis gives.
+# One die serves both grades, so that either drops into the same place on
+# the chip. Its core of 209 rows of 1,476 sites (708.48 x 790.02 um,
+# 559,713 um2) comes from trial placements of both grades: it starts the
+# 150 MHz tile at 59.3% and the 175 MHz tile at 59.5%, and places them at
+# 61.7% and 61.5%. The window that keeps both figures of both grades in
+# their bands is a core of 557,100 to 562,200 um2.
 set utilization 0.60
-set die_size {749.28 839.16}
+set die_size {719.04 805.14}
 set aspect_ratio [expr {900.0 / 810.0}]
 set core_margin 5.0
 set signal_layers {Metal2 Metal4}
