@@ -46,7 +46,7 @@ definition while that item is open.
      - 1.176 ns (1.587 ns; target 1.56 ns)
    * - worst setup, tile and top
      - +1.094 ns, +0.849 ns
-     - +0.303 ns, +0.133 ns
+     - +0.303 ns, +0.132 ns
    * - worst hold, tile and top (fast corner)
      - +0.084 ns, +0.121 ns
      - +0.080 ns, +0.070 ns

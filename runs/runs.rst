@@ -500,7 +500,7 @@ the table, and the sign-off command's output of R17 is in ``runs/signoff/``.
      - 8b660a7
      - top, 175 MHz
      - sign-off, SIGNOFF PASS; every project script passes but the tile's utilization (open)
-     - +0.133
+     - +0.132
      - 0
      - +0.070 (fast)
      - not read
