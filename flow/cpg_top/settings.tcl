@@ -73,10 +73,17 @@ set wide_net_fanout 100
 set port_buffer sg13g2_buf_4
 
 # Clock tree
-# IHP's cells allow a fanout of 8, clock nets included.
+# IHP's cells allow a fanout of 8, clock nets included. The leaf clusters are
+# sized from the leaf buffer at the slow corner, as in the tile (flow/cts.tcl).
+# In R19 the stock clusters, with sg13g2_buf_8 and sg13g2_buf_16 leaves, left
+# the 150 MHz block 0.014 mW over release 1.2's power on the smaller die; the
+# sized leaves take 1.2 mW off the block at 150 MHz and 2.5 mW at 175 MHz.
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_cluster_size 8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_leaf_slew 0.2
+set clock_fanout_limit 8
+set clock_wire_capacitance 0.21e-3 ;# pF a micron, Metal2 and Metal3 as placement estimates them
 # Buffers 600 um apart give the die's trunk fewer levels than 200 um. In R12
 # the 175 MHz top had them and a mean register latency of 2.72 ns at the slow
 # corner, against 3.51 ns for the 150 MHz top at 200 um.
