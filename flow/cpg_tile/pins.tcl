@@ -27,21 +27,28 @@ foreach name $ports {
 }
 
 # Give each group its stretch of the south edge, in order
+# Each group is centred in its stretch, two tracks a pin, so that the pin map
+# follows from the die and the port list alone and is the same at both grades.
 set core [$block getCoreArea]
 set west [expr {[$core xMin] / double($dbu)}]
 set east [expr {[$core xMax] / double($dbu)}]
 set group_gap 4.0
+set track 0.48
+set pitch [expr {2 * $track}]
 set length [expr {$east - $west - $group_gap * ([dict size $members] - 1)}]
 set start $west
 foreach {group names} $members {
   set stretch [expr {$length * [llength $names] / double([llength $ports])}]
-  set end [expr {$start + $stretch}]
-  set_io_pin_constraint -pin_names $names -region [format "bottom:%.2f-%.2f" $start $end]
-  set_io_pin_constraint -pin_names $names -group -order
-  puts [format "pins: %-11s %3d ports from x %.1f to %.1f um" $group [llength $names] $start $end]
-  set start [expr {$end + $group_gap}]
+  set span [expr {([llength $names] - 1) * $pitch}]
+  set first [expr {round(($start + ($stretch - $span) / 2.0) / $track) * $track}]
+  set x $first
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_layer -location [list $x 0.36] -pin_size {0.2 0.72}
+    set x [expr {$x + $pitch}]
+  }
+  puts [format "pins: %-11s %3d ports from x %.2f to %.2f um, in a stretch from %.1f to %.1f um" \
+    $group [llength $names] $first [expr {$first + $span}] $start [expr {$start + $stretch}]]
+  set start [expr {$start + $stretch + $group_gap}]
 }
-
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(FLOW_OUT)

@@ -13,9 +13,14 @@ foreach inst [$block getInsts] {
 }
 
 # Give each group its stretch of its edge, from south to north
+# Each group is centred in its stretch, two tracks a pin, so that the pin map
+# follows from the die and the port list alone and is the same at both grades.
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 set placed {}
-foreach {edge groups} [list left $west_groups right $east_groups] {
+set track 0.42
+set pitch [expr {2 * $track}]
+foreach {edge x groups} [list west 0.36 $west_groups east [expr {$die_width - 0.36}] $east_groups] {
   set members {}
   set total 0
   foreach {group patterns} $groups {
@@ -36,11 +41,16 @@ foreach {edge groups} [list left $west_groups right $east_groups] {
   set start $south
   foreach {group names} $members {
     set stretch [expr {$length * [llength $names] / double($total)}]
-    set end [expr {$start + $stretch}]
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $start $end]
-    set_io_pin_constraint -pin_names $names -group -order
-    puts [format "pins: %-6s %-8s %3d ports from y %.1f to %.1f um" $edge $group [llength $names] $start $end]
-    set start [expr {$end + $group_gap}]
+    set span [expr {([llength $names] - 1) * $pitch}]
+    set first [expr {round(($start + ($stretch - $span) / 2.0) / $track) * $track}]
+    set y $first
+    foreach name $names {
+      place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $x $y] -pin_size {0.72 0.2}
+      set y [expr {$y + $pitch}]
+    }
+    puts [format "pins: %-4s %-8s %3d ports from y %.2f to %.2f um, in a stretch from %.1f to %.1f um" \
+      $edge $group [llength $names] $first [expr {$first + $span}] $start [expr {$start + $stretch}]]
+    set start [expr {$start + $stretch + $group_gap}]
   }
 }
 foreach name $ports {
@@ -48,7 +58,5 @@ foreach name $ports {
     error "port $name is in [llength [lsearch -all -exact $placed $name]] pin groups"
   }
 }
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(FLOW_OUT)

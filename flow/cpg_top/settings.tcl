@@ -25,7 +25,6 @@ set logic_band 150.0
 
 # Pins, south to north on each edge
 set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 set west_groups {
   scan        {scan_en test_mode scan_in* scan_out*}
   slave       {s_axis_*}
