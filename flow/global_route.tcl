@@ -75,6 +75,34 @@ if {[sta::worst_slack_cmd min] < $exact_hold_margin} {
 foreach object $unpadded_chain {
   $object setDoNotTouch 0
 }
+
+# Buffer the ports that repair left facing logic
+# Timing repair can take out the only buffer behind a port that no timed path
+# of the functional mode crosses, such as a scan input (scan_in[6] at 175 MHz
+# in R20), and a port must meet a buffer before any logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${stem}_port_buffer -net_name ${stem}_port
+    incr port_buffers
+  }
+}
+puts "global route: $port_buffers ports buffered again after repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
