@@ -73,7 +73,7 @@ if {[dict size $base] == 0} {
 # first match wins. Tie cells take the name of a load, and the router's
 # diodes that of a pin, so both are known by their master instead.
 set classes {
-  "port buffers"                {^(input|output)\d+$|_port_buffer$}
+  "port buffers"                {^(input|output)\d+$|_port_buffer\d*$}
   "hold buffers"                {^hold\d+$}
   "timing rebuffering"          {^(rebuffer|split)\d+$}
   "fanout repair"               {^fanout\d+$}
