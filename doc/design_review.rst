@@ -223,7 +223,8 @@ that covers it.
        the first routed tile of each grade. A shortfall is met with another saving, never
        a lower target.
      - ``power-classes`` on the first routed tile of each grade; sign-off goal on
-       ``power_mw`` of both top names (153.0 and 175.0 mW)
+       ``power_mw`` of both top names (153.0 and 175.0 mW in release 1.2, and release
+       1.2's own 119.45 and 139.14 mW from release 1.3)
    * - PR-4
      - Gates inserted by synthesis would not be in the RTL. The benches, the four-state
        run and the mutants would never see the gates that timing and power are signed off
@@ -233,3 +234,63 @@ that covers it.
        Synthesis keeps instantiated gates and infers none.
      - bench, coverage and mutants on the RTL; ``reset-x``; equivalence of the placed and
        routed netlists; scan shift through every chain
+
+Area recovery (release 1.3)
+---------------------------
+
+The specification's section on the new outline was reviewed in one round, by reading and
+arithmetic on the records of release 1.2, before its first run. AR-0 is the fault of the
+release 1.2 plan that left the tile's utilization open. Each row is a case that held
+against the plan as it then stood, the fix taken into the specification, and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-0
+     - The release 1.2 plan asked for the released outlines and for the utilization band
+       together. The gates took 32,077 um2 out of the tile, so on the kept core it started
+       at 54.5% and placed at 56.8%, under 58%.
+     - serious
+     - One new outline for both grades. The band is the target, and the outline follows
+       from it.
+     - ``check`` and ``utilization`` at both grades in R18 and R21; ``signoff/pending``
+       empty
+   * - AR-1
+     - A core sized for the starting figure alone (705.60 x 786.24 um, 554,770 um2) starts
+       the 150 MHz tile at 59.8% and, with R17's 13,800 um2 of repair, places it at 62.3%,
+       over the 62% that the utilization check allows.
+     - serious
+     - The shared die is sized from trial placements, so that both figures of both grades
+       sit inside their bands with margin. The trials give a window of 557,100 to
+       562,200 um2, and the core of 559,713 um2 starts the 150 MHz tile at 59.3% and
+       places it at 61.7%. Area recovery at 150 MHz was tried and left out, because the
+       start bounds the window and recovery cost 0.165 ns of flat setup margin.
+     - R18 (trials of both grades, with and without recovery); ``check`` and
+       ``utilization`` in R21
+   * - AR-2
+     - The 175 MHz grade was never run on a smaller die. On the derived die its
+       333,013 um2 and 11,033 um2 of repair would place at 62.0%, and its tile has
+       +0.303 ns of setup slack, so more recovery costs slack that it does not have.
+     - serious
+     - Both grades are placed on the candidate die before it is fixed, and the die is set
+       from the larger of their placed areas. The 175 MHz tile keeps its released
+       recovery setting.
+     - R18 (175 MHz trial: 59.5% and 61.5%, worst slack at placement -0.001 ns); the
+       sign-off run R21 of ``cpg_tile_g175`` and ``cpg_top_g175``
+   * - AR-3
+     - Die caps of 575,000 and 5,130,000 um2 were 0.2% over one run's dies. The smallest
+       tile that places inside the band is one row taller, 576,609 um2, and four of them
+       push the top to 5,143,955 um2, both over the caps.
+     - serious
+     - The caps are 590,000 um2 for the tile and 5,250,000 um2 for the top. The project's
+       own goals stand about 1% over the dies of R18 and under the caps: 585,000 um2 for
+       the tile (578,929 um2) and 5,200,000 um2 for the top (5,152,506 um2).
+     - sign-off goals on ``die_area_um2`` in all four ``signoff/*.toml``; the locked
+       outline goals

@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R17 (commit 8b660a7)
+.. |run| replace:: R21 (commit 546fbea)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -17,40 +17,61 @@ grid figures again from the databases in ``build/``, one file a level and corner
 ``make top-antennas``, both recorded in the run's record. The reset figures are measured
 on the RTL by ``make reset-first-transfer``.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2 keeps the outline, pins, supply grid, ports, cycle counts and first-transfer
-figures of release 1.1 at both grades, so the block drops into the same place. It adds
-clock gates on the register groups that seldom load and builds shallower clock trees.
-If your chip used release 1.1, change these:
+Release 1.3 gives the block and its tile a smaller outline, one for both grades, with the
+same ports, pin order, grid layers and pitches, cycle counts and first-transfer figures.
+Both grades now have exactly the same pin map, which release 1.2 did not quite give: there
+the 175 MHz grade's host output and DAC groups stood 4.20 and 7.56 um north of the
+150 MHz grade's. If your chip used release 1.2, change these:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.1
      - release 1.2
+     - release 1.3
+   * - outline of ``cpg_top``
+     - 3298.56 x 1674.54 um (5.52 mm2)
+     - 3184.80 x 1617.84 um (5.15 mm2)
+   * - pins of ``cpg_top``, west edge, y from the south-west corner (scan, host input,
+       host output, control)
+     - 346.08, 425.04, 603.96 (608.16 at 175 MHz) and 778.68 um at the first pin
+     - 178.50, 479.22, 651.00 and 764.40 um at both grades
+   * - pins of ``cpg_top``, east edge (DAC outputs, then ``dac_enable`` and ``clk_sample``)
+     - 686.28 (693.84 at 175 MHz) and 775.32 um at the first pin
+     - 355.74 and 763.56 um at both grades
+   * - supply straps of ``cpg_top`` on TopMetal2
+     - 21 ``VDD`` and 22 ``VSS``, x 3.66 to 3294.90 um
+     - 20 ``VDD`` and 21 ``VSS`` on the same centres, x 3.66 to 3181.14 um, and the
+       ring at y 8.68, 15.68, 1602.16 and 1609.16 um
+   * - outline of ``cpg_tile``
+     - 749.28 x 839.16 um
+     - 719.04 x 805.14 um
+   * - tile origins in ``cpg_top``
+     - x 120.48, 889.44, 1658.40, 2427.36 um, y 812.70 um
+     - x 124.32, 863.04, 1601.76, 2340.48 um, y 790.02 um
    * - DAC clock latency from the ``clk_sample`` pin, 150 MHz (slow, typical, fast)
-     - 3.52, 2.22, 1.53 ns
-     - 2.33, 1.46, 0.98 ns
+     - 2.331, 1.464, 0.976 ns
+     - 2.295, 1.454, 0.985 ns
    * - DAC clock latency from the ``clk_sample`` pin, 175 MHz
-     - 2.72, 1.70, 1.13 ns
-     - 2.20, 1.39, 0.92 ns
+     - 2.202, 1.386, 0.923 ns
+     - 2.258, 1.427, 0.963 ns
    * - ``clk_fabric`` mean latency, slow corner, 150 and 175 MHz
-     - 1.20 and 0.77 ns
      - 1.09 and 1.08 ns
+     - 1.05 and 1.06 ns
    * - power with the workload, typical corner, 150 and 175 MHz
-     - 191.29 and 218.79 mW
      - 119.45 and 139.14 mW
+     - 118.81 and 137.68 mW
    * - static IR drop of both levels, ``VDD``, 150 and 175 MHz
-     - 0.69% and 0.81%
      - 0.49% and 0.58%
+     - 0.46% and 0.54%
 
-Rebalance the DAC interface block's clock to the new latency at every corner, since every
+Place the block on its new outline, move your pins and straps to the new positions, and
+rebalance the DAC interface block's clock to the new latency at every corner, since every
 DAC budget counts from the mean latency of ``clk_sample`` over the top's registers. Read
-the new Liberty views, which carry the new arcs, and the new SPEF. The supply may be sized
-for the lower power, and your share of the IR-drop budget grows by the same margin.
+the new LEF, Liberty views and SPEF.
 
 Hand-off views
 --------------
@@ -95,8 +116,8 @@ order.
 Outline and pins
 ----------------
 
-The outline of ``cpg_top`` is 3298.56 x 1674.54 um (5.52 mm2), with the core from
-(20.16, 22.68) to (3278.40, 1651.86) um. The LEF blocks every layer from Metal1 to
+The outline of ``cpg_top`` is 3184.80 x 1617.84 um (5.15 mm2), with the core from
+(20.16, 22.68) to (3164.64, 1595.16) um. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so your routing must stay off it except at the pins.
 Every signal pin is on Metal3, on the west or east edge, below the tile row. The table
 gives each group's span along its edge, from the outline's south-west corner, as
@@ -114,36 +135,38 @@ measured in |run|.
      - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]`` (82)
      - west
      - Metal3
-     - 346.08 to 414.12
+     - 178.50 to 246.54
    * - host input stream
      - ``s_axis_*`` (35)
      - west
      - Metal3
-     - 425.04 to 453.60
+     - 479.22 to 507.78
    * - host output stream
      - ``m_axis_*`` (35)
      - west
      - Metal3
-     - 620.76 to 649.32
+     - 651.00 to 679.56
    * - west control
      - ``epoch_pulse``, ``clk_fabric``, ``rst_fabric_n``, ``rst_sample_n``
      - west
      - Metal3
-     - 778.68 to 781.20
+     - 764.40 to 766.92
    * - DAC output
      - ``dac_data[63:0]``, ``dac_valid`` (65)
      - east
      - Metal3
-     - 679.56 to 733.32
+     - 355.74 to 409.50
    * - east control
      - ``dac_enable``, ``clk_sample``
      - east
      - Metal3
-     - 775.32 to 776.16
+     - 763.56 to 764.40
 
-The tile is 749.28 x 839.16 um and stands four times in R0 along the north edge of the
-top. Its LEF blocks Metal1 to Metal5, and all of its pins are on Metal2 on its south
-edge, in these spans of x measured from its own origin in |run|.
+The tile is 719.04 x 805.14 um and stands four times in R0 along the north edge of the
+top, with its origin at x 124.32, 863.04, 1601.76 and 2340.48 um (``u_tile_0`` to
+``u_tile_3``) and y 790.02 um, so the channels between tiles are 19.68 um wide. Its LEF
+blocks Metal1 to Metal5, and all of its pins are on Metal2 on its south edge, in these
+spans of x measured from its own origin in |run|.
 
 .. list-table::
    :header-rows: 1
@@ -153,29 +176,29 @@ edge, in these spans of x measured from its own origin in |run|.
      - span (x, um)
    * - parameter bus
      - ``par_*`` (72)
-     - 112.32 to 180.48
+     - 55.20 to 123.36
    * - epoch, clock, reset, pair status
      - ``epoch_*``, ``clk_sample``, ``rst_sample_n``, ``slip_free``, ``pair_enabled`` (8)
-     - 196.80 to 203.52
+     - 183.36 to 190.08
    * - truth
      - ``truth_*`` (68)
-     - 309.12 to 373.44
+     - 247.20 to 311.52
    * - navigation
      - ``nav_req_*``, ``nav_rsp_*`` (48)
-     - 409.92 to 455.04
+     - 396.00 to 441.12
    * - partial sums
      - ``psum_base_i``, ``psum_base_q``, ``psum_rover_i``, ``psum_rover_q`` (19 each)
-     - 499.20 to 516.48, 550.08 to 567.36, 627.84 to 645.12, 678.72 to 696.00
+     - 492.00 to 509.28, 540.48 to 557.76, 588.48 to 605.76, 636.96 to 654.24
    * - scan
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
-     - 700.80 to 717.12
+     - 684.48 to 700.80
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply pins are the
 TopMetal2 straps of its grid, which run east-west over the whole outline (x from 3.66 to
-3294.90 um). You must connect every one of them, at the west edge, the east edge or both,
+3181.14 um). You must connect every one of them, at the west edge, the east edge or both,
 with chip straps of at least the same width on the same centres.
 
 .. list-table::
@@ -192,19 +215,19 @@ with chip straps of at least the same width on the same centres.
      - 2.2 um
      - 75.6 um
      - y 98.28 and 60.48 um
-     - supply pins, 21 ``VDD`` and 22 ``VSS``
+     - supply pins, 20 ``VDD`` and 21 ``VSS``
    * - TopMetal2
      - horizontal
      - 5.0 um
      - ring
-     - y 8.68 and 1665.86 um, and 15.68 and 1658.86 um
+     - y 8.68 and 1609.16 um, and 15.68 and 1602.16 um
      - supply pins, two of each net
    * - TopMetal1
      - vertical
      - 2.2 um
      - 75.6 um
      - x 95.76 and 57.96 um
-     - grid under the pins, 43 straps of each net, and a 5 um ring
+     - grid under the pins, 41 ``VDD`` and 42 ``VSS`` straps, and a 5 um ring
    * - Metal5
      - horizontal
      - 2.2 um
@@ -221,7 +244,7 @@ with chip straps of at least the same width on the same centres.
 Each SRAM has three supply pins on Metal4: ``VDD!`` and ``VDDARRAY!`` are both joined to
 ``VDD`` and ``VSS!`` to ``VSS`` inside the block, so the arrays need no supply of their
 own. The tile carries its own grid of Metal4 and Metal5 straps (2.2 um wide, 75.6 um
-pitch) over Metal1 rails, and its supply pins are its ten ``VDD`` and eleven ``VSS``
+pitch) over Metal1 rails, and its supply pins are its ten ``VDD`` and ten ``VSS``
 Metal5 straps, which the top joins from TopMetal1. These figures were measured in |run|.
 
 Sign-off ran the static IR drop of each level with ideal supplies on that level's
@@ -239,15 +262,15 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.197% (2.36 mV)
-     - 0.294% (3.53 mV)
-     - 0.49%
-     - 2.51%
+     - 0.166% (1.99 mV)
+     - 0.295% (3.54 mV)
+     - 0.46%
+     - 2.54%
    * - ``VSS``
-     - 0.117% (1.41 mV)
-     - 0.258% (3.09 mV)
-     - 0.38%
-     - 2.62%
+     - 0.132% (1.59 mV)
+     - 0.294% (3.52 mV)
+     - 0.43%
+     - 2.57%
 
 Clocks
 ------
@@ -255,7 +278,7 @@ Clocks
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample``
 tree drives the top's registers, the SRAM clock pins, which it drives early to ease the
-macros' input hold (0.88 to 1.11 ns ahead of the registers' mean at the slow corner), and the four
+macros' input hold (0.80 to 1.05 ns ahead of the registers' mean at the slow corner), and the four
 tile clock pins, which it drives early by the tile's own insertion delay. The table gives the latency from the clock pin of the
 level at each corner, in ns, as ``make clock-report`` measured it in |run|. A pin's
 latency is taken midway between its early and late arrival with the 5% derates, and skew
@@ -271,28 +294,28 @@ on ``clk_sample`` and 8 on ``clk_fabric`` at the top), which ``test_mode`` opens
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers
-     - 2.243, 2.331, 2.460, 0.217
-     - 1.402, 1.464, 1.551, 0.150
-     - 0.925, 0.976, 1.034, 0.109
+     - 2.210, 2.295, 2.419, 0.210
+     - 1.392, 1.454, 1.543, 0.151
+     - 0.939, 0.985, 1.049, 0.110
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.223 to 1.447
-     - 0.769 to 0.912
-     - 0.510 to 0.604
+     - 1.247 to 1.495
+     - 0.792 to 0.957
+     - 0.534 to 0.655
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.213 to 1.447
-     - 0.757 to 0.899
-     - 0.504 to 0.603
+     - 1.170 to 1.355
+     - 0.747 to 0.863
+     - 0.510 to 0.581
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.082, 1.093, 1.109, 0.027
-     - 0.683, 0.697, 0.711, 0.028
-     - 0.459, 0.473, 0.484, 0.025
+     - 1.038, 1.053, 1.070, 0.032
+     - 0.655, 0.667, 0.680, 0.025
+     - 0.435, 0.445, 0.455, 0.021
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.138, 1.184, 1.244, 0.106
-     - 0.705, 0.742, 0.777, 0.072
-     - 0.457, 0.486, 0.508, 0.051
+     - 1.187, 1.231, 1.300, 0.113
+     - 0.737, 0.772, 0.817, 0.080
+     - 0.478, 0.506, 0.535, 0.057
 
-The registers inside a tile are therefore reached about 2.53 ns (slow), 1.58 ns (typical)
-and 1.04 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
+The registers inside a tile are therefore reached about 2.48 ns (slow), 1.57 ns (typical)
+and 1.05 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
 and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
@@ -303,8 +326,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 77 to 20 ps early at the slow corner, the ``dac_enable`` register 70 ps early and
-the ``epoch_pulse`` register 39 ps late.
+lie from 16 ps early to 23 ps late at the slow corner, the ``dac_enable`` register 4 ps
+early and the ``epoch_pulse`` register 13 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +360,9 @@ the ``epoch_pulse`` register 39 ps late.
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 2.33 ns at the slow corner, 1.46 ns at
-the typical and 0.98 ns at the fast (3.52, 2.22 and 1.53 ns in release 1.1). Because the
-latency spans 1.35 ns across the corners,
+from the edge at the ``clk_sample`` pin, that is 2.295 ns at the slow corner, 1.454 ns at
+the typical and 0.985 ns at the fast (2.331, 1.464 and 0.976 ns in release 1.2). Because the
+latency spans 1.31 ns across the corners,
 balance the DAC interface block's clock against the block's insertion delay at every
 corner, for example by timing the link with the Liberty views, rather than with one fixed
 delay. Any difference comes out of the 4.333 ns. A DAC clock that arrives early by d
@@ -488,7 +511,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 130,380 at the top and 24,749 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 119,699 at the top and 21,272 in each tile in
 |run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -504,12 +527,11 @@ does not count.
 
 ``make top-antennas`` checks the top's merged GDS with a stricter copy of the kit's
 antenna deck, in which a diode protects a gate only from the metal that joins it from
-below. In |run| it found no gate over the limit of 200. The worst ratio is 199.8, on a
-net of the top at (337.8, 169.1) um, on Metal4, and the worst gate inside a tile reads
-196.3, on Metal3. 455 gate shapes lie between 150 and 200, so the margin is thin. At
-175 MHz the worst ratio is 199.1, with 396 gate shapes between 150 and 200. With
-the 516 tile-input diodes taken out of a copy of the GDS, 26 tile inputs failed with
-ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
+below. In |run| it found no gate over the limit of 200, but the worst gate, on a net of
+the top at (1709.6, 743.6) um on Metal3, reads exactly 200.0, and 357 gate shapes lie
+between 150 and 200, so no margin is left. At 175 MHz the worst ratio is 199.8, with 387
+gate shapes between 150 and 200. With the 516 tile-input diodes taken out of a copy of
+the GDS, 26 tile inputs failed with ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
 copy of the GDS of run R4.
 
 The same holds one level up. The block's LEF gives the gate area and metal of each input
@@ -528,8 +550,9 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 91 ps of that mean
-at every corner (41 to 91 ps late at the slow corner). The host streams keep 4.5 ns and ``epoch_pulse`` 3.3 ns.
+the top's registers, and the DAC registers stand at their pins within 37 ps of that mean
+at every corner (23 to 37 ps early at the slow corner). The host streams keep 4.5 ns and
+``epoch_pulse`` 3.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -539,31 +562,31 @@ at every corner (41 to 91 ps late at the slow corner). The host streams keep 4.5
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers (min, mean, max, skew)
-     - 2.132, 2.202, 2.295, 0.163
-     - 1.336, 1.386, 1.454, 0.118
-     - 0.885, 0.923, 0.975, 0.090
+     - 2.195, 2.258, 2.360, 0.165
+     - 1.379, 1.427, 1.495, 0.116
+     - 0.925, 0.963, 1.009, 0.083
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.231 to 1.452
-     - 0.793 to 0.914
-     - 0.535 to 0.611
+     - 1.330 to 1.501
+     - 0.846 to 0.956
+     - 0.574 to 0.651
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.176 to 1.267
-     - 0.748 to 0.794
-     - 0.507 to 0.530
+     - 1.167 to 1.350
+     - 0.744 to 0.844
+     - 0.508 to 0.556
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.144, 1.179, 1.221, 0.078
-     - 0.708, 0.742, 0.771, 0.063
-     - 0.460, 0.488, 0.508, 0.048
+     - 1.141, 1.178, 1.234, 0.094
+     - 0.709, 0.742, 0.781, 0.071
+     - 0.461, 0.491, 0.516, 0.055
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.065, 1.078, 1.094, 0.030
-     - 0.671, 0.686, 0.699, 0.029
-     - 0.451, 0.464, 0.474, 0.024
+     - 1.046, 1.065, 1.098, 0.051
+     - 0.657, 0.673, 0.695, 0.039
+     - 0.441, 0.450, 0.463, 0.022
 
-Deliver your DAC clock with 2.20 ns (slow), 1.39 ns (typical) and 0.92 ns (fast) of
-latency from the ``clk_sample`` pin (2.72, 1.70 and 1.13 ns in release 1.1). The margin is
-thin: sign-off gives ``dac_enable`` +0.317 ns of setup and +0.070 ns of hold, the top's
-worst setup is +0.132 ns on the reset into a tile, and flat timing with the tiles in place
-gives +0.059 ns and +0.037 ns.
+Deliver your DAC clock with 2.258 ns (slow), 1.427 ns (typical) and 0.963 ns (fast) of
+latency from the ``clk_sample`` pin (2.202, 1.386 and 0.923 ns in release 1.2). The margin
+is thin: sign-off gives ``dac_enable`` +0.235 ns of setup and +0.105 ns of hold, the top's
+worst setup is +0.186 ns on the reset into a tile, and flat timing with the tiles in place
+gives +0.122 ns and +0.055 ns.
 
 .. list-table::
    :header-rows: 1
@@ -572,16 +595,16 @@ gives +0.059 ns and +0.037 ns.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 26.65 mW (22.85 mW at 150 MHz)
-     - 139.14 mW (119.45 mW at 150 MHz)
+     - 26.69 mW (23.07 mW at 150 MHz)
+     - 137.68 mW (118.81 mW at 150 MHz)
    * - static IR drop, ``VDD``
-     - 0.237% (2.85 mV)
-     - 0.343%
+     - 0.200% (2.40 mV)
+     - 0.341% (4.10 mV)
    * - static IR drop, ``VSS``
-     - 0.136% (1.64 mV)
-     - 0.301%
+     - 0.165% (1.98 mV)
+     - 0.340% (4.08 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.58% and 0.44%, which leaves your chip 2.42% and 2.56%
+     - 0.54% and 0.51%, which leaves your chip 2.46% and 2.49%
      -
 
 The first transfer after each reset is counted as above. At 5.714 ns the first word of
@@ -595,13 +618,9 @@ Known limitations
 - Each tile holds two channel pairs, not the planned four, so the block has eight. Three
   or four pairs a tile do not fit the 7 mm2 outline at the specification's utilization.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
-- The antenna margin is thin. In the strict check the worst gate reads 199.8 (150 MHz)
-  and 199.1 (175 MHz) against a limit of 200, with 455 and 396 gate shapes between 150
-  and 200.
-- The tile's utilization is 56.8% placed (150 MHz) and 56.5% (175 MHz), under the
-  specification's 60% within 2 points, because release 1.2 keeps the released outline
-  while its gated tile synthesizes 9% smaller. The outline, pins and grid are those of
-  release 1.1.
+- The antenna margin is gone at one gate. In the strict check the worst gate reads
+  exactly the limit of 200.0 (150 MHz) and 199.8 (175 MHz), with 357 and 387 gate shapes
+  between 150 and 200.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.

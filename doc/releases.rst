@@ -1,8 +1,101 @@
 Petrel-CPG releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 gives the tile and the top one smaller outline for both grades, derived from
+the gated design, so that the tile is back at the specification's utilization. It is the
+commit that records run R21, and its RTL, constraints, flow and sign-off configuration are
+those of commit 546fbea, on which R21 ran ``make signoff`` for each grade from a clean
+checkout, with the locked limits beside it, but for one pattern of the repair-class
+report (commit fa34d4f), which no stage of the flow reads. The RTL and the testbench are
+those of release 1.2, and every cycle count, truth record and first-transfer figure is
+unchanged.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every script of the project passes at both grades, ``signoff/pending`` is empty and
+``make signoff`` exits 0 at both grades, so release 1.3 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 150 MHz grade (release 1.2)
+     - 175 MHz grade (release 1.2)
+   * - tile die
+     - 719.04 x 805.14 um, 578,928 um2 (749.28 x 839.16 um, 628,766 um2)
+     - the same
+   * - top die
+     - 3,184.80 x 1,617.84 um, 5.15 mm2 (3,298.56 x 1,674.54 um, 5.52 mm2)
+     - the same
+   * - tile utilization, start and placed
+     - 59.3%, 61.7% (54.5%, 56.8%)
+     - 59.5%, 61.5% (54.7%, 56.5%)
+   * - top utilization, start and placed
+     - 61.9%, 62.8% (61.5%, 62.2%)
+     - 62.0%, 62.9% (61.5%, 62.3%)
+   * - power, ``cpg_top`` with its four tiles
+     - 118.81 mW (119.45 mW)
+     - 137.68 mW (139.14 mW)
+   * - mean ``clk_sample`` latency of the top's registers, slow corner
+     - 2.300 ns (2.336 ns)
+     - 2.260 ns (2.204 ns)
+   * - mean insertion of the tile, slow corner
+     - 1.227 ns (1.182 ns)
+     - 1.173 ns (1.176 ns)
+   * - worst setup, tile and top
+     - +0.864 ns, +0.731 ns (+1.094, +0.849 ns)
+     - +0.393 ns, +0.186 ns (+0.303, +0.132 ns)
+   * - worst hold, tile and top (fast corner)
+     - +0.100 ns, +0.117 ns (+0.084, +0.121 ns)
+     - +0.090 ns, +0.105 ns (+0.080, +0.070 ns)
+   * - flat timing, setup and hold
+     - +0.585 ns, +0.085 ns (+0.616, +0.090 ns)
+     - +0.122 ns, +0.055 ns (+0.059, +0.037 ns)
+   * - static IR drop, both levels, ``VDD``
+     - 0.46% (0.49%)
+     - 0.54% (0.58%)
+   * - strict antenna deck, worst metal ratio
+     - 200.0 (199.8)
+     - 199.8 (199.1)
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tile's and the top's settings fix one die each for both grades, sized from trial
+  placements of both grades (run R18; Petrel-CPG specification, section Floorplan).
+- The top's leaf clock clusters are sized from ``sg13g2_buf_4`` at the slow corner, as
+  the tile's have been since release 1.2, which keeps the block's power under release
+  1.2's on the denser tiles (run R19).
+- Every pin is placed by script, centred in its group's stretch, so that both grades
+  share one pin map. In release 1.2 the grades' pins stood up to 11.52 um apart (run R20).
+- After its repairs the global-route stage buffers every port that repair left facing
+  logic (run R20).
+- Sign-off judges each level's die area, and the block's power against release 1.2's
+  figures, as goals.
+- The four utilization and floorplan rows of release 1.2 have left ``signoff/pending``.
+
+Known limitations of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tile's utilization has about 0.3 points of room at each edge of its bands at
+  150 MHz (59.3% at the start, 61.7% placed).
+- The strict antenna deck's worst gate reads exactly its limit of 200.0 at 150 MHz.
+- The other limitations of release 1.2 hold, with the figures of R21 given in the README.
+
 Release 1.2
 -----------
+
+Release 1.2 is commit 4b7afd8, and it stays buildable from that commit. A clean checkout
+of it rebuilt both levels of the 150 MHz grade to GDS and views on this machine during the
+work on release 1.3, with R17's placed figures (the tile at 56.8%, the top at 62.2%).
 
 Release 1.2 cuts the block's power by more than a third at both grades. Clock gates in
 the RTL replace the enable multiplexers of the register groups that seldom load (1,594

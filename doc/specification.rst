@@ -260,22 +260,33 @@ registers under each tile, the combiner and the DAC registers at the east.
    * - item
      - size
      - from
-   * - tile outline
-     - 749.28 x 839.16 um (core 738.72 x 824.04 um)
-     - 363,804 um2 of cells, with scan flops, at 60% utilization
-   * - top outline
-     - 3,298.56 x 1,674.54 um (5.52 mm2, 1.97:1)
-     - four tiles and three channels of 19.7 um in a row, the SRAM tiers and the top's
-       347,160 um2 of cells at 62%; under the 7 mm2 limit
+   * - tile outline, both grades
+     - 719.04 x 805.14 um, 578,929 um2 (core 708.48 x 790.02 um, 209 rows of 1,476
+       sites)
+     - trial placements of both grades: 331,727 and 333,013 um2 of cells with scan flops
+       (150 and 175 MHz), and 345,384 and 344,177 um2 placed. A core of 557,100 to
+       562,200 um2 keeps both at 59% to 61% at the start and at most 62% placed. The
+       chosen core is 2,642 um2 over the least and 2,536 um2 under the largest, so the
+       tile starts at 59.3% and 59.5% and places at 61.7% and 61.5%.
+   * - top outline, both grades
+     - 3,184.80 x 1,617.84 um, 5,152,506 um2 (5.15 mm2, 1.97:1)
+     - the four tiles, three channels of 19.7 um and the SRAM tiers, with the top's
+       319,463 and 320,712 um2 of cells at 62% and an aspect ratio of 0.5. The wider
+       grade sets the die, so the top starts at 61.9% and 62.0%. Under the 7 mm2 limit.
    * - SRAM area
      - 0.43 mm2
      - three 784.48 x 118.78 um and three 416.64 x 118.78 um macros
 
 Utilization is the placed standard-cell area plus the macro area (SRAMs, and tiles at the
-top) over the core area. The flow derives both outlines from each synthesis. Pins: the host
+top) over the core area. The flow derives a core from each synthesis at the level's
+starting figure, and the settings fix the die that serves both grades, sized as the table
+shows. Pins: the host
 streams, ``epoch_pulse``, ``clk_fabric``, both resets and the scan ports are on the west
 edge; ``dac_*`` and ``clk_sample`` on the east edge, so that the clock branch to the DAC
-registers stays short. Tile ports are on each tile's south edge.
+registers stays short. Tile ports are on each tile's south edge. Each pin group has a
+stretch of its edge in proportion to its size, and its pins are centred in that stretch at
+two routing tracks a pin, in the order of the settings, so the pin map follows from the die
+and the port list alone and both grades share it.
 
 Inside a tile each pair has a vertical stripe. The phase, frequency and rover-offset
 registers of each pair stand in bit-sliced columns, bit 0 at the south, in the middle of
@@ -454,8 +465,9 @@ top's bench at the typical corner:
      - 150 MHz grade
      - 175 MHz grade
    * - power of ``cpg_top`` with its four tiles
-     - at most 153.0 mW (191.29 mW in release 1.1)
-     - at most 175.0 mW (218.79 mW)
+     - at most 119.45 mW, release 1.2's figure (153.0 mW in release 1.2, 20% under
+       release 1.1's 191.29 mW)
+     - at most 139.14 mW (175.0 mW, 20% under 218.79 mW)
    * - mean ``clk_sample`` latency of the top's registers, slow corner
      - at most 2.8 ns (3.51 ns)
      - at most 2.8 ns (2.72 ns)
@@ -463,7 +475,7 @@ top's bench at the typical corner:
      - at most 1.56 ns
      - at most 1.56 ns
 
-Sign-off judges all three as goals of each level.
+Sign-off judges all three as goals of each level, with the die area of each level.
 
 Speed grade at 175 MHz
 ----------------------
@@ -505,7 +517,7 @@ differences below.
      - 1.5 ns
      - 1.5 ns
    * - outline
-     - tile 749.28 x 839.16 um, top 3,298.56 x 1,674.54 um
+     - tile 719.04 x 805.14 um, top 3,184.80 x 1,617.84 um
      - the same dies, pin map and grid
    * - SRAM clock lead at the pin
      - 0.8 to 1.2 ns
@@ -537,16 +549,13 @@ queue and 0.9 to 1.05 ns for the geometry queues, so each SRAM clock pin is held
 0.95 ns ahead of the registers' mean. The flow times each candidate branch with the SRAM's
 clock buffer in place, because the buffer and its wire add 0.1 to 0.3 ns to the branch.
 
-The grade keeps the released outlines rather than deriving them from a synthesis at
-5.714 ns, so that either grade drops into the same place on the chip. The 60% and 62% of
-the requirements are the floorplan's starting figures: the synthesized cells, with scan
-flops, over the core. At 5.714 ns synthesis gives 365,092 um2 in the tile (60.0% of the
-released core) and 347,383 um2 at the top (62.0% with the macros). The utilization check
-reports the placed figure after repair for each level and holds it within 2 points of
-the starting figure. The tile's repair at 5.714 ns adds more than at 150 MHz, so the
-grade's placement gives area back on half of the paths that have slack, and the tile
-stays in its die. It may grow to its die limit of 635,000 um2 inside the top's row if that
-is ever not enough.
+Both grades share one outline, so that either drops into the same place on the chip. The
+60% and 62% of the requirements are the floorplan's starting figures: the synthesized
+cells, with scan flops, over the core. The utilization check reports the placed figure
+after repair for each level and holds it within 2 points of the target. The die was
+sized from trial placements of both grades (see Floorplan), and the 175 MHz tile's
+placement gives area back on half of the paths that have slack, as it has since its first
+release, because its repair at 5.714 ns adds more than at 150 MHz.
 
 Counts that cross from one clock to the other depend on the sample period. The status
 request that the first-transfer bench sends is written into the input FIFO on

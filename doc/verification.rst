@@ -92,6 +92,9 @@ release 1.2, and those runs were not repeated on it:
   once after reset, which its first configuration discards. Its only trace is the timing
   of host writes to the navigation buffers, which the interface leaves open.
 
+In R21, on the same RTL, both grades drew the same mutants, and with the long-epoch bench
+in the draw the same five survived: the top's two and the tile's first three above.
+
 The fourth, new in R17, was a gap of the bench: bit 11 of the tile's epoch-relative
 sample counter stuck at 0. A slip whose offset is 2,048 samples or more then starts on
 the next strobe instead of its own sample, and the bench runs every epoch at the

@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R17 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R21 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +506,176 @@ the table, and the sign-off command's output of R17 is in ``runs/signoff/``.
      - not read
      - 0
      - 5.524
+   * - R18
+     - 4ccd477 with a trial die
+     - tile, 150 MHz
+     - detailed placement (flow's figures, ideal clocks)
+     - +0.922
+     - 0
+     - not run
+     - 0 congested gcells
+     - not run
+     - 0.579
+   * - R18
+     - 4ccd477 with a trial die
+     - tile, 150 MHz, area recovery
+     - detailed placement (flow's figures, ideal clocks)
+     - +0.220
+     - 0
+     - not run
+     - 0 congested gcells
+     - not run
+     - 0.579
+   * - R18
+     - 4ccd477 with a trial die
+     - tile, 175 MHz
+     - detailed placement (flow's figures, ideal clocks)
+     - -0.001
+     - -0.001
+     - not run
+     - 0 congested gcells
+     - not run
+     - 0.579
+   * - R18
+     - 4ccd477 with trial dies
+     - top, 150 MHz
+     - detailed placement (flow's figures, ideal clocks)
+     - +0.355
+     - 0
+     - not run
+     - 6 congested gcells
+     - not run
+     - 5.153
+   * - R18
+     - 4ccd477 with trial dies
+     - top, 175 MHz
+     - detailed placement (flow's figures, ideal clocks); SRAM reads close behind the tree
+     - -0.623
+     - -72.0
+     - not run
+     - 13 congested gcells
+     - not run
+     - 5.153
+   * - R19
+     - a659f92
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.909
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R19
+     - a659f92
+     - top, 150 MHz
+     - sign-off, SIGNOFF FAIL on the power goal (119.46 mW, at most 119.45)
+     - +0.597
+     - 0
+     - +0.115 (fast)
+     - 5 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R19
+     - a659f92
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.265
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R19
+     - a659f92
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.320
+     - 0
+     - +0.042 (fast)
+     - 2 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R20
+     - 00da84a
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.864
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R20
+     - 00da84a
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.907
+     - 0
+     - +0.117 (fast)
+     - 2 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R20
+     - 00da84a
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.393
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R20
+     - 00da84a
+     - top, 175 MHz
+     - sign-off, SIGNOFF FAIL on a port without a buffer (scan_in[6])
+     - +0.186
+     - 0
+     - +0.104 (fast)
+     - 2 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R21
+     - 546fbea
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.864
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R21
+     - 546fbea
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.731
+     - 0
+     - +0.117 (fast)
+     - 5 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R21
+     - 546fbea
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.393
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R21
+     - 546fbea
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.186
+     - 0
+     - +0.105 (fast)
+     - 2 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
 
 Records:
 
@@ -528,3 +698,7 @@ Records:
    r15_gates_first_run
    r16_tie_names
    r17_release_1_2
+   r18_trial_placements
+   r19_new_dies
+   r20_pin_map
+   r21_release_1_3

@@ -8,9 +8,10 @@ row along the north edge of the top, which holds the host links, the control uni
 combiner and six SRAMs. The block comes in two speed grades from the same RTL and
 testbench: `clk_sample` at 150 MHz, and at 175 MHz (`make GRADE=g175`).
 
-Release 1.2 cuts the block's power by more than a third at both grades with clock gates
-on the register groups that seldom load and with shallower clock trees, from one RTL and
-the same locked testbench.
+Release 1.3 gives the area that the clock gates of release 1.2 freed back to the outline:
+one smaller die for the tile and one for the top, shared by both grades with one pin map,
+so that the tile is back at the specification's utilization, with the same RTL and locked
+testbench and no more power.
 
 ![cpg_top routed at 150 MHz: four tiles along the north edge, SRAMs along the south](doc/images/cpg_top_routed.png)
 
@@ -18,44 +19,40 @@ the same locked testbench.
 |---|---|---|
 | ![cpg_tile routed at 150 MHz](doc/images/cpg_tile_routed.png) | ![cpg_tile routed at 175 MHz](doc/images/cpg_tile_g175_routed.png) | ![cpg_top routed at 175 MHz](doc/images/cpg_top_g175_routed.png) |
 
-The pictures are the final routed layouts of run R17 (commit 8b660a7), drawn by
-`flow/picture.tcl` and reduced by `make doc-images`. In R17 (`make signoff` of each grade
+The pictures are the final routed layouts of run R21 (commit 546fbea), drawn by
+`flow/picture.tcl` and reduced by `make doc-images`. In R21 (`make signoff` of each grade
 from a clean checkout) the installed `signoff` command gives SIGNOFF PASS for `cpg_tile`,
-`cpg_top`, `cpg_tile_g175` and `cpg_top_g175`, and every script of the project passes at
-both grades but the utilization and floorplan checks of the tile. Those fail because the
-release keeps the released outline while the gated tile synthesizes 9% smaller (placed
-56.8% and 56.5% against 60% within 2 points). They stand in `signoff/pending`, so release
-1.2 is not signed off by the project's own definition until that item is closed; see
-Known limitations. Release 1.1 (commit b447ada) signs off both grades in full. The
-releases are described in `doc/releases.rst`.
+`cpg_top`, `cpg_tile_g175` and `cpg_top_g175`, every script of the project passes at both
+grades, `signoff/pending` is empty and `make signoff` exits 0 at both grades, so release
+1.3 is signed off. The releases are described in `doc/releases.rst`.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from run R17 on commit 8b660a7, and the figures of
-release 1.1 from run R13, a clean rebuild of commit b447ada. The runs are in
-`runs/runs.rst`, and the sign-off command's output of R17 is in `runs/signoff/`. Slacks
-are sign-off's, setup at the slow corner and hold at the worst corner (the fast one).
+Every figure of release 1.3 comes from run R21 on commit 546fbea, and the figures of
+release 1.2 from run R17 on commit 8b660a7. The runs are in `runs/runs.rst`, and the
+sign-off command's output of R21 is in `runs/signoff/`. Slacks are sign-off's, setup at
+the slow corner and hold at the worst corner (the fast one).
 
 | target | limit | 150 MHz grade | 175 MHz grade |
 |---|---|---|---|
-| power of `cpg_top` with its four tiles, workload, typical corner | 20% under release 1.1: 153.0 mW and 175.0 mW | 119.45 mW (191.29 mW in 1.1, -37.6%) | 139.14 mW (218.79 mW in 1.1, -36.4%) |
-| power of one tile | none | 22.85 mW (36.58 mW in 1.1) | 26.65 mW (42.61 mW in 1.1) |
-| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.336 ns (3.511 ns in 1.1) | 2.204 ns (2.718 ns in 1.1) |
-| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.182 ns | 1.176 ns |
-| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +1.094 ns, top +0.849 ns | tile +0.303 ns, top +0.133 ns |
-| hold, slow and fast corners | slack >= 0 | tile +0.084 ns, top +0.121 ns | tile +0.080 ns, top +0.070 ns |
-| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.616 ns, hold +0.090 ns | setup +0.059 ns, hold +0.037 ns |
-| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +0.782 ns, hold +0.353 ns | setup +0.550 ns, hold +0.341 ns |
-| DAC ports, in and out | 4.333 ns outside | pass | pass, held at 4.333 ns (not 65% of 5.714 ns) |
-| port budgets and skew at port registers | sign-off timing checks | pass; port skew 62 ps (tile), 83 ps (top) | pass; 43 ps, 87 ps |
-| clock skew over the registers, slow corner (`make clock-report`) | sign-off clock checks | 106 ps (tile), 217 ps (top) | 78 ps, 163 ps |
-| outline | under 7 mm2, about 2:1, the released dies | 3298.56 x 1674.54 um, 5.52 mm2, 1.97:1; tile 749.28 x 839.16 um | the same dies, pins and grid |
-| utilization, starting figure (`make check`) | tile 60%, top 62%, within a point | **54.5% (open)** and 61.5% | **54.7% (open)** and 61.5% |
-| utilization after placement and repair (`make utilization`) | within 2 points | **56.8% (open)** and 62.2% | **56.5% (open)** and 62.3% |
+| outline | under 7 mm2, about 2:1; tile at most 590,000 um2 and top at most 5,250,000 um2, one outline for both grades | top 3184.80 x 1617.84 um, 5.15 mm2, 1.97:1; tile 719.04 x 805.14 um, 578,928 um2 (1.2: 5.52 mm2 and 628,766 um2) | the same dies, pins and grid |
+| utilization, starting figure (`make check`) | tile 60%, top 62%, within a point | 59.3% and 61.9% (1.2: 54.5% and 61.5%) | 59.5% and 62.0% (1.2: 54.7% and 61.5%) |
+| utilization after placement and repair (`make utilization`) | within 2 points | 61.7% and 62.8% (1.2: 56.8% and 62.2%) | 61.5% and 62.9% (1.2: 56.5% and 62.3%) |
 | channels between tiles | at most 40 um | 19.7 um | 19.7 um |
-| static IR drop, `VDD` and `VSS` | 1.5% a level (3% in all) | tile 0.20%, 0.12%; top 0.29%, 0.26% | tile 0.24%, 0.14%; top 0.34%, 0.30% |
+| power of `cpg_top` with its four tiles, workload, typical corner | no more than release 1.2: 119.45 mW and 139.14 mW | 118.81 mW | 137.68 mW |
+| power of one tile | none | 23.07 mW (1.2: 22.85 mW) | 26.69 mW (1.2: 26.65 mW) |
+| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.300 ns (1.2: 2.336 ns) | 2.260 ns (1.2: 2.204 ns) |
+| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.227 ns (1.2: 1.182 ns) | 1.173 ns (1.2: 1.176 ns) |
+| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.864 ns, top +0.731 ns | tile +0.393 ns, top +0.186 ns (1.2: +0.303, +0.132 ns) |
+| hold, slow and fast corners | slack >= 0 | tile +0.100 ns, top +0.117 ns | tile +0.090 ns, top +0.105 ns |
+| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.585 ns, hold +0.085 ns | setup +0.122 ns, hold +0.055 ns (1.2: +0.059, +0.037 ns) |
+| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +0.825 ns, hold +0.318 ns | setup +0.560 ns, hold +0.286 ns |
+| DAC ports, in and out | 4.333 ns outside | pass | pass, held at 4.333 ns (not 65% of 5.714 ns); `dac_enable` +0.235 ns setup |
+| port budgets and skew at port registers | sign-off timing checks | pass; port skew 72 ps (tile), 80 ps (top) | pass; 55 ps, 90 ps |
+| clock skew over the registers, slow corner (`make clock-report`) | sign-off clock checks | 113 ps (tile), 210 ps (top) | 94 ps, 165 ps |
+| static IR drop, `VDD` and `VSS` | 1.5% a level (3% in all) | tile 0.17%, 0.13%; top 0.30%, 0.29% | tile 0.20%, 0.17%; top 0.34%, 0.34% |
 | DRC, LVS, antennas, routing | clean | clean at both levels | clean at both levels |
-| strict antenna deck on the top's GDS (`make top-antennas`) | 200 | worst 199.8 | worst 199.1 |
+| strict antenna deck on the top's GDS (`make top-antennas`) | 200 | worst 200.0 (1.2: 199.8) | worst 199.8 (1.2: 199.1) |
 | scan chains (`make scan-check`) | at most about 600 flops | 48 chains, longest 509; all shift | the same |
 | epoch latency | at most 5 cycles | 4 | 4 |
 | phase register to `dac_data` | at most 12 cycles | 11 | 11 |
@@ -63,7 +60,7 @@ are sign-off's, setup at the slow corner and hold at the worst corner (the fast 
 | output words | 1 a cycle | 1 | 1 |
 | first `m_axis` word after a reset (`make reset-first-transfer`) | stated per grade | `clk_fabric` edge 17 | edge 16 |
 | coverage | 90% of lines and of branches | top 99.3% and 98.8%, tile 100% and 99.6% | the same |
-| mutants | sign-off's mutant check | pass; six survivors in R17, five with the long-epoch bench added after it, each listed in `doc/verification.rst` | the same |
+| mutants | sign-off's mutant check | pass; five survivors, each listed in `doc/verification.rst` | the same |
 | bit-sliced register columns | each bit within one row of its site, in order | 10 of 10 checks on the placed and on the final tile | the same |
 | netlists equal to the RTL (`make equiv-final`) | proved | routed netlists of both levels | the same |
 | stand-alone constraints against the level's own timing (`make sdc-check`), every corner | within 5 ps | pass | pass |
@@ -75,13 +72,13 @@ three pairs a tile would not fit the 7 mm2 outline at the specification's utiliz
 `PAIRS_PER_TILE` is 2, inside the accepted range of 2 to 5 (runs R1 and R2). The block
 therefore has eight channel pairs, and fewer cells than planned. The clock gates of
 release 1.2 took out the enable multiplexers of 1,594 registers in each tile and 1,733 at
-the top. Figures from R17.
+the top. Figures from R21.
 
 | count | `cpg_tile`, 150 / 175 MHz | `cpg_top`, 150 / 175 MHz | whole block, 150 / 175 MHz |
 |---|---|---|---|
 | synthesized | 15,910 / 16,053 | 11,011 / 11,202 | 74,651 / 75,414 |
 | sign-off's size count, the synthesized cells without buffers and ties | 15,400 / 15,561 | 10,667 / 10,844 | 72,267 / 73,088 |
-| placed at sign-off, with tree, repair and hold buffers and antenna diodes, without fill | 18,862 / 18,844 | 16,777 / 16,938 | 92,225 / 92,314 |
+| placed at sign-off, with tree, repair and hold buffers and antenna diodes, without fill | 18,892 / 18,857 | 16,961 / 17,270 | 92,529 / 92,698 |
 | clock gates | 24 | 49 | 145 |
 | planned, four pairs a tile | about 22,000 | about 25,000 | about 113,000 |
 
@@ -90,19 +87,19 @@ the top. Figures from R17.
 These points are known and stay as they are. The integration notes list them with the
 figures that a chip team needs.
 
-- The tile's utilization is open at both grades: 54.5% at the start and 56.8% placed
-  (150 MHz), 54.7% and 56.5% (175 MHz), against 60% within a point and within 2 points.
-  The release keeps the outline that release 1.1 sized at 60%, and the gates removed
-  32,000 um2 of multiplexers. A smaller die would move the tile's pins and grid, and cells
-  added to fill it would serve no function.
+- The tile's utilization sits inside its bands with little room: the 150 MHz tile starts
+  at 59.3%, 0.27 points over the lower edge of 59%, and places at 61.7%, 0.29 points under
+  the ceiling of 62% (run R18). A change that adds about 1,600 um2 of repair to that tile,
+  or takes 1,500 um2 from its synthesis, needs a new die.
 - The clock-gate check before the tree allows 0.5 ns for a gate's branch, while the
   gates of R17 lead their registers by up to 0.95 ns in the tile and 0.73 ns at the top.
   The check behind the tree and sign-off's slack check time every gate.
-- The clock skew rose with the gates' branches in the tile at 150 MHz (73 to 106 ps at
-  the slow corner) and at the top at both grades, against the plan's aim of the released
-  figures. Every slack and sign-off's clock checks pass.
-- The DAC margin at 175 MHz is thin: +0.133 ns setup and +0.070 ns hold at the top,
-  +0.059 ns and +0.037 ns flat. Your DAC clock must arrive with the block's mean latency
+- The clock skew rose with the gates' branches in release 1.2, and the smaller tile of
+  release 1.3 raised it again at the slow corner: 73, 106 and 113 ps in the 150 MHz tile in
+  releases 1.1, 1.2 and 1.3, and 78 to 94 ps in the 175 MHz tile from 1.2 to 1.3. Every
+  slack and sign-off's clock checks pass.
+- The DAC margin at 175 MHz is thin: the top's worst setup is +0.186 ns, `dac_enable` has
+  +0.235 ns of setup and +0.105 ns of hold, and flat timing gives +0.122 ns and +0.055 ns. Your DAC clock must arrive with the block's mean latency
   of `clk_sample` (`doc/integration.rst`).
 - The static IR drop is fed by ideal supplies at the block's TopMetal2 pins. The chip's own
   drop to those pins adds to it within the 3% a rail.
@@ -110,15 +107,15 @@ figures that a chip team needs.
   density check cover the block's area.
 - The top's DRC and LVS take the tiles and the SRAMs as black boxes. Each tile passes both
   in its own run, and the SRAMs are the kit's.
-- The antenna margin is thin: the worst gate of the strict check reads 199.8 (150 MHz)
-  and 199.1 (175 MHz) against 200.
+- The antenna margin is gone at one gate: the worst gate of the strict check reads exactly
+  200.0 at 150 MHz, the limit, and 199.8 at 175 MHz. The check passes.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
 - Equivalence is proved with scan off. The scan paths are simulated by shifting through
   every chain.
 - Power comes from a run without cell delays, so glitch power is left out.
 - The locked testbench runs every epoch at 1,024 samples. Slips at offsets of 2,048
-  samples or more are tested by the long-epoch bench of commit 2ea9af4, which came after
-  R17 and which sign-off counts in its coverage and mutant checks but not at a release.
+  samples or more are tested by the long-epoch bench of commit 2ea9af4, which sign-off
+  counts in its coverage and mutant checks but not at a release.
 
 ## Hand-off
 
@@ -152,7 +149,7 @@ each step.
 | `make report` | timing, congestion and layout pictures |
 | `make route gds views` | clock trees, routing, post-route ECO, fill, GDS and the views of both levels |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` at both levels and every script of the project |
-| `make handoff SIGNOFF_RUN=R17` | the hand-off views of both levels in `build/handoff/`, with a manifest |
+| `make handoff SIGNOFF_RUN=R21` | the hand-off views of both levels in `build/handoff/`, with a manifest |
 | `make handoff-check` | loads each level's hand-off views and reports the worst setup and hold slack of each mode |
 | `make sdc sdc-check` | writes the stand-alone SDC of each mode and corner and compares its timing with the flow's |
 | `make register-kit` | the tile's register placement script, plan and check, runnable on your own database |
