@@ -5,9 +5,9 @@ Release 1.3
 -----------
 
 Release 1.3 gives the tile and the top one smaller outline for both grades, derived from
-the gated design, so that the tile is back at the specification's utilization. It is the
-commit that records run R21, and its RTL, constraints, flow and sign-off configuration are
-those of commit 546fbea, on which R21 ran ``make signoff`` for each grade from a clean
+the gated design, so that the tile is back at the specification's utilization. It is
+commit 848ac5f, which records run R21, and its RTL, constraints, flow and sign-off
+configuration are those of commit 546fbea, on which R21 ran ``make signoff`` for each grade from a clean
 checkout, with the locked limits beside it, but for one pattern of the repair-class
 report (commit fa34d4f), which no stage of the flow reads. The RTL and the testbench are
 those of release 1.2, and every cycle count, truth record and first-transfer figure is
@@ -81,6 +81,55 @@ Changes from release 1.2
 - Sign-off judges each level's die area, and the block's power against release 1.2's
   figures, as goals.
 - The four utilization and floorplan rows of release 1.2 have left ``signoff/pending``.
+
+Hand-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is commit 848ac5f. ``make handoff handoff-check SIGNOFF_RUN=R21`` and the same
+with ``GRADE=g175`` ran in clean checkouts of that commit, with R21's sign-off reports
+copied into their build folders (the same SHA-256 as in R21), so each grade's manifest
+names 848ac5f with no dirty mark and links all 35 files to R21's PASS reports. Every file
+has the same content as the hand-off that R21 wrote in its recording clones. The
+view-load check passes for both, with these worst slacks in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, level and mode
+     - slow setup
+     - slow hold
+     - typical setup
+     - typical hold
+     - fast setup
+     - fast hold
+   * - 150 MHz, ``cpg_tile``, ``func``
+     - +0.585
+     - +0.258
+     - +2.264
+     - +0.148
+     - +2.601
+     - +0.079
+   * - 150 MHz, ``cpg_top``, ``func``
+     - +0.647
+     - +0.305
+     - +1.233
+     - +0.179
+     - +1.539
+     - +0.100
+   * - 175 MHz, ``cpg_tile``, ``func``
+     - +0.122
+     - +0.215
+     - +1.781
+     - +0.122
+     - +2.128
+     - +0.070
+   * - 175 MHz, ``cpg_top``, ``func``
+     - +0.135
+     - +0.240
+     - +0.547
+     - +0.127
+     - +0.756
+     - +0.055
 
 Known limitations of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -246,9 +246,14 @@ its worst gate, on Metal3 at the top at (1709.6, 743.6) um, reads exactly the li
 200.0, with 357 gate shapes between 150 and 200 (387 at 175 MHz). The margin is gone at
 that gate, and it stands among the known limitations.
 
-Not run
--------
+Hand-off and what was not run
+-----------------------------
 
 The hand-off of this run was written in the recording clone, so its manifest marks
-546fbea dirty. The release's hand-off is written again from a clean checkout of the
-commit that records R21.
+546fbea dirty. The release's hand-off was written again from clean checkouts of commit
+848ac5f, which records R21, with R21's sign-off reports copied into their build folders:
+both manifests name 848ac5f with no dirty mark, all 35 files of each grade have the same
+SHA-256 as R21's, and ``make handoff-check`` passes at both grades.
+
+Not run: the strict antenna deck's worst gate was not mended, and metal density, glitch
+power and IR drop with the chip's own supply remain unchecked, as in release 1.2.
