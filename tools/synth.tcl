@@ -45,10 +45,17 @@ set_design_rules -same_polarity
 # Read the RTL; the tile is a hardened block at the top
 set sources [lsort [glob rtl/*.v]]
 puts "synth: reading [llength $sources] RTL files for $level"
+set defines {}
+if {[info exists ::env(FLOW_DEFINES)]} {
+    foreach define $::env(FLOW_DEFINES) {
+        lappend defines -define $define
+        puts "synth: define $define"
+    }
+}
 if {$level eq "cpg_top"} {
-    read_rtl -top cpg_top -include rtl -blackbox cpg_tile $sources
+    read_rtl -top cpg_top -include rtl -blackbox cpg_tile {*}$defines $sources
 } else {
-    read_rtl -top $level -include rtl $sources
+    read_rtl -top $level -include rtl {*}$defines $sources
 }
 
 read_sdc -read_dir /opt/signoff $sdc

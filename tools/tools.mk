@@ -13,7 +13,11 @@ RTL_FILES ?= $(wildcard rtl/*.v rtl/*.vh)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Four-state simulation: $(SIM_RUN) -f LIST --top TOP --seed N
-SIM_RUN = $(SIM) sim --threads $(THREADS)
+# The build's sizing defines go to every simulation of the RTL.
+SIM_RUN = $(SIM) sim --threads $(THREADS) $(foreach define,$(RTL_DEFINES),+define+$(define))
+
+# Simulation from a file list that carries its own defines
+SIM_LIST_RUN = $(SIM) sim --threads $(THREADS)
 
 # Synthesis of one level at the slow corner
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
@@ -23,6 +27,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 $(BUILD)/%/synth/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum tools/synth.tcl constraints/$*$(GRADE_SUFFIX)_func.sdc constraints/$*_*.tcl $(RTL_FILES) > $@.new
+	@echo "defines: $(RTL_DEFINES)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
@@ -75,7 +80,7 @@ EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 # Reference without the scan outputs, and a copy of a netlist whose scan
 # outputs are plain wires, as the reference has none
 # $(call EQUIV_REF,LEVEL)  $(call EQUIV_NOSCAN,NETLIST,COPY)
-EQUIV_REF = $(SYNTH) ref --top $1 -I rtl $(if $(filter cpg_top,$1),--blackbox cpg_tile) --remove-port scan_out \
+EQUIV_REF = $(SYNTH) ref --top $1 -I rtl $(foreach define,$(RTL_DEFINES),-D $(define)) $(if $(filter cpg_top,$1),--blackbox cpg_tile) --remove-port scan_out \
   $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/$1/synth/ref_placed.v $(filter %.v,$(RTL_FILES))
 EQUIV_NOSCAN = perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\)/)/; s/\n output (\[\d+:0\]) scan_out;/\n wire $$1 scan_out;/' \
   $1 > $2
@@ -158,3 +163,23 @@ reset-first-transfer-fails:
 	@mkdir -p $(RESET_FIRST_OUT)
 	SIMULATOR="$(SIM_RUN)" tests/reset/first_transfer_fails.sh $(RESET_FIRST_OUT) $(RESET_FIRST_RTL) $(RESET_FIRST_LIST) \
 	  $(firstword $(RESET_FIRST_OFFSETS)) $(RESET_FIRST_GRADES)
+
+# Equivalence of the synthesized netlist with the RTL of an earlier commit,
+# such as a release: RELEASE_COMMIT names it, and its rtl/ is taken from git
+RELEASE_COMMIT ?=
+RELEASE_RTL = $(BUILD)/release_rtl/$(RELEASE_COMMIT)
+
+$(addprefix equiv-release-,$(LEVELS)): equiv-release-%: $(BUILD)/%/synth/synth.v
+	@test -n "$(RELEASE_COMMIT)" || { echo "equivalence: RELEASE_COMMIT names no commit"; exit 1; }
+	@echo "equivalence of the synthesized $* with the RTL of $(RELEASE_COMMIT), log in $(BUILD)/$*/synth/equiv_release.log"
+	rm -rf $(RELEASE_RTL)
+	mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(SYNTH) ref --top $* -I $(RELEASE_RTL)/rtl $(if $(filter cpg_top,$*),--blackbox cpg_tile) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/$*/synth/ref_release.v $(RELEASE_RTL)/rtl/*.v
+	sed -e 's|synth/ref.v|synth/ref_release.v|g; s|synth/equiv|synth/equiv_release|g' \
+	  $(BUILD)/$*/synth/equiv.yaml > $(BUILD)/$*/synth/equiv_release.yaml
+	cd "$$(readlink -f $(BUILD)/$*)" && $(EQUIV) --config synth/equiv_release.yaml
+
+.PHONY: equiv-release $(addprefix equiv-release-,$(LEVELS))
+equiv-release: $(addprefix equiv-release-,$(LEVELS))
