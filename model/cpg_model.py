@@ -613,10 +613,26 @@ class Pair:
 def read_pairs_per_tile(path):
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"PAIRS_PER_TILE\D*?(\d+)", text)
+    match = re.search(r"`define\s+PAIRS_PER_TILE\s+(\d+)", text)
     if match is None:
-        raise ValueError("no PAIRS_PER_TILE in %s" % path)
+        raise ValueError("no default PAIRS_PER_TILE in %s" % path)
     return int(match.group(1))
+
+
+def defined_pairs_per_tile(defines):
+    """The pair count that a build's defines (NAME=VALUE) set, or None."""
+    for define in defines or []:
+        name, _, value = define.partition("=")
+        if name == "PAIRS_PER_TILE":
+            if not value.isdigit():
+                raise ValueError("PAIRS_PER_TILE needs a number, not '%s'" % value)
+            return int(value)
+    return None
+
+
+def truth_record_words(pair_count):
+    """Words of a truth record after its header: epoch, status, four a pair, trailer."""
+    return 4 * pair_count + 3
 
 
 class Generator:
@@ -937,17 +953,32 @@ def command_ramp(arguments):
     print("total %d (amount * 2^31 = %d)" % (sum(increments), arguments.amount * HALF_CYCLE))
 
 
-def command_run(arguments):
-    def log(message):
-        print(message, file=sys.stderr)
-
+def build_pairs_per_tile(arguments, log):
     pairs_per_tile = arguments.pairs_per_tile
+    if pairs_per_tile is None:
+        pairs_per_tile = defined_pairs_per_tile(arguments.define)
+        if pairs_per_tile is not None:
+            log("%d pairs per tile from the define" % pairs_per_tile)
     if pairs_per_tile is None:
         pairs_per_tile, source = default_pairs_per_tile()
         if source is None:
             log("rtl/cpg_config.vh not found, using the planned %d pairs per tile" % pairs_per_tile)
         else:
             log("%d pairs per tile from %s" % (pairs_per_tile, source))
+    return pairs_per_tile
+
+
+def command_size(arguments):
+    pairs_per_tile = build_pairs_per_tile(arguments, lambda message: print(message, file=sys.stderr))
+    pairs = TILES * pairs_per_tile
+    print("model size: %d pairs, truth records of %d words" % (pairs, truth_record_words(pairs)))
+
+
+def command_run(arguments):
+    def log(message):
+        print(message, file=sys.stderr)
+
+    pairs_per_tile = build_pairs_per_tile(arguments, log)
     generator = load_scenario(arguments.scenario, pairs_per_tile, log)
     log("running %s for %d cycles" % (arguments.scenario, arguments.cycles))
 
@@ -992,7 +1023,14 @@ def main(argv=None):
     run.add_argument("scenario", help="scenario file (JSON)")
     run.add_argument("--cycles", type=int, required=True, help="number of sample edges")
     run.add_argument("--truth", action="store_true", help="also print the truth words of each strobe")
-    run.add_argument("--pairs-per-tile", type=int, help="default: PAIRS_PER_TILE from rtl/cpg_config.vh")
+    run.add_argument("--pairs-per-tile", type=int, help="default: from --define, else rtl/cpg_config.vh")
+    run.add_argument("--define", action="append", metavar="NAME=VALUE",
+                     help="a define of the build, such as PAIRS_PER_TILE=3")
+
+    size = commands.add_parser("size", help="print the pair count and the truth record length of a build")
+    size.add_argument("--pairs-per-tile", type=int, help="default: from --define, else rtl/cpg_config.vh")
+    size.add_argument("--define", action="append", metavar="NAME=VALUE",
+                      help="a define of the build, such as PAIRS_PER_TILE=3")
 
     arguments = parser.parse_args(argv)
 
@@ -1000,7 +1038,8 @@ def main(argv=None):
     if hasattr(signal, "SIGPIPE"):
         signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
-    handlers = {"sine": command_sine, "chips": command_chips, "ramp": command_ramp, "run": command_run}
+    handlers = {"sine": command_sine, "chips": command_chips, "ramp": command_ramp, "run": command_run,
+                "size": command_size}
     try:
         handlers[arguments.command](arguments)
     except ValueError as error:

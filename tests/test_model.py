@@ -478,3 +478,18 @@ def test_truth_word_layout():
     capture.applied = 1
     assert capture.record_words() == [0x5678_9ABC, 0xFEDC_1234, 0xBA98_7654, 0xD5AF_FFFD]
     assert capture.tile_words() == [0xFEDC_1234_5678_9ABC, 0xBA98_7654_D5AF_FFFD]
+
+
+def test_size_of_the_default_build():
+    result = run_cli("size")
+    assert result.stdout.strip() == "model size: 8 pairs, truth records of 35 words"
+
+
+def test_size_of_the_twelve_pair_build():
+    result = run_cli("size", "--define", "PAIRS_PER_TILE=3")
+    assert result.stdout.strip() == "model size: 12 pairs, truth records of 51 words"
+
+
+def test_size_define_needs_a_number():
+    with pytest.raises(ValueError):
+        model.defined_pairs_per_tile(["PAIRS_PER_TILE=three"])
