@@ -1,13 +1,19 @@
 # Petrel-CPG
 
-# Speed grade: empty for the 150 MHz grade, g175 for the 175 MHz grade. A
-# grade has its own constraints, settings, build folder and sign-off names
-# (LEVEL_GRADE), from the same RTL.
+# Build: empty for the 150 MHz grade, g175 for the 175 MHz grade and p3 for
+# the twelve-pair derivative at 150 MHz. A build has its own constraints,
+# settings, build folder and sign-off names (LEVEL_GRADE), from the same RTL.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 BUILD := build$(if $(GRADE),/$(GRADE))
 export FLOW_GRADE := $(GRADE)
 export FLOW_BUILD := $(BUILD)
+
+# Sizing: the twelve-pair derivative (p3) sets the pair count of its build
+# by define, for synthesis, the equivalence reference, the simulations and
+# the model alike. Every other build takes the header's default of 2.
+RTL_DEFINES := $(if $(filter p3,$(GRADE)),PAIRS_PER_TILE=3)
+export FLOW_DEFINES := $(RTL_DEFINES)
 
 include tools/tools.mk
 
@@ -71,6 +77,37 @@ $(eval $(call stage,cpg_tile,tile,groute,groute.odb,$(tile)/cts/cts.odb,flow/glo
 $(eval $(call stage,cpg_tile,tile,route,route.odb,$(tile)/groute/groute.odb,flow/detail_route.tcl))
 $(eval $(call stage,cpg_tile,tile,eco,eco.odb,$(tile)/route/route.odb,flow/eco.tcl flow/extract.tcl))
 $(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/eco/eco.odb,flow/final.tcl))
+
+# Size of the build: the synthesized tile, the bench's own sizing from the
+# build's file list and the model agree with the build's defines, or the
+# tile's floorplan does not start
+BENCH_LIST := tb/cpg_top$(if $(RTL_DEFINES),$(GRADE_SUFFIX))_tb.f
+SIZE_NETLIST ?= $(tile)/synth/synth.v
+SIZE_OUT ?= $(BUILD)/size
+
+.PHONY: size-check size-check-fails
+size-check: $(BUILD)/size/size_check.log
+
+$(BUILD)/size/size_check.log: $(tile)/synth/synth.v $(BENCH_LIST) tb/cpg_top_tb.f tests/bench/bench_size.sv \
+  tests/size/check_size.sh rtl/cpg_config.vh model/cpg_model.py
+	@mkdir -p $(@D)
+	SIMULATOR="$(SIM_LIST_RUN)" bash tests/size/check_size.sh "$(RTL_DEFINES)" $< $(BENCH_LIST) $(@D) > $@.new 2>&1 \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+$(tile)/floorplan/floorplan.odb: | $(BUILD)/size/size_check.log
+
+# The derivative's expectations on the eight-pair tile, which must fail on
+# the tile's pair count
+size-check-fails: $(tile)/synth/synth.v
+	@mkdir -p $(SIZE_OUT)
+	@if SIMULATOR="$(SIM_LIST_RUN)" bash tests/size/check_size.sh "PAIRS_PER_TILE=3" $< tb/cpg_top_p3_tb.f $(SIZE_OUT)/fails \
+	  > $(SIZE_OUT)/fails.log 2>&1; then \
+	  cat $(SIZE_OUT)/fails.log; echo "size check: passed the twelve-pair expectations on $<"; exit 1; \
+	fi
+	@grep '^size: FAIL: the synthesized tile holds' $(SIZE_OUT)/fails.log
+	@echo "size check: fails on $< with the twelve-pair expectations, as it must"
 
 # Top stages
 top := $(BUILD)/cpg_top

@@ -30,7 +30,9 @@ set targets [dict create \
     tier_gap 100.0
   }]
 set target [dict get $targets $level]
-set chain_limit_target 600
+# The specification bounds a chain at 600 flops, and at 610 in the
+# twelve-pair derivative, whose tiles keep eight chains for a third pair.
+set chain_limit_target [dict get {"" 600 g175 600 p3 610} $grade]
 set placed_ceiling 0.70
 
 set passed 0

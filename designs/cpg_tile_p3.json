@@ -1,0 +1,102 @@
+{
+  "top": "cpg_tile",
+  "files": [
+    "rtl/cpg_clock_gate.v",
+    "rtl/cpg_prefix_adder.v",
+    "rtl/cpg_sine_table.v",
+    "rtl/cpg_gold_code.v",
+    "rtl/cpg_nav_window.v",
+    "rtl/cpg_slip_ramp.v",
+    "rtl/cpg_product.v",
+    "rtl/cpg_pair.v",
+    "rtl/cpg_tile_sum.v",
+    "rtl/cpg_tile_port.v",
+    "rtl/cpg_tile.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "defines": [
+    "PAIRS_PER_TILE=3"
+  ],
+  "clocks": [
+    {
+      "port": "clk_sample",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    }
+  ],
+  "reset": {
+    "port": "rst_sample_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cpg_top_tb",
+    "files": [
+      "rtl/cpg_async_fifo.v",
+      "rtl/cpg_combiner.v",
+      "rtl/cpg_divider.v",
+      "rtl/cpg_epoch_pipe.v",
+      "rtl/cpg_geometry_feeder.v",
+      "rtl/cpg_host_rx.v",
+      "rtl/cpg_host_tx.v",
+      "rtl/cpg_nav_fetcher.v",
+      "rtl/cpg_packet_decoder.v",
+      "rtl/cpg_packet_mux.v",
+      "rtl/cpg_parameter_arbiter.v",
+      "rtl/cpg_reset_sync.v",
+      "rtl/cpg_slip_scheduler.v",
+      "rtl/cpg_sram_256x32.v",
+      "rtl/cpg_sram_256x64.v",
+      "rtl/cpg_sync.v",
+      "rtl/cpg_top.v",
+      "rtl/cpg_truth_collector.v",
+      "tb/cpg_model_pkg.sv",
+      "tb/cpg_top_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "defines": [
+      "PAIRS_PER_TILE=3"
+    ],
+    "data": [],
+    "instance": "dut.u_tile_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reset_sample +seed=2",
+      "+test=reset_fabric +seed=3",
+      "+test=slip_truth +seed=4",
+      "+test=enable +seed=5",
+      "+test=slips +seed=6",
+      "+test=late_bank +seed=7",
+      "+test=extremes +seed=8",
+      "+test=errors +seed=9",
+      "+test=code_nav +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cpg_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cpg_tile_p3_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low-Power Aspects of Different Adder Topologies"
+    ]
+  }
+}
