@@ -676,6 +676,36 @@ the table, and the sign-off command's output of R21 is in ``runs/signoff/``.
      - 2 gcell edges over the adjusted capacity, none over the real
      - 0
      - 5.152
+   * - R22
+     - 951eba7
+     - tile, 12 pairs, trials A to C and the rule at 60%
+     - detailed placement; the rule's core places at 62.4%, A to C at 61.4% to 61.7%
+     - +0.84 to +0.92
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.848 (A)
+   * - R22
+     - 951eba7
+     - tile, 12 pairs
+     - routed, flow's own figures
+     - +0.604
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0 router violations
+     - 0.848
+   * - R22
+     - 951eba7
+     - top, 12 pairs
+     - routed, flow's own figures
+     - +0.628
+     - 0
+     - +0.100 (fast)
+     - 5 gcell edges over the adjusted capacity, none over the real
+     - 0 router violations
+     - 6.930
 
 Records:
 
@@ -702,3 +732,4 @@ Records:
    r19_new_dies
    r20_pin_map
    r21_release_1_3
+   r22_twelve_pair_gate
