@@ -362,8 +362,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	echo "strict antenna check of the top's GDS in the background, log in $(top)/antennas.log"; \
-	$(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 & antennas=$$!; \
+	echo "strict antenna checks of both levels' GDS in the background, logs in $(tile)/antennas.log and $(top)/antennas.log"; \
+	{ $(MAKE) --no-print-directory tile-antennas > $(tile)/antennas.log 2>&1; tile_status=$$?; \
+	  $(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 && exit $$tile_status; } & antennas=$$!; \
 	for level in $(LEVELS); do \
 	  echo "sign-off of $${level}$(GRADE_SUFFIX), report in build/signoff/$${level}$(GRADE_SUFFIX)/report.json"; \
 	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -374,7 +375,7 @@ signoff: gds views
 	done; \
 	python3 tests/check_route.py || status=1; \
 	wait $$antennas || status=1; \
-	tail -n 20 $(top)/antennas.log; \
+	tail -n 20 $(tile)/antennas.log $(top)/antennas.log; \
 	exit $$status
 
 # Hand-off views of each level
@@ -596,21 +597,30 @@ repair-classes:
 	done; \
 	exit $$status
 
-# Strict antenna check of the top's GDS, where a diode protects a gate only
-# from the metal that joins it upward. The GDS is not rebuilt here.
+# Strict antenna check of each level's GDS, where a diode protects a gate
+# only from the metal that joins it upward. The GDS is not rebuilt here.
 # ANTENNA_GDS and ANTENNA_CELL name the layout, ANTENNA_OUT the report's folder,
-# and gates from ANTENNA_FLOOR up are listed, so the worst ratios show.
-ANTENNA_GDS ?= $(top)/final/final.gds
-ANTENNA_CELL ?= cpg_top
-ANTENNA_OUT ?= $(top)/antennas
+# and gates from ANTENNA_FLOOR up are listed, so the worst ratios show. The
+# worst gate must stay ANTENNA_MARGIN percent under the limit.
 ANTENNA_ALLOWED ?= 220
 ANTENNA_FLOOR ?= 150
+ANTENNA_MARGIN ?= 5
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna_run = $(KLAYOUT_PYTHON) flow/antenna_strict.py --deck $(ANTENNA_DECK) --gds $1 --top $2 \
+  --out $3 --allowed $(ANTENNA_ALLOWED) --floor $(ANTENNA_FLOOR) --margin $(ANTENNA_MARGIN) --threads $(THREADS)
 
-.PHONY: top-antennas
+.PHONY: top-antennas tile-antennas
+top-antennas: ANTENNA_GDS ?= $(top)/final/final.gds
+top-antennas: ANTENNA_CELL ?= cpg_top
+top-antennas: ANTENNA_OUT ?= $(top)/antennas
 top-antennas:
-	$(KLAYOUT_PYTHON) flow/antenna_strict.py --deck $(ANTENNA_DECK) --gds $(ANTENNA_GDS) --top $(ANTENNA_CELL) \
-	  --out $(ANTENNA_OUT) --allowed $(ANTENNA_ALLOWED) --floor $(ANTENNA_FLOOR) --threads $(THREADS)
+	$(call antenna_run,$(ANTENNA_GDS),$(ANTENNA_CELL),$(ANTENNA_OUT))
+
+tile-antennas: ANTENNA_GDS ?= $(tile)/final/final.gds
+tile-antennas: ANTENNA_CELL ?= cpg_tile
+tile-antennas: ANTENNA_OUT ?= $(tile)/antennas
+tile-antennas:
+	$(call antenna_run,$(ANTENNA_GDS),$(ANTENNA_CELL),$(ANTENNA_OUT))
 
 # Clock latency at each corner and the pin and grid map of each level's
 # final database, for the integration notes. Both read the databases and

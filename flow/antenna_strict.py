@@ -21,6 +21,7 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--report-only", action="store_true")
 parser.add_argument("--floor", type=float, default=None)
+parser.add_argument("--margin", type=float, default=None)
 args = parser.parse_args()
 
 
@@ -240,6 +241,17 @@ allowed = sum(1 for row in rows if row["verdict"] == "allowed")
 under = sum(1 for row in rows if row["verdict"] == "under")
 worst = max((row for row in rows if row["ratio"] is not None), key=lambda row: row["ratio"], default=None)
 verdict = "FAIL" if failing or unparsed else "PASS"
+
+# Hold the worst ratio a margin under the limit
+margin_line = []
+if args.margin is not None:
+    bound = metal_limit * (1 - args.margin / 100)
+    kept = worst is not None and worst["ratio"] <= bound
+    if not kept:
+        verdict = "FAIL"
+    margin_line = [f"margin: worst {worst['ratio']:.1f} against {bound:g}, {args.margin:g}% under the limit of "
+                   f"{metal_limit:g}: {'pass' if kept else 'FAIL'}" if worst else
+                   "margin: no metal ratio reported, so the margin cannot be judged: FAIL"]
 lines = [
     f"Strict antenna check of {os.path.abspath(args.gds)}, cell {args.top}",
     f"Deck {strict_deck}, " + (f"{minutes:.1f} minutes" if minutes is not None else "report of an earlier run"),
@@ -250,6 +262,7 @@ lines = [
     + (f" and over the floor of {args.floor:g}" if args.floor is not None else "") + f", {unparsed} markers unparsed",
     "worst metal ratio " + (f"{worst['ratio']:.1f} at ({worst['x']:.3f}, {worst['y']:.3f}) um in {worst['cell']}"
                             if worst else "none reported"),
+    *margin_line,
     "",
     f"{'x (um)':>10} {'y (um)':>10}  {'cell':<16} {'rule':<6} {'first over':<10} {'worst at':<10} {'ratio':>8} {'limit':>7}  verdict",
 ]
@@ -263,7 +276,7 @@ summary = os.path.join(args.out, "summary.txt")
 with open(summary, "w") as file:
     file.write("\n".join(lines) + "\n")
 # Print the head of the summary, which lists every gate shape
-shown = 12 + 40
+shown = 12 + len(margin_line) + 40
 print("\n".join(lines[:shown]), flush=True)
 if len(lines) > shown + 2:
     print(f"antennas: {len(lines) - shown - 2} more gate shapes in the summary", flush=True)

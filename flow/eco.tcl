@@ -161,6 +161,13 @@ detailed_route -output_drc $reports/drc.rpt \
   -or_seed $route_seed -verbose 1
 
 # Mend antennas on the new wires
+# Repair within the margin once, because the router's own cure above leaves
+# the bridged nets just under the limit.
+set diodes [repair_antennas $antenna_cell -ratio_margin $antenna_margin]
+puts "eco: $diodes diodes added for an antenna margin of $antenna_margin %"
+detailed_route -output_drc $reports/drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -or_seed $route_seed -verbose 1
 set antennas [check_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   puts "eco: $antennas antenna violations, repair round $round"
