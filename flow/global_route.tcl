@@ -29,12 +29,41 @@ foreach inst [$block getInsts] {
     incr diodes
   }
 }
-if {$diodes > 0} {
+
+# Put a diode at each input pin of a hardened level
+# The level above may join its own diode to a pin's net only from a higher
+# layer, which leaves the gate behind the pin unprotected on the layers
+# below. In R23 the twelve-pair top read 252.95 on Metal3 at a tile input.
+set pin_diodes 0
+set clock_ports [dict keys $scan_domains]
+if {$diode_inputs} {
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
+    set diode [odb::dbInst_create $block $diode_master ${stem}_pin_diode]
+    [$diode findITerm A] connect $net
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr pin_diodes
+  }
+}
+
+if {$diodes + $pin_diodes > 0} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
   detailed_placement
-  puts "global route: $diodes diodes beside the block inputs"
+  puts "global route: $diodes diodes beside the block inputs, $pin_diodes at the level's own input pins"
 }
 
 # Keep tracks for the detailed router

@@ -108,4 +108,6 @@ set route_slack_floor -0.1
 set route_seed 7
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+# Give each input pin its own diode, for the wires that the top brings
+set diode_inputs 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -126,4 +126,6 @@ set route_slack_floor -0.1
 set route_seed 7
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+# The chip's own router protects the top's input pins
+set diode_inputs 0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
