@@ -294,3 +294,72 @@ check that covers it.
        the tile (578,929 um2) and 5,200,000 um2 for the top (5,152,506 um2).
      - sign-off goals on ``die_area_um2`` in all four ``signoff/*.toml``; the locked
        outline goals
+
+Twelve pairs (release 1.4)
+--------------------------
+
+The specification's section on the twelve-pair derivative was reviewed in one round
+against the requirements, the run records, the RTL, the locked testbench, the flow's
+settings and scripts and the locked limits, before its first run. Each row is a case that
+held against the plan as it then stood, the fix taken into the specification and the
+flow, and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TP-1
+     - ``rtl/cpg_config.vh`` set ``PAIRS_PER_TILE = 2`` with no way to change it, and
+       every RTL file includes it from beside it. An include folder ahead of ``rtl/`` is
+       not taken by synthesis, which searches the including file's folder first, while the
+       bench has no copy beside it and would take it: the derivative would build eight
+       pairs under a twelve-pair bench (records of 35 words against 51), or, with a define
+       alone, eight pairs under an eight-pair bench that passes under the derivative's
+       name.
+     - serious
+     - One define sets the parameter, with 2 as the default. ``RTL_DEFINES`` of the
+       derivative's build passes it to synthesis, the equivalence reference, every RTL
+       simulation, the bench file list, the design files and the model. The flow stops
+       before the tile's floorplan unless the synthesized tile holds a third pair and the
+       bench and the model report twelve pairs and 51-word records.
+     - ``size-check`` of each build and ``size-check-fails`` (the derivative's
+       expectations fail on the eight-pair tile) in CI; the eight-pair netlists of both
+       grades byte for byte as in R21, and ``equiv-release`` against the RTL of release
+       1.3 (R22); the derivative's bench in R22 and in its sign-off runs
+   * - TP-2
+     - The plan's tile die of 871 x 969 um was smaller than its own core plus the flow's
+       margins (10.56 x 15.12 um in the tile, 40.32 x 45.36 um at the top). Recomputed,
+       the top is about 6.94 mm2, 0.9% under the 7 mm2 outline, and about 5,000 um2 more
+       cells in each tile take the margin.
+     - serious
+     - Synthesis and trial placements decide the derivative before any other work. The
+       tile may recover area off its critical paths and may sit anywhere in its window,
+       and the top is derived at 62%, not moved up its band to fit.
+     - R22: tile of 872.64 x 971.46 um at 59.2% and 61.6%, without area recovery; top
+       derived at 62% as 3,696.00 x 1,874.88 um (6.93 mm2), 1.0% under the outline;
+       ``check`` and ``utilization`` of the derivative in its sign-off runs
+   * - TP-3
+     - At 1,496 flops a pair the three-pair tile needs (3,359 + 1,496) / 8, about 607
+       flops a chain. The top cannot add chains, because ``scan_in[39:0]`` is fixed, and
+       the tile's settings and the floorplan check held every level to 600, so the
+       derivative's tile would stop at scan stitching.
+     - serious
+     - Each build takes its chain bound from its own figure of the specification through
+       its own settings (610 flops in the derivative), and the floorplan check reads the
+       bound of the build. The eight-pair grades keep 600.
+     - stitching of R22 (eight chains of 607 and one of 602 flops); ``check`` and
+       ``scan-check`` of every build
+   * - TP-4
+     - The derivative's views define cells named ``cpg_tile`` and ``cpg_top`` with another
+       outline and wider per-pair ports, and the eight-pair hand-off on the same commit
+       has cells of the same names that cannot replace them.
+     - moderate
+     - The derivative's hand-off stands in its own folder and manifest, and the
+       integration notes say which views belong together.
+     - ``make GRADE=p3 handoff handoff-check`` from a clean checkout of the release commit
+       (R25); the integration notes

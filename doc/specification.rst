@@ -19,12 +19,15 @@ Design
 
 The design has two levels. ``cpg_tile`` is a hardened partition, placed four times
 (``u_tile_0`` to ``u_tile_3``). Each tile holds ``PAIRS_PER_TILE`` channel pairs,
-allowed from 2 to 5 and set once in ``rtl/cpg_config.vh``. It is 2: at four pairs a tile
+allowed from 2 to 5 and set for a whole build by the define ``PAIRS_PER_TILE``, which
+``rtl/cpg_config.vh`` reads. Its default is 2: at four pairs a tile
 the first synthesis gave 39,232 cells a tile and 173,950 in all, against about 113,000
 planned. Three pairs come nearer in cells (131,092), but the top would then need about
 7.2 mm2 of core at 62% utilization, over the 7 mm2 outline. Two pairs give 92,798
-cells and a top of 5.54 mm2. ``cpg_top``
-holds the host links, the control units, the six SRAMs and the combiner.
+cells and a top of 5.54 mm2. The clock gates of release 1.2 and the smaller outline of
+release 1.3 made room for three pairs, and the twelve-pair derivative below is built
+from the same RTL with the define set to 3. ``cpg_top`` holds the host links, the
+control units, the six SRAMs and the combiner.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +112,9 @@ hold also at the fast corner. There are two modes. In ``func`` both ``test_mode`
 is open, and each reset synchronizer passes its pin straight through. Scan is full, with
 each chain inside one clock domain, so no lockup latch is needed: eight chains a tile,
 seven ``clk_sample`` chains and one ``clk_fabric`` chain at the top, each on its own port
-pair of ``scan_in[39:0]`` and ``scan_out[39:0]`` and no longer than about 600 flops.
+pair of ``scan_in[39:0]`` and ``scan_out[39:0]``. A chain holds at most 600 flops, and
+at most 610 in the twelve-pair derivative, whose tiles keep their eight chains for a
+third pair (4,851 flops, 607 a chain). At 25 MHz a load of 610 flops takes 24.4 us.
 
 Data path and latency
 ---------------------
@@ -567,6 +572,68 @@ therefore comes on edge 10 + ceil((d + 9 Ts) / 10 ns), where Ts is the sample pe
 d (0 < d <= Ts) is the time from fabric edge 5 to the next sample edge. That is 17 at
 6.667 ns and 16 at 5.714 ns, at every phase. The other first transfers are counted on one
 clock and are the same at both grades.
+
+Twelve-pair derivative
+----------------------
+
+The derivative holds three pairs a tile, twelve in all, the size nearest the plan's
+113,000 cells, at 150 MHz. It is built from the same RTL, constraints and testbench as the
+eight-pair block, and one commit signs off both. ``make GRADE=p3`` sets the define
+``PAIRS_PER_TILE=3`` for synthesis, the equivalence reference, every simulation of the RTL
+and the model, and selects the derivative's settings over each level's own
+(``flow/*/settings_p3.tcl``), its build folder ``build/p3``, its bench file list
+``tb/cpg_top_p3_tb.f`` (the locked list with the define) and its sign-off names
+``cpg_tile_p3`` and ``cpg_top_p3``. The constraints are those of the 150 MHz grade,
+which ``constraints/*_p3_*.sdc`` read. Before the tile's floorplan a size check
+(``make GRADE=p3 size-check``) stops the flow unless the synthesized tile holds three
+pairs, and the bench, elaborated from the derivative's file list, and the model both
+report twelve pairs and truth records of 51 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eight pairs
+     - twelve pairs
+   * - tile cells, with scan flops
+     - 15,910, 331,727 um2
+     - 23,835, 488,406 um2
+   * - top cells, with scan flops
+     - 11,021, 319,463 um2
+     - 11,182, 322,920 um2
+   * - tile outline
+     - 719.04 x 805.14 um (core 708.48 x 790.02 um)
+     - 872.64 x 971.46 um, 847,735 um2 (core 862.08 x 956.34 um, 253 rows of 1,796
+       sites)
+   * - top outline
+     - 3,184.80 x 1,617.84 um, 5.15 mm2
+     - 3,696.00 x 1,874.88 um, 6.93 mm2, 1.97:1
+   * - tile chains
+     - 8, at most 600 flops
+     - 8, at most 610 flops (607 in each)
+   * - geometry slot words in use, differential table words in use
+     - 25 of 64, 64 of 256
+     - 37 of 64, 96 of 256
+   * - preload after each epoch
+     - 32 parameter-bus cycles
+     - 48 parameter-bus cycles
+   * - truth record
+     - 35 words after the header
+     - 51 words after the header
+   * - cycle counts in the sample domain
+     - epoch latency 4, phase register to ``dac_data`` 11, epoch update 4 cycles a
+       pair, one output word a cycle
+     - the same
+
+The tile's die comes from trial placements, as in release 1.3. Placement and repair add
+19,300 to 20,300 um2 to its cells, so a core of 820,400 to 827,800 um2 keeps the start
+at 59% or more and the placed figure at 62% or less. The chosen core starts the tile at
+59.2% and places it at 61.6%. The top is then derived by the floorplan's rule at 62%,
+with the four tiles, three channels of 19.68 um, the SRAM tiers and its own cells, and
+starts at 61.9%. Its die is 1.0% under the 7 mm2 outline, so about 5,000 um2 more cells
+in each tile would take the whole margin. The floorplan's structure is the eight-pair
+block's: each pair has its own stripe with its register columns, and the pin groups keep
+their order and their placement rule on the wider edges.
 
 Status
 ------
