@@ -10,3 +10,10 @@ set die_size {3696.00 1874.88}
 # Scan
 # The specification bounds the derivative's chains at 610 flops.
 set chain_limit 610
+
+# Clock tree
+# The wider die takes the 600 um spacing of the trunk buffers to a mean
+# register latency of 2.73 to 2.82 ns at the slow corner (R23), against the
+# 2.8 ns target. Buffers 1,200 um apart gave 2.06 ns on the same placement,
+# with the DAC registers 21 to 39 ps after the mean (R23).
+set clock_buffer_distance 1200
