@@ -133,7 +133,7 @@ Other checks
      - what it does
      - make target
    * - reference model
-     - 107 tests of the Python model against known first chips of GPS C/A codes, exact
+     - 110 tests of the Python model against known first chips of GPS C/A codes, exact
        slip totals, round half to even and the closed form of the carrier phase
      - ``make test``
    * - four-state reset
@@ -167,12 +167,27 @@ Other checks
        to spare for the gate's branch, and behind the tree with propagated clocks, at
        the slow and fast corners
      - ``gate-check``, ``gate-check-fails``
+   * - build size
+     - the pair count of the synthesized tile, the bench's own sizing elaborated from the
+       build's file list (pairs and truth record length) and the model's, against the
+       build's defines; the bench list may differ from the locked one only in them. The
+       tile's floorplan waits for it. On the eight-pair tile with the derivative's
+       expectations it must fail on the pair count
+     - ``size-check``, ``size-check-fails``
+   * - strict antennas
+     - the kit's antenna deck with a diode counted only from the metal that joins it
+       upward, on the GDS of each level, with the worst gate held 5% under the limit
+     - ``tile-antennas``, ``top-antennas``
 
 Each of these checks was seen to fail once on a bad input: a swapped scan connection, a
 register without its reset, a missing parasitics file, an ``and2`` turned into an
 ``or2``, an unplaced database, the 5.714 ns run given the 150 MHz grade's ``m_axis``
-figure of 17, and a gate margin of 10 ns, which no enable meets. Each runs at both speed
-grades with ``GRADE=g175``.
+figure of 17, a gate margin of 10 ns, which no enable meets, the eight-pair tile under
+the twelve-pair expectations, and the strict antenna report of release 1.3's 150 MHz top,
+whose worst gate reads 200.0. Each runs at both speed grades with ``GRADE=g175``, and on
+the twelve-pair derivative with ``GRADE=p3``, whose RTL simulations and bench take the
+define ``PAIRS_PER_TILE=3``. The derivative's bench runs the same ten runs and the
+long-epoch bench with twelve pairs and truth records of 51 words.
 
 The block's power on the workload, the top's mean ``clk_sample`` latency and the tile's
 mean insertion at the slow corner are goals of the sign-off configurations, so the

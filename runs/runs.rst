@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R21 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R25 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +706,96 @@ the table, and the sign-off command's output of R21 is in ``runs/signoff/``.
      - 5 gcell edges over the adjusted capacity, none over the real
      - 0 router violations
      - 6.930
+   * - R23
+     - 951eba7
+     - tile, 12 pairs
+     - sign-off, SIGNOFF FAIL on the record check alone (no row before the first record)
+     - +0.743
+     - 0
+     - +0.106 (fast)
+     - 0
+     - 0
+     - 0.848
+   * - R23
+     - 951eba7
+     - top, 12 pairs
+     - sign-off, SIGNOFF FAIL: an antenna at a tile input (252.95 on Metal3), mean latency 2.815 ns against 2.8 ns
+     - +0.752
+     - 0
+     - +0.113 (fast)
+     - 5 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 6.930
+   * - R24
+     - c81e49e with the repair
+     - tile and top, 150 MHz, from R21's databases
+     - routed and GDS; strict antenna worst 179.0 and 178.3
+     - not run
+     - 0
+     - not run
+     - as R21
+     - 0 router violations
+     - as R21
+   * - R25
+     - 9ee527a
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.874
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R25
+     - 9ee527a
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.854
+     - 0
+     - +0.118 (fast)
+     - 3 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R25
+     - 9ee527a
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.426
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 0.579
+   * - R25
+     - 9ee527a
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.223
+     - 0
+     - +0.102 (fast)
+     - 3 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 5.152
+   * - R25
+     - 9ee527a
+     - tile, 12 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0
+     - 0.848
+   * - R25
+     - 9ee527a
+     - top, 12 pairs
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.839
+     - 0
+     - +0.119 (fast)
+     - 2 gcell edges over the adjusted capacity, none over the real
+     - 0
+     - 6.930
 
 Records:
 
@@ -733,3 +823,6 @@ Records:
    r20_pin_map
    r21_release_1_3
    r22_twelve_pair_gate
+   r23_twelve_pair_first_signoff
+   r24_antenna_margin
+   r25_release_1_4
