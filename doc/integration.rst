@@ -1,7 +1,7 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R21 (commit 546fbea)
+.. |run| replace:: R25 (commit 9ee527a)
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -14,64 +14,63 @@ levels of the 150 MHz grade, unless it names the 175 MHz grade, which has a sect
 own below. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
 grid figures again from the databases in ``build/``, one file a level and corner in
 ``DIR``. The IR-drop figures are sign-off's, and the antenna figures come from
-``make top-antennas``, both recorded in the run's record. The reset figures are measured
-on the RTL by ``make reset-first-transfer``.
+``make tile-antennas top-antennas``, both recorded in the run's record. The reset figures
+are measured on the RTL by ``make reset-first-transfer``.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 gives the block and its tile a smaller outline, one for both grades, with the
-same ports, pin order, grid layers and pitches, cycle counts and first-transfer figures.
-Both grades now have exactly the same pin map, which release 1.2 did not quite give: there
-the 175 MHz grade's host output and DAC groups stood 4.20 and 7.56 um north of the
-150 MHz grade's. If your chip used release 1.2, change these:
+Release 1.4 adds the twelve-pair block, in its own section below, and keeps both
+eight-pair grades on the dies, pin maps and grid of release 1.3. The outlines of
+``cpg_top`` and ``cpg_tile``, the tile origins, every pin position and every supply strap
+are unchanged, and so are the ports, cycle counts and first-transfer figures.
+
+Two changes to the flow give both levels new views. The tile now has an antenna diode
+(``sg13g2_antennanp``) at each of its 129 signal input pins, placed inside the tile at the
+pin. The flow also runs the antenna repair with its 10% ratio margin after detailed
+routing and again after the post-route ECO, and the strict antenna check of both levels
+now fails unless the worst gate reads at most 190, which is 5% under the limit of 200. If
+your chip used release 1.3, these figures change:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.2
-     - release 1.3
-   * - outline of ``cpg_top``
-     - 3298.56 x 1674.54 um (5.52 mm2)
-     - 3184.80 x 1617.84 um (5.15 mm2)
-   * - pins of ``cpg_top``, west edge, y from the south-west corner (scan, host input,
-       host output, control)
-     - 346.08, 425.04, 603.96 (608.16 at 175 MHz) and 778.68 um at the first pin
-     - 178.50, 479.22, 651.00 and 764.40 um at both grades
-   * - pins of ``cpg_top``, east edge (DAC outputs, then ``dac_enable`` and ``clk_sample``)
-     - 686.28 (693.84 at 175 MHz) and 775.32 um at the first pin
-     - 355.74 and 763.56 um at both grades
-   * - supply straps of ``cpg_top`` on TopMetal2
-     - 21 ``VDD`` and 22 ``VSS``, x 3.66 to 3294.90 um
-     - 20 ``VDD`` and 21 ``VSS`` on the same centres, x 3.66 to 3181.14 um, and the
-       ring at y 8.68, 15.68, 1602.16 and 1609.16 um
-   * - outline of ``cpg_tile``
-     - 749.28 x 839.16 um
-     - 719.04 x 805.14 um
-   * - tile origins in ``cpg_top``
-     - x 120.48, 889.44, 1658.40, 2427.36 um, y 812.70 um
-     - x 124.32, 863.04, 1601.76, 2340.48 um, y 790.02 um
+     - release 1.3 (R21)
+     - release 1.4 (R25)
    * - DAC clock latency from the ``clk_sample`` pin, 150 MHz (slow, typical, fast)
-     - 2.331, 1.464, 0.976 ns
      - 2.295, 1.454, 0.985 ns
+     - 2.321, 1.470, 0.996 ns
    * - DAC clock latency from the ``clk_sample`` pin, 175 MHz
-     - 2.202, 1.386, 0.923 ns
      - 2.258, 1.427, 0.963 ns
+     - 2.293, 1.436, 0.952 ns
    * - ``clk_fabric`` mean latency, slow corner, 150 and 175 MHz
-     - 1.09 and 1.08 ns
-     - 1.05 and 1.06 ns
+     - 1.053 and 1.065 ns
+     - 1.060 and 1.071 ns
    * - power with the workload, typical corner, 150 and 175 MHz
-     - 119.45 and 139.14 mW
      - 118.81 and 137.68 mW
+     - 118.60 and 136.87 mW
    * - static IR drop of both levels, ``VDD``, 150 and 175 MHz
-     - 0.49% and 0.58%
      - 0.46% and 0.54%
+     - 0.46% and 0.54%
+   * - antenna diodes inside each tile, at its input pins
+     - none
+     - 129
+   * - strict antenna check of the top's merged GDS, worst gate, 150 and 175 MHz
+     - 200.0 and 199.8
+     - 179.7 and 179.5
+   * - gate shapes between 150 and 200 in that check, 150 and 175 MHz
+     - 357 and 387
+     - 271 and 235
+   * - strict antenna check of the tile's own GDS, worst gate, 150 and 175 MHz
+     - not run
+     - 179.7 and 171.2
 
-Place the block on its new outline, move your pins and straps to the new positions, and
-rebalance the DAC interface block's clock to the new latency at every corner, since every
-DAC budget counts from the mean latency of ``clk_sample`` over the top's registers. Read
-the new LEF, Liberty views and SPEF.
+Your placement of the block, its pins and its straps stay as they are. Read the new GDS,
+LEF, Liberty views, netlists and SPEF of both levels. The LEF of ``cpg_top`` keeps its
+outline, pins and blockages, and only the antenna figures of its pins changed. Rebalance
+the DAC interface block's clock to the new latency at every corner, since every DAC budget
+counts from the mean latency of ``clk_sample`` over the top's registers.
 
 Hand-off views
 --------------
@@ -262,7 +261,7 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.166% (1.99 mV)
+     - 0.167% (2.00 mV)
      - 0.295% (3.54 mV)
      - 0.46%
      - 2.54%
@@ -276,15 +275,16 @@ Clocks
 ------
 
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
-needs no phase relation between them. Each has its own tree. The top's ``clk_sample``
-tree drives the top's registers, the SRAM clock pins, which it drives early to ease the
-macros' input hold (0.80 to 1.05 ns ahead of the registers' mean at the slow corner), and the four
-tile clock pins, which it drives early by the tile's own insertion delay. The table gives the latency from the clock pin of the
-level at each corner, in ns, as ``make clock-report`` measured it in |run|. A pin's
-latency is taken midway between its early and late arrival with the 5% derates, and skew
-is the maximum less the minimum over the registers. Clock gates and macros are not
-counted as registers. The trees run through the block's clock gates (24 in each tile, 41
-on ``clk_sample`` and 8 on ``clk_fabric`` at the top), which ``test_mode`` opens.
+needs no phase relation between them. Each has its own tree. The top's ``clk_sample`` tree
+drives the top's registers, the SRAM clock pins, which it drives early to ease the macros'
+input hold (0.81 to 1.16 ns ahead of the registers' mean at the slow corner), and the four
+tile clock pins, which it drives early by the tile's own insertion delay. The table gives
+the latency from the clock pin of the level at each corner, in ns, as
+``make clock-report`` measured it in |run|. A pin's latency is taken midway between its
+early and late arrival with the 5% derates, and skew is the maximum less the minimum over
+the registers. Clock gates and macros are not counted as registers. The trees run through
+the block's clock gates (24 in each tile, 41 on ``clk_sample`` and 8 on ``clk_fabric`` at
+the top), which ``test_mode`` opens.
 
 .. list-table::
    :header-rows: 1
@@ -294,28 +294,28 @@ on ``clk_sample`` and 8 on ``clk_fabric`` at the top), which ``test_mode`` opens
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers
-     - 2.210, 2.295, 2.419, 0.210
-     - 1.392, 1.454, 1.543, 0.151
-     - 0.939, 0.985, 1.049, 0.110
+     - 2.275, 2.321, 2.380, 0.105
+     - 1.442, 1.470, 1.513, 0.071
+     - 0.971, 0.996, 1.028, 0.056
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.247 to 1.495
-     - 0.792 to 0.957
-     - 0.534 to 0.655
+     - 1.166 to 1.515
+     - 0.745 to 0.954
+     - 0.509 to 0.636
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.170 to 1.355
-     - 0.747 to 0.863
-     - 0.510 to 0.581
+     - 1.158 to 1.315
+     - 0.735 to 0.830
+     - 0.499 to 0.555
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.038, 1.053, 1.070, 0.032
-     - 0.655, 0.667, 0.680, 0.025
-     - 0.435, 0.445, 0.455, 0.021
+     - 1.044, 1.060, 1.082, 0.038
+     - 0.662, 0.673, 0.687, 0.025
+     - 0.439, 0.450, 0.459, 0.019
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.187, 1.231, 1.300, 0.113
-     - 0.737, 0.772, 0.817, 0.080
-     - 0.478, 0.506, 0.535, 0.057
+     - 1.187, 1.233, 1.316, 0.129
+     - 0.739, 0.774, 0.830, 0.091
+     - 0.481, 0.508, 0.546, 0.064
 
-The registers inside a tile are therefore reached about 2.48 ns (slow), 1.57 ns (typical)
-and 1.05 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
+The registers inside a tile are therefore reached about 2.48 ns (slow), 1.56 ns (typical)
+and 1.04 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
 and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
@@ -326,8 +326,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 16 ps early to 23 ps late at the slow corner, the ``dac_enable`` register 4 ps
-early and the ``epoch_pulse`` register 13 ps early.
+lie from 19 ps early to 4 ps late at the slow corner, the ``dac_enable`` register 4 ps
+early and the ``epoch_pulse`` register 20 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -360,15 +360,15 @@ early and the ``epoch_pulse`` register 13 ps early.
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 2.295 ns at the slow corner, 1.454 ns at
-the typical and 0.985 ns at the fast (2.331, 1.464 and 0.976 ns in release 1.2). Because the
-latency spans 1.31 ns across the corners,
-balance the DAC interface block's clock against the block's insertion delay at every
-corner, for example by timing the link with the Liberty views, rather than with one fixed
-delay. Any difference comes out of the 4.333 ns. A DAC clock that arrives early by d
-takes d from the time for ``dac_data`` to reach the DAC registers and from the hold
-margin of ``dac_enable``. A DAC clock that arrives late by d takes d from the time for
-``dac_enable`` and from the hold margin of ``dac_data``.
+from the edge at the ``clk_sample`` pin, that is 2.321 ns at the slow corner, 1.470 ns at
+the typical and 0.996 ns at the fast (2.295, 1.454 and 0.985 ns in release 1.3). Because
+the latency spans 1.33 ns across the corners, balance the DAC interface block's clock
+against the block's insertion delay at every corner, for example by timing the link with
+the Liberty views, rather than with one fixed delay. Any difference comes out of the
+4.333 ns. A DAC clock that arrives early by d takes d from the time for ``dac_data`` to
+reach the DAC registers and from the hold margin of ``dac_enable``. A DAC clock that
+arrives late by d takes d from the time for ``dac_enable`` and from the hold margin of
+``dac_data``.
 
 Drive each input from a cell as strong as ``sg13g2_buf_4`` at most, and load each output
 with no more than 20 fF. These are the conditions under which the budgets were signed
@@ -511,7 +511,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 119,699 at the top and 21,272 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 119,902 at the top and 21,211 in each tile in
 |run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -520,24 +520,53 @@ density check must therefore cover the block's area, on the merged GDS.
 Antennas
 --------
 
-Sign-off's antenna check passes at both levels in |run|, with no net over a limit. At
-the top, every tile input has an antenna diode beside its pin (516 in all), because the
-sign-off check counts the tile's own metal behind each pin, which the router's check
-does not count.
+Sign-off's antenna check passes at both levels in |run|, with no net over a limit. The
+tile has an antenna diode at each of its 129 signal input pins, inside its own outline, so
+its input gates are protected whatever layer the top's wire arrives on. The top's diode
+beside a tile pin can join the net on a higher layer than the top's wire to that pin, and
+then it does not protect the tile's gate from that wire. At the top, every tile input also
+has a diode beside its pin (516 in all), because the sign-off check counts the tile's own
+metal behind each pin, which the router's check does not count. The flow repairs antennas
+with a 10% ratio margin after global routing, after detailed routing and after the
+post-route ECO.
 
-``make top-antennas`` checks the top's merged GDS with a stricter copy of the kit's
-antenna deck, in which a diode protects a gate only from the metal that joins it from
-below. In |run| it found no gate over the limit of 200, but the worst gate, on a net of
-the top at (1709.6, 743.6) um on Metal3, reads exactly 200.0, and 357 gate shapes lie
-between 150 and 200, so no margin is left. At 175 MHz the worst ratio is 199.8, with 387
-gate shapes between 150 and 200. With the 516 tile-input diodes taken out of a copy of
-the GDS, 26 tile inputs failed with ratios of 213 to 603, so the diodes are needed. The figures without diodes come from a
-copy of the GDS of run R4.
+``make tile-antennas top-antennas`` checks the tile's GDS and the top's merged GDS with a
+stricter copy of the kit's antenna deck, in which a diode protects a gate only from the
+metal that joins it from below. ``make signoff`` runs both, and each fails unless its
+worst gate reads at most 190, 5% under the limit of 200. Both passed in |run|:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 150 MHz
+     - 175 MHz
+   * - tile GDS, worst gate
+     - 179.7 at (413.9, 12.6) um on Metal3
+     - 171.2 at (409.1, 673.9) um on Metal3
+   * - tile GDS, gate shapes between 150 and 200
+     - 22
+     - 16
+   * - top's merged GDS, worst gate
+     - 179.7 on Metal3 at the tile's worst gate, in each of the four tiles (at
+       (539.1, 804.2) um in ``u_tile_0``)
+     - 179.5 on a net of the top at (2092.9, 184.1) um on Metal3
+   * - top's merged GDS, worst gate on a net of the top
+     - 178.8 at (2609.2, 159.7) um on Metal3
+     - 179.5, the same gate
+   * - top's merged GDS, gate shapes between 150 and 200
+     - 271
+     - 235
+
+In a copy of the GDS of run R4, before the tile had diodes of its own, 26 tile inputs
+failed with ratios of 213 to 603 once the 516 tile-input diodes of the top were taken
+out, so the top keeps them.
 
 The same holds one level up. The block's LEF gives the gate area and metal of each input
-pin, but the router of your chip may not count the block's own metal behind the pin. Put
-an antenna diode beside each input pin of the block on your side, as the top does for its
-tiles, or check the merged chip GDS with a deck that counts it.
+pin, but the router of your chip may not count the block's own metal behind the pin. The
+top places no diode at its own input pins. Put an antenna diode beside each input pin of
+the block on your side, as the top does for its tiles, or check the merged chip GDS with
+a deck that counts it.
 
 The 175 MHz grade
 -----------------
@@ -550,8 +579,8 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 37 ps of that mean
-at every corner (23 to 37 ps early at the slow corner). The host streams keep 4.5 ns and
+the top's registers, and the DAC registers stand at their pins within 72 ps of that mean
+at every corner (42 to 72 ps early at the slow corner). The host streams keep 4.5 ns and
 ``epoch_pulse`` 3.3 ns.
 
 .. list-table::
@@ -562,31 +591,31 @@ at every corner (23 to 37 ps early at the slow corner). The host streams keep 4.
      - typical
      - fast
    * - ``cpg_top``, ``clk_sample``, 3557 registers (min, mean, max, skew)
-     - 2.195, 2.258, 2.360, 0.165
-     - 1.379, 1.427, 1.495, 0.116
-     - 0.925, 0.963, 1.009, 0.083
+     - 2.218, 2.293, 2.372, 0.154
+     - 1.384, 1.436, 1.496, 0.111
+     - 0.919, 0.952, 0.995, 0.076
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.330 to 1.501
-     - 0.846 to 0.956
-     - 0.574 to 0.651
+     - 1.366 to 1.423
+     - 0.862 to 0.902
+     - 0.578 to 0.609
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.167 to 1.350
-     - 0.744 to 0.844
-     - 0.508 to 0.556
+     - 1.192 to 1.250
+     - 0.748 to 0.792
+     - 0.501 to 0.536
    * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.141, 1.178, 1.234, 0.094
-     - 0.709, 0.742, 0.781, 0.071
-     - 0.461, 0.491, 0.516, 0.055
+     - 1.142, 1.181, 1.236, 0.095
+     - 0.710, 0.744, 0.782, 0.072
+     - 0.462, 0.492, 0.517, 0.055
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.046, 1.065, 1.098, 0.051
-     - 0.657, 0.673, 0.695, 0.039
-     - 0.441, 0.450, 0.463, 0.022
+     - 1.056, 1.071, 1.092, 0.036
+     - 0.666, 0.679, 0.695, 0.028
+     - 0.440, 0.453, 0.463, 0.024
 
-Deliver your DAC clock with 2.258 ns (slow), 1.427 ns (typical) and 0.963 ns (fast) of
-latency from the ``clk_sample`` pin (2.202, 1.386 and 0.923 ns in release 1.2). The margin
-is thin: sign-off gives ``dac_enable`` +0.235 ns of setup and +0.105 ns of hold, the top's
-worst setup is +0.186 ns on the reset into a tile, and flat timing with the tiles in place
-gives +0.122 ns and +0.055 ns.
+Deliver your DAC clock with 2.293 ns (slow), 1.436 ns (typical) and 0.952 ns (fast) of
+latency from the ``clk_sample`` pin (2.258, 1.427 and 0.963 ns in release 1.3). The margin
+is thin. Sign-off gives ``dac_enable`` +0.223 ns of setup, the top's worst setup path, and
++0.102 ns of hold. The reset into a tile has +0.250 ns of setup, and flat timing with the
+tiles in place gives +0.096 ns of setup and +0.073 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -595,16 +624,16 @@ gives +0.122 ns and +0.055 ns.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 26.69 mW (23.07 mW at 150 MHz)
-     - 137.68 mW (118.81 mW at 150 MHz)
+     - 26.69 mW (23.08 mW at 150 MHz)
+     - 136.87 mW (118.60 mW at 150 MHz)
    * - static IR drop, ``VDD``
      - 0.200% (2.40 mV)
-     - 0.341% (4.10 mV)
+     - 0.341% (4.09 mV)
    * - static IR drop, ``VSS``
-     - 0.165% (1.98 mV)
-     - 0.340% (4.08 mV)
+     - 0.164% (1.97 mV)
+     - 0.340% (4.07 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.54% and 0.51%, which leaves your chip 2.46% and 2.49%
+     - 0.54% and 0.50%, which leaves your chip 2.46% and 2.50%
      -
 
 The first transfer after each reset is counted as above. At 5.714 ns the first word of
@@ -612,15 +641,131 @@ the status answer on ``m_axis`` comes on ``clk_fabric`` edge 16 at every phase (
 6.667 ns), because about 51 to 57 ns of its path runs on ``clk_sample``. The ``s_axis``,
 ``dac_valid`` and ``epoch_pulse`` figures are those of the 150 MHz grade.
 
+The twelve-pair block
+---------------------
+
+The twelve-pair block holds three channel pairs in each tile at 150 MHz. You build it with
+``make GRADE=p3``, which sets ``PAIRS_PER_TILE=3``, and its hand-off lands in
+``build/p3/handoff/`` with its own manifest. Its views keep the cell names ``cpg_tile``
+and ``cpg_top``, but their outlines, pin maps and per-pair port widths differ from the
+eight-pair views, so use the views of one hand-off folder together and never mix a
+twelve-pair tile with an eight-pair top or the reverse. Every manifest names its build's
+sign-off names (``cpg_tile_p3`` and ``cpg_top_p3`` here). The ports, clocks, resets,
+budgets, scan ports and SRAM tie-offs of the sections above hold unchanged, and the figures
+below come from |run| on the derivative's final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cpg_top``
+     - ``cpg_tile``
+   * - outline
+     - 3696.00 x 1874.88 um (6.93 mm2), core from (20.16, 22.68) to (3675.84, 1852.20) um
+     - 872.64 x 971.46 um, core from (5.28, 7.56) to (867.36, 963.90) um
+   * - tile origins in ``cpg_top``, all R0
+     - x 72.48, 964.80, 1857.12 and 2749.44 um, y 880.74 um, channels of 19.68 um
+     -
+   * - west pins on Metal3, from the south-west corner (scan, host input, host output,
+       control)
+     - 202.44 to 270.48, 537.18 to 565.74, 729.54 to 758.10 and 853.86 to 856.38 um
+     -
+   * - east pins on Metal3 (DAC outputs, then ``dac_enable`` and ``clk_sample``)
+     - 399.84 to 453.60 and 853.02 to 853.86 um
+     -
+   * - south pins on Metal2, from the tile's south-west corner (parameter, epoch, truth,
+       navigation, the four partial sums, scan)
+     -
+     - 73.44 to 141.60, 223.68 to 232.32, 311.04 to 375.36, 489.12 to 534.24, then 602.40,
+       660.48, 718.56 and 776.64 um for 19 pins each, and 833.76 to 850.08 um
+   * - supply pins
+     - TopMetal2, 24 straps of 2.2 um a net at a pitch of 75.6 um (first ``VDD`` at
+       98.28 um, first ``VSS`` at 60.48 um) and the ring
+     - Metal5, 12 ``VDD`` and 13 ``VSS`` straps of 2.2 um at a pitch of 75.6 um (first at
+       83.16 and 45.36 um)
+   * - fill cells, no metal fill
+     - 163,867
+     - 33,879
+
+The pin groups keep the order and the placement rule of the eight-pair block, but they sit
+at other positions on the larger edges. Route your chip to the pins of the twelve-pair LEF.
+
+Clock latency from the ``clk_sample`` pin at each corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``cpg_top``, ``clk_sample``, 3585 registers (min, mean, max, skew)
+     - 2.396, 2.463, 2.544, 0.149
+     - 1.521, 1.574, 1.624, 0.103
+     - 1.032, 1.074, 1.111, 0.079
+   * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
+     - 1.353 to 1.639
+     - 0.874 to 1.039
+     - 0.598 to 0.704
+   * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
+     - 1.196 to 1.403
+     - 0.766 to 0.888
+     - 0.523 to 0.592
+   * - ``cpg_tile``, ``clk_sample``, 4851 registers
+     - 1.378, 1.425, 1.497, 0.120
+     - 0.867, 0.897, 0.948, 0.081
+     - 0.568, 0.594, 0.632, 0.063
+   * - ``cpg_top``, ``clk_fabric``, 417 registers
+     - 1.095, 1.108, 1.116, 0.021
+     - 0.702, 0.709, 0.716, 0.014
+     - 0.477, 0.484, 0.489, 0.013
+
+Deliver your DAC clock with 2.463 ns (slow), 1.574 ns (typical) and 1.074 ns (fast) of
+latency from the ``clk_sample`` pin. The DAC output registers stand 7 ps before to 12 ps
+after that mean at the slow corner, and ``dac_enable`` has +0.922 ns of setup. The top's
+tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
+top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cpg_tile``
+     - ``cpg_top``, with its four tiles
+   * - power, workload activity, typical corner
+     - 32.96 mW (23.08 mW with two pairs)
+     - 158.82 mW (118.60 mW with eight pairs), 13.24 mW a pair
+   * - static IR drop, ``VDD``
+     - 0.171% (2.05 mV)
+     - 0.354% (4.25 mV)
+   * - static IR drop, ``VSS``
+     - 0.133% (1.59 mV)
+     - 0.329% (3.95 mV)
+   * - both levels, ``VDD`` and ``VSS``
+     - 0.53% and 0.46%, which leaves your chip 2.47% and 2.54%
+     -
+   * - current from ``VDD``, typical corner
+     - 27.5 mA over 12 Metal5 straps, 2.3 mA a strap on average (1.9 mA with two pairs)
+     -
+   * - strict antenna deck, worst gate
+     - 178.9
+     - 179.8, in the top's own nets, with the tiles merged
+
+A Metal5 strap of 2.2 um carries 4.4 mA by the kit's DC limit of 2 mA/um. The solver feeds
+every tile pin as an ideal source, so the share of the busiest strap was not measured.
+
+The first-transfer figures, the cycle counts and the truth record are those of the
+eight-pair block except where the pair count enters: a truth record holds 51 words after
+its header, and the preload after each epoch takes 48 parameter-bus cycles. Each tile's
+eight scan chains hold up to 607 flops, so a load at 25 MHz takes 24.3 us.
+
 Known limitations
 -----------------
 
-- Each tile holds two channel pairs, not the planned four, so the block has eight. Three
-  or four pairs a tile do not fit the 7 mm2 outline at the specification's utilization.
+- No build has the planned four pairs a tile, which do not fit the 7 mm2 outline at the
+  specification's utilization. The twelve-pair block, with three, is 1.0% under the
+  outline, and the eight-pair block has two.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
-- The antenna margin is gone at one gate. In the strict check the worst gate reads
-  exactly the limit of 200.0 (150 MHz) and 199.8 (175 MHz), with 357 and 387 gate shapes
-  between 150 and 200.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.

@@ -1,8 +1,126 @@
 Petrel-CPG releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the twelve-pair block, three pairs a tile, at 150 MHz, the size nearest
+the plan, and keeps the eight-pair block of both grades on release 1.3's dies, pin maps
+and grid. It is the commit that records run R25, and its RTL, constraints, flow and
+sign-off configurations are those of commit 9ee527a, on which R25 ran ``make signoff`` of
+each build from a clean checkout, with the locked limits beside it. The RTL differs from
+release 1.3 only in the header that takes the pair count from a define. The eight-pair
+netlists of both grades synthesize byte for byte as in release 1.3, and equivalence
+proves them equal to release 1.3's RTL (R22).
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_p3: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every script of the project passes at every build, ``signoff/pending`` is empty and
+``make signoff`` exits 0 at every build, so release 1.4 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - twelve pairs, 150 MHz
+     - eight pairs, 150 MHz (release 1.3)
+     - eight pairs, 175 MHz (release 1.3)
+   * - tile die
+     - 872.64 x 971.46 um, 847,735 um2
+     - 719.04 x 805.14 um (the same)
+     - the same
+   * - top die
+     - 3,696.00 x 1,874.88 um, 6.93 mm2
+     - 3,184.80 x 1,617.84 um, 5.15 mm2 (the same)
+     - the same
+   * - tile utilization, start and placed
+     - 59.2%, 61.6%
+     - 59.3%, 61.7% (the same)
+     - 59.5%, 61.5% (the same)
+   * - top utilization, start and placed
+     - 61.9%, 62.5%
+     - 61.9%, 62.8% (the same)
+     - 62.0%, 62.9% (the same)
+   * - synthesized cells, whole block
+     - 106,512
+     - 74,651 (the same)
+     - 75,414 (the same)
+   * - power, ``cpg_top`` with its four tiles
+     - 158.82 mW, 13.24 mW a pair
+     - 118.60 mW (118.81 mW)
+     - 136.87 mW (137.68 mW)
+   * - mean ``clk_sample`` latency of the top's registers, slow corner
+     - 2.469 ns
+     - 2.322 ns (2.300 ns)
+     - 2.297 ns (2.260 ns)
+   * - mean insertion of the tile, slow corner
+     - 1.421 ns
+     - 1.229 ns (1.227 ns)
+     - 1.177 ns (1.173 ns)
+   * - worst setup, tile and top
+     - +0.766 ns, +0.839 ns
+     - +0.874 ns, +0.854 ns (+0.864, +0.731 ns)
+     - +0.426 ns, +0.223 ns (+0.393, +0.186 ns)
+   * - worst hold, tile and top (fast corner)
+     - +0.109 ns, +0.119 ns
+     - +0.094 ns, +0.118 ns (+0.100, +0.117 ns)
+     - +0.092 ns, +0.102 ns (+0.090, +0.105 ns)
+   * - flat timing, setup and hold
+     - +0.523 ns, +0.085 ns
+     - +0.608 ns, +0.074 ns (+0.585, +0.085 ns)
+     - +0.096 ns, +0.073 ns (+0.122, +0.055 ns)
+   * - static IR drop, both levels, ``VDD``
+     - 0.53%
+     - 0.46% (0.46%)
+     - 0.54% (0.54%)
+   * - strict antenna deck, worst metal ratio, tile and top's GDS
+     - 178.9, 179.8
+     - 179.7, 179.7 (top 200.0)
+     - 171.2, 179.5 (top 199.8)
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/cpg_config.vh`` takes ``PAIRS_PER_TILE`` from a define, with 2 as the default,
+  and ``RTL_DEFINES`` of the build passes it to synthesis, the equivalence reference,
+  every RTL simulation and the model (TP-1).
+- ``GRADE=p3`` builds the twelve-pair block with its own settings, design files, bench
+  file list, sign-off configurations and locked limits. A size check stops its flow
+  unless the tile holds three pairs and the bench and the model report twelve pairs and
+  records of 51 words (R22, R23).
+- Each build's chain bound comes from its own figure of the specification: 600 flops,
+  and 610 with twelve pairs (TP-3).
+- The twelve-pair top spaces its trunk buffers 1,200 um apart (R23).
+- The router's antenna repair runs with its 10% margin on the detailed wires too, and
+  the strict antenna check covers both levels' GDS and holds the worst gate 5% under the
+  limit (R24).
+- The tile has a diode at each of its 129 input pins, so the tile's views of both
+  eight-pair grades changed, though not their outlines or pins (R23).
+- CI checks the three builds side by side.
+
+Known limitations of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The twelve-pair top is 1.0% under the 7 mm2 outline, and its tile has 0.24 and
+  0.37 points of room in its utilization bands.
+- The twelve-pair top's mean latency moved by 0.4 ns between layouts of the same
+  settings, and R25's 2.469 ns is 0.33 ns under the target.
+- The other limitations of release 1.3 hold, with the figures of R25 given in the README,
+  except the antenna margin, which is now 10% at every level.
+
 Release 1.3
 -----------
+
+Release 1.3 stays buildable from its commit 848ac5f: in R25 a clean checkout of it built
+both levels of the 150 MHz grade to GDS and views, with R21's placed utilization of 61.7%
+and 62.8%.
 
 Release 1.3 gives the tile and the top one smaller outline for both grades, derived from
 the gated design, so that the tile is back at the specification's utilization. It is

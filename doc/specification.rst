@@ -635,6 +635,16 @@ in each tile would take the whole margin. The floorplan's structure is the eight
 block's: each pair has its own stripe with its register columns, and the pin groups keep
 their order and their placement rule on the wider edges.
 
+The top's ``clk_sample`` tree spaces its trunk buffers 1,200 um apart, where the
+eight-pair tops keep 600 um. On the die that is 16% wider, 600 um gave a mean register
+latency of 2.73 to 2.82 ns at the slow corner against the 2.8 ns target (R23), and 1,200 um
+gives 2.47 ns in the release run R25, with the DAC registers within 17 ps of the mean.
+Power rises with the third pair to 158.8 mW for the block at the typical corner, 13.2 mW a
+pair against 14.8 mW with eight pairs, because each tile's port logic and tree trunk serve
+three pairs. The static IR drop is 0.17% in the tile and 0.35% at the top, and the
+three-pair tile draws 27.5 mA over its 12 ``VDD`` straps on Metal5, 2.3 mA a strap on
+average, against the 4.4 mA that the kit's DC limit gives a 2.2 um strap.
+
 Status
 ------
 
