@@ -105,6 +105,72 @@ Changes from release 1.3
   eight-pair grades changed, though not their outlines or pins (R23).
 - CI checks the three builds side by side.
 
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is commit 51d5887. ``make handoff handoff-check SIGNOFF_RUN=R25``, and the
+same with ``GRADE=g175`` and ``GRADE=p3``, ran in clean checkouts of that commit, with
+R25's sign-off reports copied into their build folders, so each build's manifest names
+51d5887 with no dirty mark and links all 35 files to R25's PASS reports. The twelve-pair
+views stand in ``build/p3/handoff/`` with a manifest of their own. Every file has the
+same content as the hand-off that R25 wrote in its recording checkouts. The view-load
+check passes for each build, with these worst slacks of ``func`` in ns. They are the
+layout tool's figures on the hand-off views, which time the output ports lower than
+sign-off does (``tools/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build and level
+     - slow setup
+     - slow hold
+     - typical setup
+     - typical hold
+     - fast setup
+     - fast hold
+   * - 150 MHz, ``cpg_tile``
+     - +0.608
+     - +0.271
+     - +2.283
+     - +0.148
+     - +2.611
+     - +0.074
+   * - 150 MHz, ``cpg_top``
+     - +0.771
+     - +0.342
+     - +1.335
+     - +0.195
+     - +1.600
+     - +0.100
+   * - 175 MHz, ``cpg_tile``
+     - +0.118
+     - +0.214
+     - +1.778
+     - +0.125
+     - +2.123
+     - +0.070
+   * - 175 MHz, ``cpg_top``
+     - +0.070
+     - +0.258
+     - +0.542
+     - +0.137
+     - +0.760
+     - +0.073
+   * - twelve pairs, ``cpg_tile``
+     - +0.523
+     - +0.294
+     - +2.050
+     - +0.150
+     - +2.472
+     - +0.073
+   * - twelve pairs, ``cpg_top``
+     - +0.645
+     - +0.281
+     - +1.335
+     - +0.183
+     - +1.600
+     - +0.101
+
 Known limitations of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
