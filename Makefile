@@ -62,13 +62,14 @@ level_inputs = flow/setup.tcl flow/$1/settings.tcl $(if $(GRADE),flow/$1/setting
 
 # Tile stages
 tile := $(BUILD)/cpg_tile
-$(eval $(call stage,cpg_tile,tile,floorplan,floorplan.odb,$(tile)/synth/synth.v,flow/cpg_tile/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_tile,tile,floorplan,floorplan.odb,$(tile)/synth/synth.v,flow/cpg_tile/floorplan.tcl flow/scan.tcl flow/spare_plan.tcl))
 $(eval $(call stage,cpg_tile,tile,pins,pins.odb,$(tile)/floorplan/floorplan.odb,flow/cpg_tile/pins.tcl))
 $(eval $(call stage,cpg_tile,tile,scan,scan.odb,$(tile)/pins/pins.odb,flow/scan_swap.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_tile,tile,grid,grid.odb,$(tile)/scan/scan.odb,flow/cpg_tile/grid.tcl))
 $(eval $(call stage,cpg_tile,tile,registers,registers.odb,$(tile)/grid/grid.odb,flow/cpg_tile/registers.tcl flow/cpg_tile/register_plan.tcl))
 $(eval $(call stage,cpg_tile,tile,global,global.odb,$(tile)/registers/registers.odb,flow/global_place.tcl))
-$(eval $(call stage,cpg_tile,tile,stitch,stitch.odb,$(tile)/global/global.odb,flow/scan_stitch.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_tile,tile,spares,spares.odb,$(tile)/global/global.odb,flow/spares.tcl flow/spare_plan.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_tile,tile,stitch,stitch.odb,$(tile)/spares/spares.odb,flow/scan_stitch.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_tile,tile,repair,repair.odb,$(tile)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call stage,cpg_tile,tile,place,placed.odb,$(tile)/repair/repair.odb,flow/detail_place.tcl))
 $(eval $(call stage,cpg_tile,tile,report,summary.txt,$(tile)/place/placed.odb,flow/report.tcl))
@@ -111,14 +112,15 @@ size-check-fails: $(tile)/synth/synth.v
 
 # Top stages
 top := $(BUILD)/cpg_top
-$(eval $(call stage,cpg_top,top,floorplan,floorplan.odb,$(top)/synth/synth.v,flow/cpg_top/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_top,top,floorplan,floorplan.odb,$(top)/synth/synth.v,flow/cpg_top/floorplan.tcl flow/scan.tcl flow/spare_plan.tcl))
 $(eval $(call stage,cpg_top,top,macros,macros.odb,$(top)/floorplan/floorplan.odb,flow/cpg_top/macros.tcl))
 $(eval $(call stage,cpg_top,top,pins,pins.odb,$(top)/macros/macros.odb,flow/cpg_top/pins.tcl))
 $(eval $(call stage,cpg_top,top,scan,scan.odb,$(top)/pins/pins.odb,flow/scan_swap.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_top,top,grid,grid.odb,$(top)/scan/scan.odb,flow/cpg_top/grid.tcl))
 $(eval $(call stage,cpg_top,top,registers,registers.odb,$(top)/grid/grid.odb,flow/cpg_top/registers.tcl))
 $(eval $(call stage,cpg_top,top,global,global.odb,$(top)/registers/registers.odb,flow/global_place.tcl))
-$(eval $(call stage,cpg_top,top,stitch,stitch.odb,$(top)/global/global.odb,flow/scan_stitch.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_top,top,spares,spares.odb,$(top)/global/global.odb,flow/spares.tcl flow/spare_plan.tcl flow/scan.tcl))
+$(eval $(call stage,cpg_top,top,stitch,stitch.odb,$(top)/spares/spares.odb,flow/scan_stitch.tcl flow/scan.tcl))
 $(eval $(call stage,cpg_top,top,repair,repair.odb,$(top)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call stage,cpg_top,top,place,placed.odb,$(top)/repair/repair.odb,flow/detail_place.tcl))
 $(eval $(call stage,cpg_top,top,report,summary.txt,$(top)/place/placed.odb,flow/report.tcl))
@@ -271,6 +273,22 @@ tile-check-registers: $(tile)/place/placed.odb
 
 top-check: $(top)/place/placed.odb
 	$(call check_run,cpg_top,flow/check_floorplan.tcl)
+
+# The floorplan check on a copy of the placed tile with one spare cluster
+# removed, which must fail on exactly that cluster
+SPARE_CHECK_CLUSTER ?= spare_1_1
+.PHONY: spare-check-fails
+spare-check-fails: $(tile)/place/placed.odb
+	@mkdir -p $(tile)/spare_check
+	FLOW_LEVEL=cpg_tile FLOW_IN=$< FLOW_OUT=$(tile)/spare_check/dropped.odb CHECK_CLUSTER=$(SPARE_CHECK_CLUSTER) \
+	  FLOW_VIEWS=$(VIEWS) $(PNR_RUN) tests/spares/drop_cluster.tcl > $(tile)/spare_check/drop.log 2>&1 \
+	  || { tail -n 20 $(tile)/spare_check/drop.log; exit 1; }
+	@if FLOW_LEVEL=cpg_tile FLOW_IN=$(tile)/spare_check/dropped.odb FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_floorplan.tcl \
+	  > $(tile)/spare_check/check.log 2>&1; then \
+	  echo "spare check: passed with $(SPARE_CHECK_CLUSTER) removed, log in $(tile)/spare_check/check.log"; exit 1; \
+	fi
+	@grep '^FAIL: .* whole spare clusters of .*$(SPARE_CHECK_CLUSTER)' $(tile)/spare_check/check.log
+	@echo "spare check: fails with $(SPARE_CHECK_CLUSTER) removed, as it must"
 
 # Clock, scan enable and reset trees of the routed design
 .PHONY: check-trees tile-check-trees top-check-trees

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spare_plan.tcl
 
 # Targets of the specification
 set targets [dict create \
@@ -380,6 +381,102 @@ foreach {domain flops} $domains {
 }
 check [expr {[llength $chained] == $all && [llength [lsort -unique $chained]] == $all}] \
   "each of $all scan flops in exactly one chain"
+
+# Spare clusters on their grid
+# Every grid cell over the level's own logic holds one whole cluster, whose
+# flops take the clock of their quarter's gate. That gate's enable comes from
+# a register whose D pin is tied low.
+set region [spare_region]
+lassign $region region_x0 region_y0 region_x1 region_y1
+lassign [spare_grid [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $region_y0}] $spare_pitch] columns rows
+check [expr {($region_x1 - $region_x0) / $columns <= 200.0 && ($region_y1 - $region_y0) / $rows <= 200.0}] \
+  [format "spare grid of %d x %d over %.0f x %.0f um, pitch at most 200 um" $columns $rows \
+  [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $region_y0}]]
+set expected_cells [spare_cluster_cells $spare_flops]
+set found {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z]+[0-9])$} [$inst getName] -> row column cell]} {
+    dict lappend found "$row $column" [list $cell $inst]
+  }
+}
+set whole 0
+set misplaced {}
+set incomplete {}
+set clocked_wrong {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![dict exists $found "$row $column"]} {
+      lappend incomplete spare_${row}_${column}
+      continue
+    }
+    set cells [dict get $found "$row $column"]
+    set names [lsort [lmap entry $cells {lindex $entry 0}]]
+    set masters {}
+    foreach entry $cells {
+      dict set masters [lindex $entry 0] [[[lindex $entry 1] getMaster] getName]
+    }
+    set ok [expr {$names eq [lsort [dict keys $expected_cells]]}]
+    # Flops are free for the tree and repair, which may size them
+    foreach {cell master} $expected_cells {
+      if {[string match flop* $cell]} {
+        regsub {_[0-9]+$} $master {_*} master
+      }
+      if {$ok && ![string match $master [dict get $masters $cell]]} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      lappend incomplete spare_${row}_${column}
+      continue
+    }
+    lassign [spare_cell_box $region $columns $rows $row $column] x0 y0 x1 y1
+    set inside 1
+    foreach entry $cells {
+      set box [[lindex $entry 1] getBBox]
+      set x [um [$box xCenter]]
+      set y [um [$box yCenter]]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        set inside 0
+      }
+    }
+    if {!$inside} {
+      lappend misplaced spare_${row}_${column}
+    }
+    set quarter [spare_quarter [expr {($x0 + $x1) / 2}]]
+    foreach entry $cells {
+      if {![string match flop* [lindex $entry 0]]} {
+        continue
+      }
+      set flop [lindex $entry 1]
+      set driver [lindex [source_of [$flop findITerm CLK]] 1]
+      set tied [lindex [source_of [$flop findITerm RESET_B]] 1]
+      if {$driver eq "" || [$driver getName] ne "spare_quarter${quarter}_gate"
+          || $tied eq "" || ![string match sg13g2_tiehi [[$tied getMaster] getName]]} {
+        lappend clocked_wrong [$flop getName]
+      }
+    }
+    incr whole
+  }
+}
+check [expr {$whole == $columns * $rows && [llength $incomplete] == 0}] \
+  "$whole whole spare clusters of [expr {$columns * $rows}][expr {[llength $incomplete] ? ", missing or incomplete: [lrange $incomplete 0 4]" : ""}]"
+check [expr {[dict size $found] == $columns * $rows}] "[dict size $found] spare clusters found, none off the grid"
+check [expr {[llength $misplaced] == 0}] \
+  "each spare cluster inside its grid cell[expr {[llength $misplaced] ? ", not [lrange $misplaced 0 4]" : ""}]"
+check [expr {[llength $clocked_wrong] == 0}] \
+  "each spare flop clocked by its quarter's gate, reset tied high[expr {[llength $clocked_wrong] ? ", not [lrange $clocked_wrong 0 4]" : ""}]"
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set gate [$block findInst spare_quarter${quarter}_gate]
+  set register [$block findInst spare_quarter${quarter}_enable]
+  set ok [expr {$gate ne "NULL" && $register ne "NULL"}]
+  if {$ok} {
+    set enable [lindex [source_of [$gate findITerm GATE]] 1]
+    set tie [lindex [source_of [$register findITerm D]] 1]
+    set ok [expr {$enable eq $register && $tie ne "" && [[$tie getMaster] getName] eq "sg13g2_tielo"
+      && [lindex [source_of [$gate findITerm SCE]] 1] ne ""}]
+  }
+  check $ok "quarter $quarter gate closed by an enable register with D tied low"
+}
 
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed > 0} {

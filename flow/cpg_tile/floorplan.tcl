@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spare_plan.tcl
 
 # Add up the synthesized cells, each flop as its scan twin
 set cell_area 0.0
@@ -14,6 +15,14 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / double($dbu) / $dbu}]
 
+# Add the spare cells, which the floorplan reserves from the start
+# Their count follows the core, so the core is sized twice.
+proc spare_cells_area {core_width core_height} {
+  global spare_pitch spare_flops
+  lassign [spare_grid $core_width $core_height $spare_pitch] columns rows
+  return [expr {$columns * $rows * [spare_area [spare_cluster_cells $spare_flops]] + 4 * [spare_area [spare_quarter_cells]]}]
+}
+
 # Size the core at the planned utilization
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
@@ -24,6 +33,8 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {sqrt($cell_area / $utilization / $aspect_ratio)}]
+set spare_cell_area [spare_cells_area $core_width [expr {$core_width * $aspect_ratio}]]
+set core_width [expr {sqrt(($cell_area + $spare_cell_area) / $utilization / $aspect_ratio)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_width * $aspect_ratio / $row_height))}]
 set core_width [expr {$sites * $site_width}]
@@ -42,6 +53,8 @@ if {[info exists die_size]} {
   set core_width [expr {$sites * $site_width}]
   set core_height [expr {$rows * $row_height}]
 }
+set spare_cell_area [spare_cells_area $core_width $core_height]
+set cell_area [expr {$cell_area + $spare_cell_area}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site_name \
@@ -56,7 +69,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # Record the sizing for the checks
 odb::dbDoubleProperty_create $block planned_cell_area $cell_area
-puts [format "floorplan: %.0f um2 of cells with scan flops, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+puts [format "floorplan: %.0f um2 of spare cells" $spare_cell_area]
+puts [format "floorplan: %.0f um2 of cells with scan flops and spare cells, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 

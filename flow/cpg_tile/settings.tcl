@@ -5,13 +5,13 @@ set block_masters {}
 
 # Floorplan
 # One die serves both grades, so that either drops into the same place on
-# the chip. Its core of 209 rows of 1,476 sites (708.48 x 790.02 um,
-# 559,713 um2) comes from trial placements of both grades: it starts the
-# 150 MHz tile at 59.3% and the 175 MHz tile at 59.5%, and places them at
-# 61.7% and 61.5%. The window that keeps both figures of both grades in
-# their bands is a core of 557,100 to 562,200 um2.
+# the chip. Its core of 210 rows of 1,490 sites (715.20 x 793.80 um,
+# 567,726 um2) comes from trial placements of both grades with the spare
+# cells (R26): on the core of release 1.4 they started at 60.2% and 60.4%
+# and placed at 62.6% and 62.4%, so the core grows until both grades place
+# 0.3 points under the 62% ceiling.
 set utilization 0.60
-set die_size {719.04 805.14}
+set die_size {725.76 808.92}
 set aspect_ratio [expr {900.0 / 810.0}]
 set core_margin 5.0
 set signal_layers {Metal2 Metal4}
@@ -55,6 +55,12 @@ set scan_domains {clk_sample {0 1 2 3 4 5 6 7}}
 # tile is the first stage of a synchronizer.
 set asynchronous_ports {}
 set chain_limit 600
+
+# Spare cells
+# Clusters stand on a grid of at most 200 um each way over the core, so that
+# an ECO wire runs at most about 200 um: 4 x 4 clusters of two flops.
+set spare_pitch 200.0
+set spare_flops 2
 
 # Placement
 set place_density 0.68

@@ -11,3 +11,13 @@ set die_size {872.64 971.46}
 # Scan
 # The specification bounds the derivative's chains at 610 flops.
 set chain_limit 610
+
+# Spare cells
+# The chains have room for 29 flops under their bound of 610, so each of the
+# 25 clusters holds one flop and the four quarter enables take the rest.
+set spare_flops 1
+
+# Timing repair
+# The spare cells take the tile past its placed band on the released
+# outline, so area comes back from the paths off the critical ones.
+set area_recovery_percent 50

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spare_plan.tcl
 
 # Add up the synthesized cells, each flop as its scan twin, and the macros
 set cell_area 0.0
@@ -52,6 +53,19 @@ set sram_row [expr {$sram_width + 2 * $macro_halo * ([llength $first_tier] + 1)}
 set stack [expr {$tile_height + $macro_halo + $logic_band + 2 * $sram_height + $tier_gap}]
 set core_width [expr {max($core_width, $tile_row, $sram_row)}]
 set core_height [expr {max($core_height, $stack)}]
+
+# Add the spare cells of the band between the SRAM tiers and the tile row
+# Their count follows the core, so the core is sized again with them.
+proc spare_cells_area {core_width core_height} {
+  global spare_pitch spare_flops tile_height sram_height macro_halo
+  set band [expr {$core_height - $tile_height - $sram_height - 2 * $macro_halo}]
+  lassign [spare_grid $core_width $band $spare_pitch] columns rows
+  return [expr {$columns * $rows * [spare_area [spare_cluster_cells $spare_flops]] + 4 * [spare_area [spare_quarter_cells]]}]
+}
+set spare_cell_area [spare_cells_area $core_width $core_height]
+set core_width [expr {sqrt(($cell_area + $spare_cell_area + $macro_area) / $utilization / $aspect_ratio)}]
+set core_height [expr {max($core_width * $aspect_ratio, $stack)}]
+set core_width [expr {max($core_width, $tile_row, $sram_row)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_width [expr {$sites * $site_width}]
@@ -70,6 +84,8 @@ if {[info exists die_size]} {
   set core_width [expr {$sites * $site_width}]
   set core_height [expr {$rows * $row_height}]
 }
+set spare_cell_area [spare_cells_area $core_width $core_height]
+set cell_area [expr {$cell_area + $spare_cell_area}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site_name \
@@ -86,7 +102,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # Record the sizing for the checks
 odb::dbDoubleProperty_create $block planned_cell_area $cell_area
-puts [format "floorplan: %.0f um2 of cells with scan flops and %.0f um2 of macros, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+puts [format "floorplan: %.0f um2 of spare cells" $spare_cell_area]
+puts [format "floorplan: %.0f um2 of cells with scan flops and spare cells and %.0f um2 of macros, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -5,11 +5,12 @@ set block_masters {cpg_tile}
 
 # Floorplan
 # One die serves both grades. The floorplan sizes the core from the cells
-# with scan flops and the macros at 62%, with the tiles on their shared die:
-# 3,143.52 x 1,572.48 um at 150 MHz and two sites wider at 175 MHz, which has
-# 1,249 um2 more cells. The die is the wider of the two.
+# with scan flops, the spare cells and the macros at 62%, with the tiles on
+# their shared die: 3,169.92 x 1,587.60 um at 150 MHz and one site wider at
+# 175 MHz, which has 1,249 um2 more cells (R26). The die is the wider of
+# the two, 3,210.72 x 1,632.96 um (5,242,977 um2).
 set utilization 0.62
-set die_size {3184.80 1617.84}
+set die_size {3210.72 1632.96}
 set aspect_ratio 0.5
 set core_margin 20.0
 set signal_layers {Metal2 Metal5}
@@ -63,6 +64,12 @@ set sram_strap_pitch 12.0
 set scan_domains {clk_sample {0 1 2 3 4 5 6} clk_fabric {7}}
 set asynchronous_ports {rst_sample_n rst_fabric_n}
 set chain_limit 600
+
+# Spare cells
+# Clusters stand on a grid of at most 200 um each way over the band between
+# the first SRAM tier and the tile row, clear of the SRAM halos.
+set spare_pitch 200.0
+set spare_flops 2
 
 # Placement
 set place_density 0.66
@@ -126,6 +133,7 @@ set route_slack_floor -0.1
 set route_seed 7
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-# The chip's own router protects the top's input pins
-set diode_inputs 0
+# Give each signal input pin its own diode, as the tile has, for the wires
+# that the chip brings
+set diode_inputs 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
