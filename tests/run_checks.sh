@@ -87,6 +87,7 @@ checks_base() {
     check floorplan-top make top-check
     check_open floorplan-tile floorplan-cpg_tile 'floorplan utilization' make tile-check
     check utilization-top make utilization UTILIZATION_LEVELS=cpg_top
+    check spare-check-fails make spare-check-fails
     check_open utilization-tile utilization-cpg_tile 'target 60% within 2 points' make utilization UTILIZATION_LEVELS=cpg_tile
     check pictures make report
 
@@ -164,6 +165,7 @@ checks_p3() {
     check p3-floorplan-top make GRADE=p3 top-check
     check p3-floorplan-tile make GRADE=p3 tile-check
     check p3-utilization make GRADE=p3 utilization
+    check p3-spare-check-fails make GRADE=p3 spare-check-fails
     check p3-routing make GRADE=p3 route gds views
     check p3-clock-trees make GRADE=p3 check-trees
     check p3-gate-timing make GRADE=p3 gate-check
