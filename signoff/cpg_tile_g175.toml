@@ -51,11 +51,11 @@ reason = "scan flops are swapped in and stitched into the eight chains after the
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 1.56
 
-# Release 1.3: one die for both grades, 578,929 um2 from the trial
-# placements of both, with room for two more rows under the cap of 590,000 um2
+# One die for both grades, 587,081 um2 with the spare cells from the trial
+# placements of both (R26), under release 1.3's cap of 590,000 um2
 [[goal]]
 figure = "die_area_um2"
-max = 585000.0
+max = 590000.0
 
 # Slips past sample 2048 in epochs longer than the locked bench's, with the
 # tile inside the top's RTL as in the design's own bench

@@ -133,12 +133,11 @@ max = 119.45
 figure = "clock_arrival_clk_sample_func_slow_1p08V_125C_ns"
 max = 2.8
 
-# Release 1.3: one die for both grades, 5,152,506 um2 derived at 62% from
-# the shared tiles, with about 1% of room, under the
-# cap of 5,250,000 um2
+# One die for both grades, 5,242,977 um2 derived at 62% from the shared
+# tiles with the spare cells (R26), under release 1.3's cap of 5,250,000 um2
 [[goal]]
 figure = "die_area_um2"
-max = 5200000.0
+max = 5250000.0
 
 # Slips past sample 2048 in epochs longer than the locked bench's
 [[extra_bench]]
