@@ -363,3 +363,99 @@ flow, and the run or check that covers it.
        integration notes say which views belong together.
      - ``make GRADE=p3 handoff handoff-check`` from a clean checkout of the release commit
        (R25); the integration notes
+
+Spare cells and a metal-only ECO (release 1.5)
+----------------------------------------------
+
+The specification's sections on spare cells and the metal-only ECO were reviewed in one
+round, by reading and arithmetic, against the requirements, the run records R18, R19 and
+R25, the utilization rule, the flow's scan, gate and floorplan checks, sign-off's notes
+and the locked limits, before the trial placements of R26. Five faults were shown, and a
+sixth was found while they were checked. Each row is a case that held against the plan as
+it then stood, the fix taken into the specification and the flow, and the run or check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SC-1
+     - R25 places the 150 MHz tile at 61.71% of its 559,713 um2 core, 1,640 um2 under the
+       62% ceiling, and sixteen clusters of about 4,100 um2 in all take it to about 62.4%.
+       Area recovery gave 2,277 um2 back in R18 but cost 0.26 mW a tile in R19, 1.04 mW
+       for the block against the 0.85 mW left under its power goal. A larger die whose
+       starting figure counts the synthesized cells alone would start at about 58.9%,
+       under the band.
+     - serious
+     - The starting figure counts the spare cells, as it counts scan flops. The
+       eight-pair die grows by the least that keeps both grades inside both bands, within
+       release 1.3's caps and without area recovery at 150 MHz. The twelve-pair tile
+       keeps its outline and recovers area, because its build has no power goal and its
+       top has no room for a larger tile. Trial placements of all three builds come
+       first.
+     - R26 (trial placements of the three builds); ``utilization`` and ``check`` in the
+       sign-off run of every build
+   * - SC-2
+     - With two flops a cluster, the 50 spare flops of the twelve-pair tile give 4,901
+       flops on eight chains, about 613 a chain against the bound of 610. The plan leaned
+       on sign-off's scan check, which traces no chains, while the floorplan check holds
+       every scan flop to one chain.
+     - serious
+     - Spare flops are scan flops on the chains, and the bounds stay at 600 and 610. The
+       twelve-pair tile's clusters hold one flop, so its spare flops and quarter enables
+       take the 29 flops of room.
+     - the chain and spare-cluster checks of the floorplan check (``check``);
+       ``spare-check-fails``, which sees the check fail with one cluster removed; the
+       twelve-pair tile's eight chains of 610 flops in R26
+   * - SC-3
+     - The gate check times every cell with GATE and GCLK pins, so a spare gate with a
+       tied enable reads as not timed. With one spare gate a level, an ECO that needs one
+       spare flop opens the gate in all four tiles, which share a master, about 1.0 mW in
+       the eight-pair block against the 0.85 mW left.
+     - moderate
+     - One spare gate for each quarter of a level's core. Its enable comes from a
+       register on the free-running clock that resets low with D tied low, and a quarter
+       is opened by a metal change at that register's D pin. Power is reported with every
+       spare gate closed and with one quarter open.
+     - ``gate-check``, which times each quarter gate's enable; the power of the spare
+       report (``spare-report``) with every gate closed and with one quarter open
+   * - SC-4
+     - An ECO net whose long run lies on the top signal layer (Metal4 in the tile, Metal5
+       at the top) has no higher layer for a jumper. The router's repair adds a diode,
+       which changes the base layers, and the plan only recorded such a net, so the
+       change would fail sign-off's antenna check and the strict deck.
+     - serious
+     - Each cluster holds two spare diodes that an ECO joins to a net by metal. The ECO
+       stage mends antennas only with jumpers and spare diodes, and fails on any net that
+       it cannot mend.
+     - the antenna step of the metal-only ECO stage (``flow/metal_eco.tcl``); the strict
+       antenna deck (``tile-antennas``, ``top-antennas``) on the rehearsal's GDS
+   * - SC-5
+     - A sign-off configuration includes the locked limits of its own name, and there
+       were none for ``cpg_tile_p3_eco`` and ``cpg_top_p3_eco``, so the lock check fails.
+       The locked testbench, its file list and the model package take no define for the
+       rehearsal, so a change that shows at the ports fails the bench on the rehearsal's
+       RTL.
+     - serious
+     - Limits for both names are locked, equal to the derivative's. The RTL, model and
+       bench changes are patches in ``eco/`` that make applies to copies. Each rehearsal
+       configuration has a ``[frozen]`` table and its own targets.
+     - the locked limits of ``cpg_tile_p3_eco`` and ``cpg_top_p3_eco``; the patches in
+       ``eco/``; the rehearsal's configurations
+   * - SC-6
+     - The plan had the project compare the ECO's GDS with the release's below Metal1.
+       Sign-off's ``[frozen]`` check does that with ``base_layers``, and the requirements
+       rule out sign-off checks of the project's own. They also ask ``make signoff`` to
+       build the ECOs.
+     - moderate
+     - The ``[frozen]`` table, started from the release's final database, judges the
+       change, with the base layers, pins, pin order, outline and ports kept. The project
+       writes no comparison, and ``make signoff`` of the derivative builds and signs off
+       the rehearsal.
+     - the ``[frozen]`` table of the rehearsal's configurations; no comparison of the
+       project's own

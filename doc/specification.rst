@@ -114,7 +114,8 @@ each chain inside one clock domain, so no lockup latch is needed: eight chains a
 seven ``clk_sample`` chains and one ``clk_fabric`` chain at the top, each on its own port
 pair of ``scan_in[39:0]`` and ``scan_out[39:0]``. A chain holds at most 600 flops, and
 at most 610 in the twelve-pair derivative, whose tiles keep their eight chains for a
-third pair (4,851 flops, 607 a chain). At 25 MHz a load of 610 flops takes 24.4 us.
+third pair (4,880 flops with the spare cells, 610 a chain). At 25 MHz a load of 610 flops
+takes 24.4 us.
 
 Data path and latency
 ---------------------
@@ -266,32 +267,39 @@ registers under each tile, the combiner and the DAC registers at the east.
      - size
      - from
    * - tile outline, both grades
-     - 719.04 x 805.14 um, 578,929 um2 (core 708.48 x 790.02 um, 209 rows of 1,476
-       sites)
-     - trial placements of both grades: 331,727 and 333,013 um2 of cells with scan flops
-       (150 and 175 MHz), and 345,384 and 344,177 um2 placed. A core of 557,100 to
-       562,200 um2 keeps both at 59% to 61% at the start and at most 62% placed. The
-       chosen core is 2,642 um2 over the least and 2,536 um2 under the largest, so the
-       tile starts at 59.3% and 59.5% and places at 61.7% and 61.5%.
+     - 725.76 x 808.92 um, 587,081 um2 (core 715.20 x 793.80 um, 567,726 um2, 210 rows
+       of 1,490 sites)
+     - trial placements of both grades with the spare cells (R26). Placement and repair
+       add 13,566 um2 at 150 MHz and 11,202 um2 at 175 MHz to the cells with scan flops
+       and spare cells. The least core that places both grades 0.3 points under the 62%
+       ceiling is 567,700 um2, which the row and site grid makes 567,726 um2. The die is
+       under release 1.3's cap of 590,000 um2, and Spare cells gives the utilization of
+       each grade.
    * - top outline, both grades
-     - 3,184.80 x 1,617.84 um, 5,152,506 um2 (5.15 mm2, 1.97:1)
-     - the four tiles, three channels of 19.7 um and the SRAM tiers, with the top's
-       319,463 and 320,712 um2 of cells at 62% and an aspect ratio of 0.5. The wider
-       grade sets the die, so the top starts at 61.9% and 62.0%. Under the 7 mm2 limit.
+     - 3,210.72 x 1,632.96 um, 5,242,977 um2 (5.24 mm2, 1.97:1)
+     - the four tiles, three plain channels, the SRAM tiers and the top's cells with scan
+       flops and spare cells at 62%, with an aspect ratio of 0.5 (R26). That gives a core
+       of 3,169.92 x 1,587.60 um at 150 MHz and one site wider at 175 MHz, and the wider
+       grade sets the die, which is under release 1.3's cap of 5,250,000 um2 and the 7 mm2
+       limit.
    * - SRAM area
      - 0.43 mm2
      - three 784.48 x 118.78 um and three 416.64 x 118.78 um macros
 
+Releases 1.3 and 1.4 had a tile die of 719.04 x 805.14 um and a top die of 3,184.80 x
+1,617.84 um, without spare cells. The eight-pair dies grew in release 1.5 for the spare
+cells (see Spare cells).
+
 Utilization is the placed standard-cell area plus the macro area (SRAMs, and tiles at the
-top) over the core area. The flow derives a core from each synthesis at the level's
-starting figure, and the settings fix the die that serves both grades, sized as the table
-shows. Pins: the host
-streams, ``epoch_pulse``, ``clk_fabric``, both resets and the scan ports are on the west
-edge; ``dac_*`` and ``clk_sample`` on the east edge, so that the clock branch to the DAC
-registers stays short. Tile ports are on each tile's south edge. Each pin group has a
-stretch of its edge in proportion to its size, and its pins are centred in that stretch at
-two routing tracks a pin, in the order of the settings, so the pin map follows from the die
-and the port list alone and both grades share it.
+top) over the core area, with the spare cells counted. The flow derives a core from each
+synthesis at the level's starting figure, and the settings fix the die that serves both
+grades, sized as the table shows. Pins: the host streams, ``epoch_pulse``, ``clk_fabric``,
+both resets and the scan ports are on the west edge; ``dac_*`` and ``clk_sample`` on the
+east edge, so that the clock branch to the DAC registers stays short. Tile ports are on
+each tile's south edge. Each pin group has a stretch of its edge in proportion to its
+size, and its pins are centred in that stretch at two routing tracks a pin, in the order
+of the settings, so the pin map follows from the die and the port list alone and both
+grades share it.
 
 Inside a tile each pair has a vertical stripe. The phase, frequency and rover-offset
 registers of each pair stand in bit-sliced columns, bit 0 at the south, in the middle of
@@ -482,6 +490,195 @@ top's bench at the typical corner:
 
 Sign-off judges all three as goals of each level, with the die area of each level.
 
+Spare cells
+-----------
+
+Every level of every build carries spare cells, so that a small change after the base
+layers are made needs new metal masks alone (see Metal-only ECO). They stand in clusters
+on a grid over the level's own logic. A cluster holds the gates of a small fix, spare
+flops, two antenna diodes that an ECO can join to a net by metal, and its own ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - in a cluster
+   * - resettable scan flop
+     - ``sg13g2_sdfrbp_1``
+     - 2, and 1 in the twelve-pair tile
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 1
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+   * - tie low
+     - ``sg13g2_tielo``
+     - 3
+   * - tie high
+     - ``sg13g2_tiehi``
+     - 1
+
+A cluster takes 283.0 um2 with two flops and 214.1 um2 with one (R26). Its cells are named
+``spare_ROW_COLUMN_CELL``, with row 0 at the south and column 0 at the west (for example
+``spare_1_1_nand0``).
+
+The grid has a pitch of at most 200 um each way, so that the wire from a changed net to a
+spare cell runs at most about 200 um. It covers the area where the level's own logic is
+placed. In the tile that is the core. At the top it is the band between the halo of the
+first SRAM tier and the halo of the tile row, over the width of the core. No cluster
+stands in a plain channel, a macro halo or a tile's footprint. A cluster whose centre
+falls in the halo of a second-tier SRAM is moved north or south out of it, inside its grid
+cell. The grid takes the fewest columns and rows that keep the pitch at most 200 um, and
+each cluster stands at the centre of its grid cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch (um)
+     - clusters
+     - flops a cluster
+     - spare area (um2)
+   * - tile, eight pairs
+     - 4 x 4
+     - 178.8 x 198.5
+     - 16
+     - 2
+     - 4,986
+   * - top, eight pairs
+     - 16 x 4
+     - 198.2 x 157.5
+     - 64
+     - 2
+     - 18,572
+   * - tile, twelve pairs
+     - 5 x 5
+     - 172.4 x 191.3
+     - 25
+     - 1
+     - 5,810
+   * - top, twelve pairs
+     - 19 x 4
+     - 192.4 x 177.3
+     - 76
+     - 2
+     - 21,969
+
+The spare area includes the four quarter gates of the level, 114.3 um2 each with their
+enable registers and ties. The tile cores of 715.20 x 793.80 um and 862.08 x 956.34 um
+take 4 x 4 and 5 x 5 clusters. The band at the top is 630 um tall on the eight-pair top
+and 709 um on the twelve-pair top, which takes four rows, and the widths of the two cores
+take 16 and 19 columns (R26).
+
+Quarter gates
+~~~~~~~~~~~~~
+
+Each level's core is split into four quarters from west to east, and the spare flops of
+each quarter are clocked by one clock gate (``spare_quarter0_gate`` to
+``spare_quarter3_gate``, ``sg13g2_slgcp_1``) on ``clk_sample``, so that they draw no clock
+power in normal operation. The gate's enable comes from its enable register
+(``spare_quarterN_enable``, ``sg13g2_sdfrbp_1``) on the free-running ``clk_sample``. The
+register takes the sample domain's reset and resets low, and its D pin is tied low by the
+quarter's low tie (net ``spare_quarterN_low``). The gate is therefore closed in ``func``
+and opens in ``shift`` through its scan enable pin, which takes ``scan_en``. Because the
+enable comes from a register, ``make gate-check`` and sign-off time it as they time any
+other gate's enable. The block's power targets (see Clock gating) hold with every spare
+gate closed.
+
+To open a quarter, you move its register's D pin from the low tie to the quarter's high
+tie (net ``spare_quarterN_high``), which drives nothing else. That is a metal change. The
+register then loads 1 on the first ``clk_sample`` edge after reset, and the gate opens. In
+the tile, opening a quarter opens it in all four tiles at once, because the four tiles are
+placements of one master.
+
+Scan, ties and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops and the enable registers are scan flops on the level's chains, because
+scan is full and the floorplan check holds every scan flop to exactly one chain. Each
+build keeps its chain bound, 600 flops, and 610 in the twelve-pair derivative. The
+twelve-pair tile had 4,851 flops on its eight chains in release 1.4, which leaves 29 flops
+of room under 8 x 610 = 4,880. Two flops a cluster and the four enable registers would
+need 54, so the twelve-pair tile's clusters hold one flop each. Its 25 spare flops and
+four enable registers fill the chains to 4,880 flops, 610 on each (R26). The twelve-pair
+top's longest chain holds 535 flops.
+
+A spare flop has its reset pin tied inactive by the cluster's high tie, its D pin tied
+low and its scan enable on ``scan_en``. Every gate input of a cluster is tied low, through
+three low ties of at most eight loads each, the kit's fanout limit. The gates, ties and
+diodes are marked ``dont_touch``, so timing repair does not size or remove them. The
+spare flops are left free for the tree builder and repair, which may size them.
+
+The spares stage runs after global placement and before scan stitching. It creates each
+cluster at the centre of its grid cell, in three short rows of cells, and places each
+quarter gate among its quarter's clusters. Detailed placement then legalizes them with the
+rest of the design. The floorplan check requires one whole cluster of these masters inside
+each grid cell, every spare flop on its quarter's gate with its reset tied high, and every
+quarter gate behind an enable register with D tied low.
+
+Utilization
+~~~~~~~~~~~
+
+Spare cells are placed cells, so the placed utilization counts them. The starting figures
+of 60% and 62% count them as well, as they count the scan flops that also come after
+synthesis, because the floorplan reserves their area from the start. The floorplan finds
+the grid from the core that it derives and sizes the core again with the spare area.
+
+On release 1.4's eight-pair tile core of 559,713 um2 the spare cells start the tile at
+60.2% (150 MHz) and 60.4% (175 MHz) and place it at 62.6% and 62.4%, over the 62%
+ceiling (R26). Area recovery at 150 MHz is left out, because it gave back 2,277 um2 in
+R18 and cost 0.26 mW a tile in R19, 1.04 mW for the four tiles, more than the 0.85 mW that
+R25 left under the block's power goal. The shared die grows instead, as the Floorplan
+table derives, and the top is derived from the new tiles at 62%.
+
+The twelve-pair top is 1.0% under the 7 mm2 outline and has no room for a larger tile, so
+the twelve-pair tile keeps its released outline and pin map. Its repair at placement gives
+area back on half of the paths that have slack, which returned 0.7% of the cell area in
+R26 and cost slack at placement (0.862 ns before and 0.121 ns after, with estimated
+wires). The twelve-pair top keeps its outline too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - tile, start / placed
+     - top, start / placed
+   * - eight pairs, 150 MHz
+     - 59.3% / 61.5%
+     - 61.9% / 62.9%
+   * - eight pairs, 175 MHz
+     - 59.5% / 61.6%
+     - 61.9% / 62.8%
+   * - twelve pairs
+     - 59.9% / 61.9%
+     - 62.3% / 62.9%
+
+The figures are those of the trial placements in R26.
+
 Speed grade at 175 MHz
 ----------------------
 
@@ -522,7 +719,7 @@ differences below.
      - 1.5 ns
      - 1.5 ns
    * - outline
-     - tile 719.04 x 805.14 um, top 3,184.80 x 1,617.84 um
+     - tile 725.76 x 808.92 um, top 3,210.72 x 1,632.96 um
      - the same dies, pin map and grid
    * - SRAM clock lead at the pin
      - 0.8 to 1.2 ns
@@ -555,10 +752,10 @@ queue and 0.9 to 1.05 ns for the geometry queues, so each SRAM clock pin is held
 clock buffer in place, because the buffer and its wire add 0.1 to 0.3 ns to the branch.
 
 Both grades share one outline, so that either drops into the same place on the chip. The
-60% and 62% of the requirements are the floorplan's starting figures: the synthesized
-cells, with scan flops, over the core. The utilization check reports the placed figure
-after repair for each level and holds it within 2 points of the target. The die was
-sized from trial placements of both grades (see Floorplan), and the 175 MHz tile's
+60% and 62% of the requirements are the floorplan's starting figures, the synthesized
+cells with scan flops and the spare cells over the core. The utilization check reports the
+placed figure after repair for each level and holds it within 2 points of the target. The
+die was sized from trial placements of both grades (see Floorplan), and the 175 MHz tile's
 placement gives area back on half of the paths that have slack, as it has since its first
 release, because its repair at 5.714 ns adds more than at 150 MHz.
 
@@ -602,15 +799,15 @@ report twelve pairs and truth records of 51 words.
      - 11,021, 319,463 um2
      - 11,182, 322,920 um2
    * - tile outline
-     - 719.04 x 805.14 um (core 708.48 x 790.02 um)
+     - 725.76 x 808.92 um (core 715.20 x 793.80 um)
      - 872.64 x 971.46 um, 847,735 um2 (core 862.08 x 956.34 um, 253 rows of 1,796
        sites)
    * - top outline
-     - 3,184.80 x 1,617.84 um, 5.15 mm2
+     - 3,210.72 x 1,632.96 um, 5.24 mm2
      - 3,696.00 x 1,874.88 um, 6.93 mm2, 1.97:1
    * - tile chains
      - 8, at most 600 flops
-     - 8, at most 610 flops (607 in each)
+     - 8, at most 610 flops (610 in each with the spare flops)
    * - geometry slot words in use, differential table words in use
      - 25 of 64, 64 of 256
      - 37 of 64, 96 of 256
@@ -625,13 +822,15 @@ report twelve pairs and truth records of 51 words.
        pair, one output word a cycle
      - the same
 
-The tile's die comes from trial placements, as in release 1.3. Placement and repair add
-19,300 to 20,300 um2 to its cells, so a core of 820,400 to 827,800 um2 keeps the start
-at 59% or more and the placed figure at 62% or less. The chosen core starts the tile at
-59.2% and places it at 61.6%. The top is then derived by the floorplan's rule at 62%,
-with the four tiles, three channels of 19.68 um, the SRAM tiers and its own cells, and
-starts at 61.9%. Its die is 1.0% under the 7 mm2 outline, so about 5,000 um2 more cells
-in each tile would take the whole margin. The floorplan's structure is the eight-pair
+The tile's die comes from trial placements, as in release 1.3. In release 1.4, without
+spare cells, placement and repair added 19,300 to 20,300 um2 to its cells, so a core of
+820,400 to 827,800 um2 kept the start at 59% or more and the placed figure at 62% or less.
+The chosen core started the tile at 59.2% and placed it at 61.6%. The top was then
+derived by the floorplan's rule at 62%, with the four tiles, three channels of 19.68 um,
+the SRAM tiers and its own cells, and started at 61.9%. Its die is 1.0% under the 7 mm2
+outline, so about 5,000 um2 more cells in each tile would take the whole margin. Release
+1.5 keeps both outlines and adds the spare cells, and Spare cells gives the utilization
+that follows. The floorplan's structure is the eight-pair
 block's: each pair has its own stripe with its register columns, and the pin groups keep
 their order and their placement rule on the wider edges.
 
@@ -645,12 +844,61 @@ three pairs. The static IR drop is 0.17% in the tile and 0.35% at the top, and t
 three-pair tile draws 27.5 mA over its 12 ``VDD`` straps on Metal5, 2.3 mA a strap on
 average, against the 4.4 mA that the kit's DC limit gives a 2.2 um strap.
 
+Metal-only ECO
+--------------
+
+Once the base layers of a release are made, a change goes into the metal layers alone and
+uses the spare cells. It is a scripted stage (``flow/metal_eco.tcl``) on a level's final
+routed database, which make rebuilds from the release's RTL and scripts. The ECO leaves
+those unchanged. The stage reads a change file with one line for each pin that the change
+touches: the instance, the pin, the net that the pin leaves and the net that it joins,
+with ``-`` for none. Text after ``#`` is a comment. This line, for example, opens
+quarter 2 of a level's spare flops:
+
+::
+
+    spare_quarter2_enable  D  spare_quarter2_low  spare_quarter2_high
+
+The change may use only spare cells that are already placed. No instance is added,
+removed, moved or resized, the fill stays, and an input pin may not be left open. The
+touched nets lose their wires and are routed again incrementally on the level's signal
+layers, and the stage reports any other net whose wire the router changed.
+
+The router's own antenna repair adds diodes, which changes the base layers. The stage
+therefore mends an antenna fault on a touched net only with jumpers and by joining a
+cluster's spare diodes to the net by metal, and it never adds a diode. A net whose long
+run lies on the level's top signal layer (Metal4 in the tile, Metal5 at the top) has no
+higher layer to jump to and needs a spare diode. The stage fails on any net that it cannot
+mend.
+
+Timing is then checked on the extracted wires at the slow and fast corners in ``func``
+and ``shift``, with the slew, capacitance and fanout limits. A failing path may be mended
+only with spare buffers and inverters, by further lines in the change file. The stage
+writes the level's database, GDS and views in a build folder of its own, apart from the
+release's.
+
+A metal-only change may alter the masks of Metal1 to Metal5, TopMetal1 and TopMetal2 and
+of the vias between them (Via1 to Via4, TopVia1 and TopVia2). Cont and every layer below
+it stay as released.
+
+Sign-off's ``[frozen]`` check, started from the release's final database, judges that the
+change is metal-only, with the base layers, placement, pins and their order, outline and
+ports kept, and the project writes no comparison of its own. The RTL, model and bench
+changes of an ECO are patches in ``eco/`` that make applies to copies, so the released
+RTL, the model and the locked testbench do not change. An ECO is signed off at names of
+its own with the limits of its build, a ``[frozen]`` table and its own targets
+(``cpg_tile_p3_eco`` and ``cpg_top_p3_eco`` for the twelve-pair block).
+
+The metal-only change rehearsed on the twelve-pair block is described in Petrel-CPG
+integration notes.
+
 Status
 ------
 
 The RTL was frozen at the commit that made the truth record's applied bit follow the
 recorded strobe, and both levels were routed and signed off on it for releases 1.0 and
 1.1. Release 1.2 changes it for the clock gates alone, for the power that sign-off's
-per-instance report put in registers that hold their value and in the clock tree. A later
-change of the RTL needs a reason from a report, a review or a failing test, named in its
-commit.
+per-instance report put in registers that hold their value and in the clock tree. Release
+1.5 leaves the RTL as it is, because the flow adds the spare cells and an ECO's RTL
+change is a patch in ``eco/``. A later change of the RTL needs a reason from a report, a
+review or a failing test, named in its commit.
