@@ -43,8 +43,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL; the tile is a hardened block at the top
-set sources [lsort [glob rtl/*.v]]
-puts "synth: reading [llength $sources] RTL files for $level"
+# FLOW_RTL names another folder of RTL, such as a patched copy.
+set rtl rtl
+if {[info exists ::env(FLOW_RTL)]} {
+    set rtl $::env(FLOW_RTL)
+}
+set sources [lsort [glob $rtl/*.v]]
+puts "synth: reading [llength $sources] RTL files from $rtl for $level"
 set defines {}
 if {[info exists ::env(FLOW_DEFINES)]} {
     foreach define $::env(FLOW_DEFINES) {
@@ -53,9 +58,9 @@ if {[info exists ::env(FLOW_DEFINES)]} {
     }
 }
 if {$level eq "cpg_top"} {
-    read_rtl -top cpg_top -include rtl -blackbox cpg_tile {*}$defines $sources
+    read_rtl -top cpg_top -include $rtl -blackbox cpg_tile {*}$defines $sources
 } else {
-    read_rtl -top $level -include rtl {*}$defines $sources
+    read_rtl -top $level -include $rtl {*}$defines $sources
 }
 
 read_sdc -read_dir /opt/signoff $sdc

@@ -7,7 +7,8 @@ EQUIV ?= eqcheck
 THREADS ?= 8
 
 LEVELS ?= cpg_tile cpg_top
-RTL_FILES ?= $(wildcard rtl/*.v rtl/*.vh)
+RTL_DIR ?= rtl
+RTL_FILES ?= $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh)
 
 # Flow stages: $(PNR_RUN) SCRIPT
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
@@ -19,8 +20,8 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) $(foreach define,$(RTL_DEFINES),+defin
 # Simulation from a file list that carries its own defines
 SIM_LIST_RUN = $(SIM) sim --threads $(THREADS)
 
-# Synthesis of one level at the slow corner
-SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# Synthesis of one level at the slow corner, from the RTL in RTL_DIR
+SYNTH_RUN = FLOW_RTL=$(RTL_DIR) $(SYNTH) tools/synth.tcl
 
 # Synthesis is redone when the content of its inputs changes, not their dates
 # A grade's synthesis reads the grade's functional constraints.
