@@ -467,7 +467,7 @@ check [expr {[llength $clocked_wrong] == 0}] \
   "each spare flop clocked by its quarter's gate, reset tied high[expr {[llength $clocked_wrong] ? ", not [lrange $clocked_wrong 0 4]" : ""}]"
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set gate [$block findInst spare_quarter${quarter}_gate]
-  set register [$block findInst spare_quarter${quarter}_enable]
+  set register [$block findInst spare_quarter${quarter}_register]
   set ok [expr {$gate ne "NULL" && $register ne "NULL"}]
   if {$ok} {
     set enable [lindex [source_of [$gate findITerm GATE]] 1]

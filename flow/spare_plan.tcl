@@ -17,14 +17,14 @@ proc spare_cluster_cells {flops} {
     aoi0 sg13g2_a21oi_1 oai0 sg13g2_o21ai_1 \
     buf0 sg13g2_buf_4 \
     diode0 sg13g2_antennanp diode1 sg13g2_antennanp \
-    low0 sg13g2_tielo low1 sg13g2_tielo low2 sg13g2_tielo \
-    high0 sg13g2_tiehi
+    tielo0 sg13g2_tielo tielo1 sg13g2_tielo tielo2 sg13g2_tielo \
+    tiehi0 sg13g2_tiehi
   return $cells
 }
 
 # Cells of one quarter's clock gate and its enable register
 proc spare_quarter_cells {} {
-  return {gate sg13g2_slgcp_1 enable sg13g2_sdfrbp_1 low sg13g2_tielo high sg13g2_tiehi}
+  return {gate sg13g2_slgcp_1 register sg13g2_sdfrbp_1 tielo sg13g2_tielo tiehi sg13g2_tiehi}
 }
 
 # Area of a list of cells in um2

@@ -98,7 +98,8 @@ proc clear_point {x y cell_box} {
 # Create the quarters' clock gates, each with its enable register
 # The register resets low and takes a low tie, so the gate stays closed in
 # the functional mode and opens only with scan_en. An ECO opens a quarter by
-# moving the register's D pin to its high tie.
+# moving the register's D pin to its high tie. The nets take names of their
+# own, because a netlist cannot give a net and a cell the same name.
 set quarter_clocks {}
 set quarter_points {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
@@ -111,9 +112,9 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   set enable [odb::dbNet_create $block spare_quarter${quarter}_enable]
   set low [odb::dbNet_create $block spare_quarter${quarter}_low]
   set high [odb::dbNet_create $block spare_quarter${quarter}_high]
-  [[dict get $insts low] findITerm L_LO] connect $low
-  [[dict get $insts high] findITerm L_HI] connect $high
-  set register [dict get $insts enable]
+  [[dict get $insts tielo] findITerm L_LO] connect $low
+  [[dict get $insts tiehi] findITerm L_HI] connect $high
+  set register [dict get $insts register]
   [$register findITerm CLK] connect $clock_net
   [$register findITerm D] connect $low
   [$register findITerm RESET_B] connect $reset_net
@@ -124,7 +125,7 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   [$gate findITerm GATE] connect $enable
   [$gate findITerm SCE] connect $scan_enable
   [$gate findITerm GCLK] connect $gated
-  foreach name {low high} {
+  foreach name {tielo tiehi} {
     [dict get $insts $name] setDoNotTouch 1
   }
   dict set quarter_clocks $quarter $gated
@@ -149,10 +150,10 @@ for {set row 0} {$row < $rows} {incr row} {
     # Tie every gate input, three to a low tie net at most eight loads each
     set lows [lmap index {0 1 2} {odb::dbNet_create $block ${stem}_low$index}]
     foreach index {0 1 2} {
-      [[dict get $insts low$index] findITerm L_LO] connect [lindex $lows $index]
+      [[dict get $insts tielo$index] findITerm L_LO] connect [lindex $lows $index]
     }
     set high [odb::dbNet_create $block ${stem}_high]
-    [[dict get $insts high0] findITerm L_HI] connect $high
+    [[dict get $insts tiehi0] findITerm L_HI] connect $high
     set tied 0
     foreach {name master} $cluster_cells {
       if {![regexp {^(nand|nor|inv|mux|xnor|aoi|oai|buf)} $name]} {
@@ -167,7 +168,7 @@ for {set row 0} {$row < $rows} {incr row} {
       }
       $inst setDoNotTouch 1
     }
-    foreach name {diode0 diode1 low0 low1 low2 high0} {
+    foreach name {diode0 diode1 tielo0 tielo1 tielo2 tiehi0} {
       [dict get $insts $name] setDoNotTouch 1
     }
 
