@@ -600,9 +600,9 @@ Quarter gates
 Each level's core is split into four quarters from west to east, and the spare flops of
 each quarter are clocked by one clock gate (``spare_quarter0_gate`` to
 ``spare_quarter3_gate``, ``sg13g2_slgcp_1``) on ``clk_sample``, so that they draw no clock
-power in normal operation. The gate's enable comes from its enable register
-(``spare_quarterN_enable``, ``sg13g2_sdfrbp_1``) on the free-running ``clk_sample``. The
-register takes the sample domain's reset and resets low, and its D pin is tied low by the
+power in normal operation. The gate's enable (net ``spare_quarterN_enable``) comes from
+its enable register (``spare_quarterN_register``, ``sg13g2_sdfrbp_1``) on the
+free-running ``clk_sample``. The register takes the sample domain's reset and resets low, and its D pin is tied low by the
 quarter's low tie (net ``spare_quarterN_low``). The gate is therefore closed in ``func``
 and opens in ``shift`` through its scan enable pin, which takes ``scan_en``. Because the
 enable comes from a register, ``make gate-check`` and sign-off time it as they time any
@@ -857,7 +857,7 @@ quarter 2 of a level's spare flops:
 
 ::
 
-    spare_quarter2_enable  D  spare_quarter2_low  spare_quarter2_high
+    spare_quarter2_register  D  spare_quarter2_low  spare_quarter2_high
 
 The change may use only spare cells that are already placed. No instance is added,
 removed, moved or resized, the fill stays, and an input pin may not be left open. The
