@@ -472,10 +472,13 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   if {$ok} {
     set enable [lindex [source_of [$gate findITerm GATE]] 1]
     set tie [lindex [source_of [$register findITerm D]] 1]
+    lassign [source_of [$register findITerm RESET_B]] reset_kind reset_source
+    set reset_tied [expr {$reset_kind ne "port" && ($reset_kind ne "cell"
+      || [string match sg13g2_tie* [[$reset_source getMaster] getName]])}]
     set ok [expr {$enable eq $register && $tie ne "" && [[$tie getMaster] getName] eq "sg13g2_tielo"
-      && [lindex [source_of [$gate findITerm SCE]] 1] ne ""}]
+      && [lindex [source_of [$gate findITerm SCE]] 1] ne "" && !$reset_tied}]
   }
-  check $ok "quarter $quarter gate closed by an enable register with D tied low"
+  check $ok "quarter $quarter gate closed by an enable register with D tied low, on the sample reset"
 }
 
 puts "floorplan check: $passed passed, $failed failed"

@@ -9,7 +9,8 @@ proc microns {value} {
 }
 
 # Find the sample clock, the scan enable and the sample domain's reset
-# The reset is the one that most of the clock's registers take.
+# The reset is the one that most of the clock's registers take. Registers
+# without a reset have their pin on a tie cell, which does not count.
 set clock_net [[$block findBTerm clk_sample] getNet]
 set scan_enable [$block findNet scan_en]
 set resets {}
@@ -19,9 +20,14 @@ foreach inst [$block getInsts] {
   if {$reset eq "NULL" || $clock eq "NULL" || [$reset getNet] eq "NULL"} {
     continue
   }
-  if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [clock_port $clock] eq "clk_sample"} {
-    dict incr resets [[$reset getNet] getName]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [clock_port $clock] ne "clk_sample"} {
+    continue
   }
+  lassign [source_of $reset] kind source
+  if {$kind eq "cell" && [string match sg13g2_tie* [[$source getMaster] getName]]} {
+    continue
+  }
+  dict incr resets [[$reset getNet] getName]
 }
 set reset_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]]
 puts "spares: clock [$clock_net getName], reset [$reset_net getName], scan enable [$scan_enable getName]"
