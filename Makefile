@@ -383,6 +383,18 @@ signoff: gds views
 	echo "strict antenna checks of both levels' GDS in the background, logs in $(tile)/antennas.log and $(top)/antennas.log"; \
 	{ $(MAKE) --no-print-directory tile-antennas > $(tile)/antennas.log 2>&1; tile_status=$$?; \
 	  $(MAKE) --no-print-directory top-antennas > $(top)/antennas.log 2>&1 && exit $$tile_status; } & antennas=$$!; \
+	eco=; \
+	if [ "$(GRADE)" = p3 ]; then \
+	  mkdir -p $(BUILD)/eco; \
+	  echo "metal-only ECO rehearsal, its sign-off, flat timing and strict antenna checks in the background, log in $(BUILD)/eco/signoff.log"; \
+	  { $(MAKE) --no-print-directory eco-gds && { \
+	    { $(MAKE) --no-print-directory tile-antennas ANTENNA_GDS=$(BUILD)/eco/cpg_tile/eco.gds ANTENNA_OUT=$(BUILD)/eco/cpg_tile/antennas \
+	      && $(MAKE) --no-print-directory top-antennas ANTENNA_GDS=$(BUILD)/eco/cpg_top/eco.gds ANTENNA_OUT=$(BUILD)/eco/cpg_top/antennas; \
+	    } & eco_antennas=$$!; \
+	    $(MAKE) --no-print-directory eco-signoff eco-flat-timing; eco_status=$$?; \
+	    wait $$eco_antennas && exit $$eco_status; }; \
+	  } > $(BUILD)/eco/signoff.log 2>&1 & eco=$$!; \
+	fi; \
 	for level in $(LEVELS); do \
 	  echo "sign-off of $${level}$(GRADE_SUFFIX), report in build/signoff/$${level}$(GRADE_SUFFIX)/report.json"; \
 	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -394,6 +406,10 @@ signoff: gds views
 	python3 tests/check_route.py || status=1; \
 	wait $$antennas || status=1; \
 	tail -n 20 $(tile)/antennas.log $(top)/antennas.log; \
+	if [ -n "$$eco" ]; then \
+	  wait $$eco || { echo "metal-only ECO rehearsal: FAIL, read $(BUILD)/eco/signoff.log"; status=1; }; \
+	  grep -h -e '^SIGNOFF' -e 'antenna' -e 'FAIL' $(BUILD)/eco/signoff.log | tail -n 20; \
+	fi; \
 	exit $$status
 
 # Hand-off views of each level
@@ -673,3 +689,9 @@ pin-report:
 	  grep '^pins: ' $$log || true; \
 	done; \
 	exit $$status
+
+# Metal-only ECO of the twelve-pair build: the patched sources and benches,
+# and the ECO stage on each level's final database with its GDS, views and
+# sign-off
+include eco/rehearsal.mk
+include flow/metal_eco.mk
