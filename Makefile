@@ -596,6 +596,32 @@ power-classes:
 	done; \
 	exit $$status
 
+# Spare cells of each level from its final database, with the power of every
+# spare gate closed from the level's sign-off run in SIGNOFF_DIR and the power
+# that opening each quarter's gate adds. Each level's report goes to
+# SPARE_OUT/LEVEL.txt. The router reads the database, because OpenROAD does
+# not read the schema that the flow writes.
+SPARE_OUT ?= $(BUILD)/spares
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(SPARE_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  name=$${level}$(GRADE_SUFFIX); \
+	  log=$(SPARE_OUT)/$$level.log; \
+	  echo "spare report of $$name from $(BUILD)/$$level/final/final.odb and $(SIGNOFF_DIR)/$$name, log in $$log"; \
+	  if FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/final/final.odb FLOW_SIGNOFF=$(SIGNOFF_DIR)/$$name \
+	    FLOW_SDC=constraints/$${level}$(GRADE_SUFFIX)_func.sdc FLOW_VIEWS=$(VIEWS) FLOW_OUT=$(SPARE_OUT)/$$level.txt \
+	    $(PNR_RUN) flow/spare_report.tcl > $$log 2>&1; then \
+	    cat $(SPARE_OUT)/$$level.txt; \
+	  else \
+	    status=1; \
+	    grep '^spare report: ' $$log || tail -n 5 $$log; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Cells that placement, repair, the clock tree, the ECO and routing added over
 # the synthesized netlist with its scan flops, by class, at detailed
 # placement, behind the clock tree and in the final database. REPAIR_BUILD
