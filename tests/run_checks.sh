@@ -178,6 +178,20 @@ checks_p3() {
     check p3-flat-timing make GRADE=p3 flat-timing
     check p3-handoff-sdc make GRADE=p3 sdc sdc-check
     check p3-handoff make GRADE=p3 handoff handoff-check
+
+    # The rehearsed metal-only change: its patched sources, bench and model,
+    # the ECO stage on both routed levels with its GDS, views, the patched
+    # synthesis and flat timing, and sign-off's judgement that the change is
+    # metal-only. Its full sign-off is left to make signoff.
+    check p3-eco-sources make GRADE=p3 eco-sources
+    check p3-eco-bench make GRADE=p3 eco-bench
+    check p3-eco-bench-fails make GRADE=p3 eco-bench-fails
+    check p3-eco-model make GRADE=p3 eco-model
+    check p3-eco make GRADE=p3 eco eco-gds eco-views eco-synth eco-flat-timing
+    check p3-eco-frozen-tile signoff run signoff/cpg_tile_p3_eco.toml --only lock,design,frozen -j "$jobs" \
+        --out build/signoff/cpg_tile_p3_eco.frozen
+    check p3-eco-frozen-top signoff run signoff/cpg_top_p3_eco.toml \
+        --only lock,design,frozen -j "$jobs" --out build/signoff/cpg_top_p3_eco.frozen
 }
 
 # Run each build's checks in the background, each into its own log
