@@ -82,3 +82,43 @@ diff -ruN a/tb/cpg_top_tb.sv b/tb/cpg_top_tb.sv
    endtask
  
    task automatic host_write_slot(int e);
+diff -ruN a/tests/bench/cpg_top_long_epoch_tb.sv b/tests/bench/cpg_top_long_epoch_tb.sv
+--- a/tests/bench/cpg_top_long_epoch_tb.sv
++++ b/tests/bench/cpg_top_long_epoch_tb.sv
+@@ -82,6 +82,7 @@
+   cpg_model model;
+   int error_count;
+   int sample_edge;
++  int output_from = 32'h7FFF_FFFF;
+   int fabric_edge;
+ 
+   function void fail(string message);
+@@ -139,8 +140,8 @@
+     observed = sample_edge - 1;
+     if (rst_sample_n !== 1'b1 || observed < check_from)
+       return;
+-    if (dac_valid !== 1'b1)
+-      fail($sformatf("dac_valid is %b with dac_enable held high", dac_valid));
++    if (dac_valid !== (observed >= output_from))
++      fail($sformatf("dac_valid is %b with dac_enable held high, valid from edge %0d", dac_valid, output_from));
+     s = observed - LATENCY;
+     if (!(s <= model.out_sample && s > model.out_sample - RING + 8)) begin
+       fail($sformatf("model has no sample %0d", s));
+@@ -173,6 +174,9 @@
+     sample_edge = sample_edge + 1;
+     check_dac();
+     model.step(epoch_pulse === 1'b1);
++    // dac_valid may rise two edges after edge 1 of the first applied epoch since reset
++    if (model.epoch_load && model.last_edge1 == sample_edge && sample_edge + 2 < output_from)
++      output_from = sample_edge + 2;
+     if (model.last_load_edge == sample_edge)
+       load_edge_of[int'(model.loaded_epoch)] = sample_edge;
+     drive_pulse();
+@@ -447,6 +451,7 @@
+     rst_sample_n = 1'b0;
+     rst_fabric_n = 1'b0;
+     model.enter_reset();
++    output_from = 32'h7FFF_FFFF;
+     repeat (12) @(posedge clk_fabric);
+     rst_fabric_n = 1'b1;
+     repeat (3) @(posedge clk_sample);

@@ -13,7 +13,7 @@ ECO_SRC ?= $(BUILD)/eco/src
 ECO_BENCH_OUT ?= $(BUILD)/eco/bench
 ECO_MODEL_OUT ?= $(BUILD)/eco/model
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_ORIGINALS := $(sort $(wildcard rtl/* model/*.py tb/*))
+ECO_ORIGINALS := $(sort $(wildcard rtl/* model/*.py tb/* tests/bench/*))
 ECO_APPLIED := $(ECO_SRC)/patches.applied
 ECO_BENCH_LIST := tb/cpg_top_p3_tb.f
 
@@ -47,9 +47,11 @@ endif
 $(eval $(call stamp,$(ECO_SRC)/inputs.sha256,$(ECO_PATCHES) $(ECO_ORIGINALS)))
 
 $(ECO_APPLIED): $(ECO_SRC)/inputs.sha256
-	@echo "eco sources: copying rtl/, model/ and tb/ into $(ECO_SRC)"
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $@
+	@echo "eco sources: copying rtl/, model/, tb/ and tests/bench/ into $(ECO_SRC)"
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $@
 	cp -r rtl model tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/bench $(ECO_SRC)/tests/
 	@for patch in $(abspath $(ECO_PATCHES)); do \
 	  echo "eco sources: applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $$patch \
@@ -128,8 +130,7 @@ eco-bench-fails: $(addprefix eco-bench-fails-,$(ECO_FAIL_TESTS))
 # own folder, so they run from a copy beside the patched sources.
 eco-model: $(ECO_APPLIED)
 	@mkdir -p $(ECO_MODEL_OUT)
-	rm -rf $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
+	rm -rf $(ECO_SRC)/tests/test_model.py $(ECO_SRC)/tests/cases
 	cp -r tests/test_model.py tests/cases $(ECO_SRC)/tests/
 	@echo "eco model: tests/test_model.py on $(ECO_SRC)/model/cpg_model.py, log in $(ECO_MODEL_OUT)/pytest.log"
 	python3 -m pytest -p no:cacheprovider -q $(ECO_SRC)/tests/test_model.py 2>&1 | tee $(ECO_MODEL_OUT)/pytest.log
