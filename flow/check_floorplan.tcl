@@ -465,6 +465,35 @@ check [expr {[llength $misplaced] == 0}] \
   "each spare cluster inside its grid cell[expr {[llength $misplaced] ? ", not [lrange $misplaced 0 4]" : ""}]"
 check [expr {[llength $clocked_wrong] == 0}] \
   "each spare flop clocked by its quarter's gate, reset tied high[expr {[llength $clocked_wrong] ? ", not [lrange $clocked_wrong 0 4]" : ""}]"
+# Follow a reset pin back through buffers and inverters to the cell or port
+# that drives it, as far as the top's reset tree, which runs over 16 deep
+proc reset_source {iterm} {
+  for {set depth 0} {$depth < 128} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list none ""]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list none ""]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return [list none ""]
+}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set gate [$block findInst spare_quarter${quarter}_gate]
   set register [$block findInst spare_quarter${quarter}_register]
@@ -472,7 +501,7 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   if {$ok} {
     set enable [lindex [source_of [$gate findITerm GATE]] 1]
     set tie [lindex [source_of [$register findITerm D]] 1]
-    lassign [source_of [$register findITerm RESET_B]] reset_kind reset_source
+    lassign [reset_source [$register findITerm RESET_B]] reset_kind reset_source
     set reset_tied [expr {$reset_kind ne "port" && ($reset_kind ne "cell"
       || [string match sg13g2_tie* [[$reset_source getMaster] getName]])}]
     set ok [expr {$enable eq $register && $tie ne "" && [[$tie getMaster] getName] eq "sg13g2_tielo"
