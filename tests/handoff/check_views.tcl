@@ -144,6 +144,30 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "the parasitic annotation report has no driver counts"
 }
+# Leave out outputs that drive no net, such as the spare gates' outputs
+set floating 0
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    set listing 0
+    continue
+  }
+  set pin [string trim $line]
+  if {!$listing || $pin eq ""} {
+    continue
+  }
+  # A pin that cannot be found counts as a driver without parasitics
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+    incr floating
+  }
+}
+set unannotated [expr {$unannotated - $floating}]
+puts "check_views: $name: $floating outputs drive no net"
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$unannotated drivers without parasitics and $partial with them in part"
