@@ -12,7 +12,9 @@ spare_2_1_nand1 A spare_2_1_low0 eco_applied_strobe_n
 spare_2_1_nand1 B spare_2_1_low0 eco_epoch_applied_n
 spare_2_1_nand1 Y - eco_epoch_applied_next
 spare_2_1_flop0 D spare_2_1_low2 eco_epoch_applied_next
-spare_2_1_flop0 RESET_B spare_2_1_high rst_sample_n_tree_0_1_7_7
+# Reset it with the counter strobe register that it feeds, whose reset
+# branch stands beside the cluster in every layout
+spare_2_1_flop0 RESET_B spare_2_1_high @u_port.counter_strobe$_DFF_PN0_/RESET_B
 spare_2_1_flop0 Q_N - eco_epoch_applied_n
 
 # Clear the counter on an applied strobe, or on any strobe before the first

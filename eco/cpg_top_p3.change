@@ -11,7 +11,9 @@ spare_3_16_nand0 A spare_3_16_low0 eco_output_started_n
 spare_3_16_nand0 B spare_3_16_low0 eco_tile_load_n
 spare_3_16_nand0 Y - eco_output_started_next
 spare_3_16_flop0 D spare_3_16_low2 eco_output_started_next
-spare_3_16_flop0 RESET_B spare_3_16_high net28434
+# Reset it with the tile_load register that it watches, whose reset branch
+# stands beside the cluster in every layout
+spare_3_16_flop0 RESET_B spare_3_16_high @u_epoch_pipe.tile_load[3]$_DFF_PP0_/RESET_B
 spare_3_16_flop0 Q_N - eco_output_started_n
 
 # Qualify dac_valid with it
