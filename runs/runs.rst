@@ -796,6 +796,96 @@ the table, and the sign-off command's output of R25 is in ``runs/signoff/``.
      - 2 gcell edges over the adjusted capacity, none over the real
      - 0
      - 6.930
+   * - R26
+     - 303aa28
+     - tile, 8 pairs, both grades
+     - detailed placement, trial dies with spare cells: 61.5% and 61.6% placed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 0.587
+   * - R26
+     - 303aa28
+     - top, 8 pairs
+     - floorplan derived at 62% with spare cells
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 5.243
+   * - R26
+     - 303aa28
+     - tile, 12 pairs
+     - detailed placement with area recovery, 61.9% placed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 0.848
+   * - R27
+     - c623da7
+     - tile, 150 MHz
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +1.141
+     - 0
+     - +0.077 (fast)
+     - not read
+     - 0
+     - 0.587
+   * - R27
+     - c623da7
+     - top, 150 MHz
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +0.937
+     - 0
+     - +0.107 (fast)
+     - not read
+     - 0
+     - 5.243
+   * - R27
+     - c623da7
+     - tile, 175 MHz
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +0.470
+     - 0
+     - +0.084 (fast)
+     - not read
+     - 0
+     - 0.587
+   * - R27
+     - c623da7
+     - top, 175 MHz
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +0.187
+     - 0
+     - +0.090 (fast)
+     - not read
+     - 0
+     - 5.243
+   * - R27
+     - c623da7
+     - tile, 12 pairs
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +0.467
+     - 0
+     - +0.080 (fast)
+     - not read
+     - 0
+     - 0.848
+   * - R27
+     - c623da7
+     - top, 12 pairs
+     - sign-off, SIGNOFF FAIL on record alone (figures moved by design)
+     - +0.622
+     - 0
+     - +0.117 (fast)
+     - not read
+     - 0
+     - 6.930
 
 Records:
 
@@ -826,3 +916,5 @@ Records:
    r23_twelve_pair_first_signoff
    r24_antenna_margin
    r25_release_1_4
+   r26_spare_trials
+   r27_spare_signoff
