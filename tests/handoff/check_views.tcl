@@ -144,7 +144,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "the parasitic annotation report has no driver counts"
 }
-# Leave out outputs that drive no net, such as the spare gates' outputs
+# Leave out outputs that drive no net or a net without loads, such as the
+# spare gates' outputs and the quarters' high ties
 set floating 0
 set listing 0
 foreach line [split $annotation \n] {
@@ -161,13 +162,20 @@ foreach line [split $annotation \n] {
     continue
   }
   # A pin that cannot be found counts as a driver without parasitics
+  # The timing tool gives NULL for the net of a pin that has none
   set pins [get_pins -quiet $pin]
-  if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set nets [get_nets -quiet -of_objects $pins]
+  if {[llength $nets] == 0 || $nets eq "NULL"} {
+    incr floating
+  } elseif {[llength [get_pins -quiet -of_objects $nets]] == 1 && [llength [get_ports -quiet -of_objects $nets]] == 0} {
     incr floating
   }
 }
 set unannotated [expr {$unannotated - $floating}]
-puts "check_views: $name: $floating outputs drive no net"
+puts "check_views: $name: $floating outputs drive no net or no load"
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
   fail "$unannotated drivers without parasitics and $partial with them in part"
