@@ -178,13 +178,46 @@ Other checks
      - the kit's antenna deck with a diode counted only from the metal that joins it
        upward, on the GDS of each level, with the worst gate held 5% under the limit
      - ``tile-antennas``, ``top-antennas``
+   * - spare clusters
+     - part of the floorplan check: every grid cell over the level's own logic holds one
+       whole cluster inside it, each spare flop takes its quarter's gated clock with its
+       reset tied high, and each quarter's gate is closed by an enable register whose D
+       pin is tied low and whose reset no tie drives; on a copy of the placed tile with
+       one cluster removed it must fail on that cluster
+     - ``check``, ``spare-check-fails``
+   * - spare report
+     - each level's spare cells, their area and coordinates, and the power of every gate
+       closed (sign-off's) and the estimated increment of opening each quarter
+     - ``spare-report``
+   * - rehearsed change
+     - the patched bench on the patched RTL (ten runs), the locked bench on the patched
+       RTL, which must fail in ``late_bank`` and ``workload``, and the model's tests on the
+       patched model
+     - ``eco-bench``, ``eco-bench-fails``, ``eco-model``
+   * - metal-only ECO
+     - the change file applied to each routed level with placed spare cells alone, any
+       cell added, removed, moved or resized failing it, antennas mended without a new
+       diode and timing at both corners in both modes; then flat timing of the ECO top
+       with the ECO tiles, and sign-off at the rehearsal's names with its ``[frozen]``
+       table and equivalence against the patched copy's synthesis
+     - ``eco``, ``eco-flat-timing``, ``eco-signoff``
+
+CI runs the model, the benches, coverage and mutants, the flow of every build through
+detailed routing, the floorplan, scan, gate, register, equivalence, flat timing and
+hand-off checks, and of the rehearsal its sources, benches, model, the ECO stage with its
+GDS, views, synthesis and flat timing, and sign-off's ``frozen`` check. It leaves to
+``make signoff`` the full sign-off of every level and of the rehearsal, the strict antenna
+deck on every GDS, and the spare report, which reads a sign-off run.
 
 Each of these checks was seen to fail once on a bad input: a swapped scan connection, a
 register without its reset, a missing parasitics file, an ``and2`` turned into an
 ``or2``, an unplaced database, the 5.714 ns run given the 150 MHz grade's ``m_axis``
 figure of 17, a gate margin of 10 ns, which no enable meets, the eight-pair tile under
 the twelve-pair expectations, and the strict antenna report of release 1.3's 150 MHz top,
-whose worst gate reads 200.0. Each runs at both speed grades with ``GRADE=g175``, and on
+whose worst gate reads 200.0, the twelve-pair tile with one spare cluster removed and the
+twelve-pair top of R27 whose quarter registers were tied out of reset, a change file
+with six faults and one that moves a cell, and the released RTL under the patched bench.
+Each runs at both speed grades with ``GRADE=g175``, and on
 the twelve-pair derivative with ``GRADE=p3``, whose RTL simulations and bench take the
 define ``PAIRS_PER_TILE=3``. The derivative's bench runs the same ten runs and the
 long-epoch bench with twelve pairs and truth records of 51 words.
