@@ -2,6 +2,8 @@ Petrel-CPG integration notes
 ============================
 
 .. |run| replace:: R25 (commit 9ee527a)
+.. |layout| replace:: the final databases of commit 3ed907f
+.. |eco run| replace:: the ECO stage on the layouts of commit 3ed907f
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -9,13 +11,67 @@ macro, give it ``clk_sample`` at the east edge and ``clk_fabric`` at the west, a
 its supply over its TopMetal2 straps. The ports and their behaviour are in Petrel-CPG
 interface, and the plan behind the numbers is in Petrel-CPG specification.
 
-Every layout figure on this page comes from run |run|, on the final databases of both
-levels of the 150 MHz grade, unless it names the 175 MHz grade, which has a section of its
-own below. ``make clock-report pin-report INTEGRATION_OUT=DIR`` prints the clock, pin and
-grid figures again from the databases in ``build/``, one file a level and corner in
-``DIR``. The IR-drop figures are sign-off's, and the antenna figures come from
-``make tile-antennas top-antennas``, both recorded in the run's record. The reset figures
-are measured on the RTL by ``make reset-first-transfer``.
+Release 1.5 gives the eight-pair block new dies and adds spare cells at every level, so
+the outline, pin, grid, spare-cell, fill and scan-chain figures on this page are read from
+|layout|, of the 150 MHz grade unless a figure names another build. The timing, power,
+IR-drop and antenna figures are those of release 1.4, measured in run |run| on that
+release's layouts, until sign-off measures them on release 1.5. The 175 MHz grade and the
+twelve-pair block have sections of their own below. ``make clock-report pin-report
+INTEGRATION_OUT=DIR`` prints the clock, pin and grid figures again from the databases in
+``build/``, one file a level and corner in ``DIR``. The IR-drop figures are sign-off's,
+and the antenna figures come from ``make tile-antennas top-antennas``, both recorded in
+the run's record. The reset figures are measured on the RTL by
+``make reset-first-transfer``.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 adds spare cells to every level of every build, so that a fix found after the
+base layers are made needs new metal masks alone, and a flow stage that makes such a
+change. The ports, cycle counts and first-transfer figures do not change.
+
+The eight-pair block of both grades has new dies, which grew to hold the spare cells and
+stay within release 1.3's caps of 590,000 um2 for the tile and 5,250,000 um2 for the top.
+Both grades still share one outline, pin map and grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - ``cpg_tile`` outline
+     - 719.04 x 805.14 um (0.579 mm2)
+     - 725.76 x 808.92 um (0.587 mm2), core 715.20 x 793.80 um
+   * - ``cpg_top`` outline
+     - 3,184.80 x 1,617.84 um (5.15 mm2)
+     - 3,210.72 x 1,632.96 um (5.24 mm2, 1.97:1)
+   * - tile origins in ``cpg_top``, all R0
+     - x 124.32, 863.04, 1,601.76 and 2,340.48 um, y 790.02 um
+     - x 123.84, 869.28, 1,614.72 and 2,360.16 um, y 801.36 um
+   * - spare clusters
+     - none
+     - 16 in each tile and 64 at the top, with four quarter gates at each level
+   * - antenna diodes at the top's own input pins
+     - none
+     - 81, one at each signal input except ``clk_sample`` and ``clk_fabric``
+   * - longest scan chain of ``cpg_top`` and of each tile
+     - 509 and 420 flops
+     - 527 and 425 flops
+
+Every pin group keeps its edge, layer and order, but the pins move with the longer edges,
+and the supply straps and the ring follow the larger outline (see Outline and pins and
+Power). Read the new LEF, GDS, Liberty
+views, netlists and SPEF of both levels, place the new outline and route your chip to its
+pins and straps. The twelve-pair block keeps its outline, tile origins, pin map and supply
+pins as released in 1.4, so it drops into your chip unchanged.
+
+Every level now holds spare clusters and four quarter gates (see Spare cells). Their flops
+are on the scan chains, which are longer (see Test). The top has a diode at each of its
+signal input pins, as the tile has had at its own since release 1.4 (see Antennas). A
+new flow stage makes metal-only changes on a level's final database, and one such change
+is rehearsed on the twelve-pair block (see Metal-only changes). The rehearsal's views are
+not part of any hand-off.
 
 Changes from release 1.3
 ------------------------
@@ -115,12 +171,12 @@ order.
 Outline and pins
 ----------------
 
-The outline of ``cpg_top`` is 3184.80 x 1617.84 um (5.15 mm2), with the core from
-(20.16, 22.68) to (3164.64, 1595.16) um. The LEF blocks every layer from Metal1 to
+The outline of ``cpg_top`` is 3210.72 x 1632.96 um (5.24 mm2), with the core from
+(20.16, 22.68) to (3190.56, 1610.28) um. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so your routing must stay off it except at the pins.
 Every signal pin is on Metal3, on the west or east edge, below the tile row. The table
-gives each group's span along its edge, from the outline's south-west corner, as
-measured in |run|.
+gives each group's span along its edge, from the outline's south-west corner, as read
+from the pins of |layout|.
 
 .. list-table::
    :header-rows: 1
@@ -134,38 +190,39 @@ measured in |run|.
      - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]`` (82)
      - west
      - Metal3
-     - 178.50 to 246.54
+     - 181.44 to 249.48
    * - host input stream
      - ``s_axis_*`` (35)
      - west
      - Metal3
-     - 479.22 to 507.78
+     - 486.36 to 514.92
    * - host output stream
      - ``m_axis_*`` (35)
      - west
      - Metal3
-     - 651.00 to 679.56
+     - 661.08 to 689.64
    * - west control
      - ``epoch_pulse``, ``clk_fabric``, ``rst_fabric_n``, ``rst_sample_n``
      - west
      - Metal3
-     - 764.40 to 766.92
+     - 775.74 to 778.26
    * - DAC output
      - ``dac_data[63:0]``, ``dac_valid`` (65)
      - east
      - Metal3
-     - 355.74 to 409.50
+     - 361.20 to 414.96
    * - east control
      - ``dac_enable``, ``clk_sample``
      - east
      - Metal3
-     - 763.56 to 764.40
+     - 774.90 to 775.74
 
-The tile is 719.04 x 805.14 um and stands four times in R0 along the north edge of the
-top, with its origin at x 124.32, 863.04, 1601.76 and 2340.48 um (``u_tile_0`` to
-``u_tile_3``) and y 790.02 um, so the channels between tiles are 19.68 um wide. Its LEF
-blocks Metal1 to Metal5, and all of its pins are on Metal2 on its south edge, in these
-spans of x measured from its own origin in |run|.
+The tile is 725.76 x 808.92 um, with the core from (5.28, 7.56) to (720.48, 801.36) um,
+and stands four times in R0 along the north edge of the top, with its origin at x 123.84,
+869.28, 1614.72 and 2360.16 um (``u_tile_0`` to ``u_tile_3``) and y 801.36 um, so the
+channels between tiles are 19.68 um wide. Its LEF blocks Metal1 to Metal5, and all of its
+pins are on Metal2 on its south edge, in these spans of x from its own origin, as read
+from the pins of |layout|.
 
 .. list-table::
    :header-rows: 1
@@ -175,29 +232,29 @@ spans of x measured from its own origin in |run|.
      - span (x, um)
    * - parameter bus
      - ``par_*`` (72)
-     - 55.20 to 123.36
+     - 56.16 to 124.32
    * - epoch, clock, reset, pair status
      - ``epoch_*``, ``clk_sample``, ``rst_sample_n``, ``slip_free``, ``pair_enabled`` (8)
-     - 183.36 to 190.08
+     - 184.80 to 191.52
    * - truth
      - ``truth_*`` (68)
-     - 247.20 to 311.52
+     - 249.60 to 313.92
    * - navigation
      - ``nav_req_*``, ``nav_rsp_*`` (48)
-     - 396.00 to 441.12
+     - 399.84 to 444.96
    * - partial sums
      - ``psum_base_i``, ``psum_base_q``, ``psum_rover_i``, ``psum_rover_q`` (19 each)
-     - 492.00 to 509.28, 540.48 to 557.76, 588.48 to 605.76, 636.96 to 654.24
+     - 496.80 to 514.08, 545.76 to 563.04, 594.24 to 611.52, 643.20 to 660.48
    * - scan
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
-     - 684.48 to 700.80
+     - 691.20 to 707.52
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply pins are the
 TopMetal2 straps of its grid, which run east-west over the whole outline (x from 3.66 to
-3181.14 um). You must connect every one of them, at the west edge, the east edge or both,
+3207.06 um). You must connect every one of them, at the west edge, the east edge or both,
 with chip straps of at least the same width on the same centres.
 
 .. list-table::
@@ -219,7 +276,7 @@ with chip straps of at least the same width on the same centres.
      - horizontal
      - 5.0 um
      - ring
-     - y 8.68 and 1609.16 um, and 15.68 and 1602.16 um
+     - y 8.68 and 1624.28 um, and 15.68 and 1617.28 um
      - supply pins, two of each net
    * - TopMetal1
      - vertical
@@ -243,8 +300,9 @@ with chip straps of at least the same width on the same centres.
 Each SRAM has three supply pins on Metal4: ``VDD!`` and ``VDDARRAY!`` are both joined to
 ``VDD`` and ``VSS!`` to ``VSS`` inside the block, so the arrays need no supply of their
 own. The tile carries its own grid of Metal4 and Metal5 straps (2.2 um wide, 75.6 um
-pitch) over Metal1 rails, and its supply pins are its ten ``VDD`` and ten ``VSS``
-Metal5 straps, which the top joins from TopMetal1. These figures were measured in |run|.
+pitch) over Metal1 rails, and its supply pins are its ten ``VDD`` and eleven ``VSS``
+Metal5 straps (first centres at y 83.16 and 45.36 um from the tile's origin), which the
+top joins from TopMetal1. These figures are read from |layout|.
 
 Sign-off ran the static IR drop of each level with ideal supplies on that level's
 supply pins. The drops of the levels add, and your chip's own drop from its supply to the
@@ -284,7 +342,8 @@ the latency from the clock pin of the level at each corner, in ns, as
 early and late arrival with the 5% derates, and skew is the maximum less the minimum over
 the registers. Clock gates and macros are not counted as registers. The trees run through
 the block's clock gates (24 in each tile, 41 on ``clk_sample`` and 8 on ``clk_fabric`` at
-the top), which ``test_mode`` opens.
+the top), which ``test_mode`` opens, and through the four spare quarter gates of each
+level on ``clk_sample``, which ``scan_en`` opens (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +515,13 @@ Test
 
 Scan is full, with each chain inside one clock domain. In scan shift, set ``test_mode``
 and ``scan_en`` to 1, hold both resets at 1, and run both clocks at 25 MHz. With
-``test_mode`` at 1 every clock gate is open and each reset synchronizer passes its pin
-straight through. In functional use, tie ``test_mode`` and ``scan_en`` to 0. The scan
+``test_mode`` at 1 every clock gate of the logic is open and each reset synchronizer
+passes its pin straight through, and ``scan_en`` at 1 opens the spare quarter gates. In a
+capture cycle, with ``scan_en`` at 0, a quarter gate follows the bit shifted into its
+enable register. In functional use, tie ``test_mode`` and ``scan_en`` to 0. The scan
 ports are timed with 40% of the shift period outside the block. Chain ``c`` runs from
-``scan_in[c]`` to ``scan_out[c]``, and its lengths in |run| are these.
+``scan_in[c]`` to ``scan_out[c]``. The spare flops and the quarter enable registers of
+each level are on its chains, and the lengths in |layout| are these.
 
 .. list-table::
    :header-rows: 1
@@ -467,23 +529,622 @@ ports are timed with 40% of the shift period outside the block. Chain ``c`` runs
    * - chains
      - clock
      - flops in each chain
-   * - 0 to 5
+   * - 0 to 6
      - ``clk_sample``
-     - 509
-   * - 6
-     - ``clk_sample``
-     - 503
+     - 527
    * - 7
      - ``clk_fabric``
      - 417
    * - 8 + 8t to 14 + 8t, tile t from 0 to 3
      - ``clk_sample``
-     - 420
+     - 425
    * - 15 + 8t
      - ``clk_sample``
-     - 419
+     - 420
 
 ``scan_out`` is held at 0 while ``scan_en`` is 0. The SRAMs are not on any chain.
+
+Spare cells
+-----------
+
+Every level of every build carries spare cells, so that a fix found after the base layers
+are made needs new metal masks alone (see Metal-only changes). They stand in clusters on a
+grid over the area where the level's own logic is placed. Each cluster holds the cells of
+a small fix, as Petrel-CPG specification, section Spare cells, gives them, and a cell is
+named ``spare_ROW_COLUMN_CELL``, with row 0 at the south and column 0 at the west (for
+example ``spare_2_1_nand0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CELL``
+     - master
+     - pins
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbp_1``
+     - ``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``, ``Q``, ``Q_N``
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_1``
+     - ``A``, ``B``, ``Y``
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_1``
+     - ``A``, ``B``, ``Y``
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - ``A``, ``Y``
+   * - ``mux0``
+     - ``sg13g2_mux2_1``
+     - ``A0``, ``A1``, ``S``, ``X``
+   * - ``xnor0``
+     - ``sg13g2_xnor2_1``
+     - ``A``, ``B``, ``Y``
+   * - ``aoi0``
+     - ``sg13g2_a21oi_1``
+     - ``A1``, ``A2``, ``B1``, ``Y``
+   * - ``oai0``
+     - ``sg13g2_o21ai_1``
+     - ``A1``, ``A2``, ``B1``, ``Y``
+   * - ``buf0``
+     - ``sg13g2_buf_4``
+     - ``A``, ``X``
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - ``A``
+   * - ``tielo0`` to ``tielo2``
+     - ``sg13g2_tielo``
+     - ``L_LO``
+   * - ``tiehi0``
+     - ``sg13g2_tiehi``
+     - ``L_HI``
+
+The clusters of the twelve-pair tile hold ``flop0`` alone, because its chains have room
+for no more. In the released layout every gate input is tied low and every gate output is
+open. ``tielo0`` drives ``spare_ROW_COLUMN_low0``, which ties both NAND2 and both NOR2.
+``tielo1`` drives ``spare_ROW_COLUMN_low1``, which ties both inverters, the MUX2, the
+XNOR2 and ``A1`` of the AOI21. ``tielo2`` drives ``spare_ROW_COLUMN_low2``, which ties
+``A2`` and ``B1`` of the AOI21, the OAI21, the buffer and the ``D`` pin of each flop.
+``tiehi0`` drives ``spare_ROW_COLUMN_high``, which holds the flops' ``RESET_B`` pins
+inactive. The diodes' pins are open. Each flop is on a scan chain, with ``SCD`` from the
+chain, ``SCE`` on ``scan_en`` and ``Q`` to the next flop of the chain (net
+``spare_ROW_COLUMN_flopI_scan``), and its ``Q_N`` pin is open. Its ``CLK`` pin takes the
+gated clock of its quarter. The gates, ties and diodes are marked ``dont_touch``.
+
+Quarter gates
+~~~~~~~~~~~~~
+
+Each level's core is split into four quarters from west to east, and the spare flops of a
+quarter are clocked through one clock gate, so that they draw no clock power in normal
+operation. Quarter ``N`` (0 to 3) has these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - connections
+   * - ``spare_quarterN_gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` on ``clk_sample``, ``SCE`` on ``scan_en``, ``GATE`` on
+       ``spare_quarterN_enable``, ``GCLK`` drives ``spare_quarterN_clock``
+   * - ``spare_quarterN_register``
+     - ``sg13g2_sdfrbp_1``
+     - ``CLK`` on the free-running ``clk_sample``, ``RESET_B`` on the level's sample reset,
+       ``D`` on ``spare_quarterN_low``, ``Q`` drives ``spare_quarterN_enable``, ``SCD``
+       and ``SCE`` on its chain
+   * - ``spare_quarterN_tielo``
+     - ``sg13g2_tielo``
+     - ``L_LO`` drives ``spare_quarterN_low``
+   * - ``spare_quarterN_tiehi``
+     - ``sg13g2_tiehi``
+     - ``L_HI`` drives ``spare_quarterN_high``, which has no load
+
+The clock tree buffers ``spare_quarterN_clock`` into leaf nets named
+``clknet_leaf_*_spare_quarterN_clock``, which reach the flops. The enable register resets
+low and loads its low tie, so the gate stays closed in functional use and opens in scan
+shift through ``scan_en``. Metal-only changes gives the change that opens a quarter.
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pictures show each level of the eight-pair block at 150 MHz and of the twelve-pair
+block, drawn by ``flow/spare_map.py`` from |layout|. The black box is the die, the thin grey
+line is the core and the grey boxes are the tiles and SRAMs. Each dot stands at the centre
+of a cluster's cells, coloured by its quarter (blue, red, green and purple for quarters 0
+to 3). Each square is a quarter gate in its quarter's colour, and the dotted lines are the
+quarter boundaries.
+
+.. figure:: images/spare_map_tile.png
+
+   ``cpg_tile``, eight pairs, 150 MHz
+
+.. figure:: images/spare_map_top.png
+
+   ``cpg_top``, eight pairs, 150 MHz
+
+.. figure:: images/spare_map_tile_p3.png
+
+   ``cpg_tile``, twelve pairs
+
+.. figure:: images/spare_map_top_p3.png
+
+   ``cpg_top``, twelve pairs
+
+The grid takes the fewest columns and rows that keep its pitch at most 200 um each way,
+so that the wire from a changed net to a spare cell runs at most about 200 um. In a tile
+it covers the core. At the top it covers the band from 15 um above the first SRAM tier to
+15 um below the tile row, over the width of the core, and no cluster stands in a channel,
+a macro halo or a tile's footprint. The 175 MHz grade has the grid of the 150 MHz grade.
+A column that falls on a quarter boundary belongs to the quarter east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - area of the grid (um)
+     - grid, pitch (um)
+     - clusters, flops each
+     - spare area
+     - quarter boundaries (x, um)
+   * - ``cpg_tile``, eight pairs
+     - (5.28, 7.56) to (720.48, 801.36)
+     - 4 x 4, 178.8 x 198.5
+     - 16, 2
+     - 4,986 um2
+     - 184.08, 362.88, 541.68
+   * - ``cpg_top``, eight pairs
+     - (20.16, 156.46) to (3190.56, 786.36)
+     - 16 x 4, 198.2 x 157.5
+     - 64, 2
+     - 18,572 um2
+     - 812.76, 1605.36, 2397.96
+   * - ``cpg_tile``, twelve pairs
+     - (5.28, 7.56) to (867.36, 963.90)
+     - 5 x 5, 172.4 x 191.3
+     - 25, 1
+     - 5,810 um2
+     - 220.80, 436.32, 651.84
+   * - ``cpg_top``, twelve pairs
+     - (20.16, 156.46) to (3675.84, 865.74)
+     - 19 x 4, 192.4 x 177.3
+     - 76, 2
+     - 21,969 um2
+     - 934.08, 1848.00, 2761.92
+
+The spare area includes the four quarter gates with their enable registers and ties. The
+tables below give each cluster's centre, the mean of the centres of its cells, in um from
+the level's origin, as read from |layout|.
+
+The place stage holds every spare cell in place once it is legal, and no spare cell moves
+between the placed and the final database at any level. In every tile each cluster's
+centre is within 5.6 um of its grid centre, each cell is within 25 um of its cluster's
+centre, and no cell stands outside its grid cell. The grid centres of the eight-pair tile
+are x 94.7, 273.5, 452.3 and 631.1 um for columns 0 to 3, and y 106.8, 305.2, 503.7 and
+702.1 um for rows 0 to 3. Column ``c`` is quarter ``c``.
+
+.. list-table:: ``cpg_tile``, eight pairs, 150 MHz, cluster centres (x, y)
+   :header-rows: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+   * - 0
+     - 95.6, 111.5
+     - 275.3, 110.5
+     - 452.5, 110.5
+     - 632.0, 111.7
+   * - 1
+     - 94.9, 307.3
+     - 274.6, 306.9
+     - 452.0, 309.5
+     - 633.1, 308.1
+   * - 2
+     - 95.1, 507.6
+     - 275.4, 507.8
+     - 451.9, 507.8
+     - 632.2, 508.2
+   * - 3
+     - 95.1, 705.4
+     - 273.5, 705.2
+     - 455.0, 704.4
+     - 632.9, 705.0
+
+.. list-table:: ``cpg_tile``, eight pairs, 175 MHz, cluster centres (x, y)
+   :header-rows: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+   * - 0
+     - 95.7, 109.7
+     - 275.2, 112.1
+     - 452.4, 111.1
+     - 632.1, 111.3
+   * - 1
+     - 94.6, 307.3
+     - 273.6, 308.7
+     - 454.7, 307.1
+     - 631.2, 308.7
+   * - 2
+     - 94.4, 508.8
+     - 275.3, 508.8
+     - 452.0, 508.8
+     - 631.6, 507.8
+   * - 3
+     - 94.2, 705.8
+     - 275.2, 704.0
+     - 454.2, 704.8
+     - 632.4, 705.0
+
+The grid centres of the twelve-pair tile are x 91.5, 263.9, 436.3, 608.7 and 781.2 um for
+columns 0 to 4, and y 103.2, 294.5, 485.7, 677.0 and 868.3 um for rows 0 to 4.
+
+.. list-table:: ``cpg_tile``, twelve pairs, cluster centres (x, y)
+   :header-rows: 1
+
+   * - row
+     - column 0, quarter 0
+     - column 1, quarter 1
+     - column 2, quarter 2
+     - column 3, quarter 2
+     - column 4, quarter 3
+   * - 0
+     - 90.7, 106.5
+     - 262.5, 106.7
+     - 434.4, 106.1
+     - 605.9, 106.1
+     - 780.6, 105.8
+   * - 1
+     - 91.1, 294.2
+     - 264.3, 294.6
+     - 434.2, 294.6
+     - 606.3, 294.4
+     - 778.0, 293.4
+   * - 2
+     - 90.4, 487.6
+     - 262.9, 488.2
+     - 437.0, 487.2
+     - 609.1, 489.1
+     - 783.4, 489.3
+   * - 3
+     - 89.8, 681.0
+     - 263.0, 681.4
+     - 434.9, 681.2
+     - 608.0, 681.7
+     - 780.4, 680.4
+   * - 4
+     - 90.5, 868.8
+     - 262.9, 869.8
+     - 435.6, 869.0
+     - 607.2, 868.6
+     - 780.3, 868.8
+
+At the top the clusters stand on the grid. The table gives the grid centres of the
+columns in each quarter and of the rows.
+
+.. list-table:: ``cpg_top``, grid centres (um)
+   :header-rows: 1
+
+   * - quarter or rows
+     - eight pairs, both grades
+     - twelve pairs
+   * - quarter 0
+     - columns 0 to 3, x 119.2, 317.4, 515.5, 713.7
+     - columns 0 to 4, x 116.4, 308.8, 501.2, 693.6, 886.0
+   * - quarter 1
+     - columns 4 to 7, x 911.8, 1110.0, 1308.1, 1506.3
+     - columns 5 to 8, x 1078.4, 1270.8, 1463.2, 1655.6
+   * - quarter 2
+     - columns 8 to 11, x 1704.4, 1902.6, 2100.7, 2298.9
+     - columns 9 to 13, x 1848.0, 2040.4, 2232.8, 2425.2, 2617.6
+   * - quarter 3
+     - columns 12 to 15, x 2497.0, 2695.2, 2893.3, 3091.5
+     - columns 14 to 18, x 2810.0, 3002.4, 3194.8, 3387.2, 3579.6
+   * - rows 0 to 3
+     - y 235.2, 392.7, 550.1, 707.6
+     - y 245.1, 422.4, 599.8, 777.1
+
+A cluster whose grid centre falls within two rows (7.56 um) of a navigation buffer's halo
+is moved north or south out of it, inside its grid cell. Every other cluster's centre is
+within 6.1 um of its grid centre (6.6 um at 175 MHz, 4.9 um with twelve pairs), each
+moved cluster's centre is within 10.0 um of its planned centre, and every cell of a
+cluster at the top is within 27 um of the cluster's centre. No spare cell stands outside
+its grid cell or in a macro's halo. The moved clusters are these:
+
+.. list-table:: ``cpg_top``, clusters moved off the grid centre
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - planned centre (x, y)
+     - centre, 150 MHz
+     - centre, 175 MHz
+   * - eight pairs
+     - 0_6, 0_7, 0_8, 0_9
+     - column's x, 230.7
+     - (1309.8, 234.1), (1506.8, 233.3), (1704.9, 234.9), (1903.2, 234.9)
+     - (1309.0, 234.1), (1508.4, 233.3), (1704.9, 234.9), (1903.6, 234.9)
+   * - eight pairs
+     - 1_6, 1_7, 1_8, 1_9
+     - column's x, 394.6
+     - (1308.9, 401.6), (1509.1, 403.6), (1706.0, 402.6), (1903.4, 404.6)
+     - (1306.2, 400.0), (1507.8, 402.2), (1705.5, 401.8), (1903.3, 400.0)
+   * - twelve pairs
+     - 0_7, 0_8, 0_10, 0_11
+     - column's x, 230.7
+     - (1463.5, 234.9), (1656.5, 234.9), (2041.1, 234.3), (2233.4, 234.9)
+     -
+
+The quarter enable registers, which a change that opens a quarter rewires, stand here
+(centres in um). Their gates are the squares in the pictures.
+
+.. list-table:: Quarter enable registers (x, y)
+   :header-rows: 1
+
+   * - level
+     - quarter 0
+     - quarter 1
+     - quarter 2
+     - quarter 3
+   * - ``cpg_tile``, eight pairs, 150 MHz
+     - 135.4, 504.6
+     - 306.7, 504.6
+     - 487.2, 504.6
+     - 666.7, 504.6
+   * - ``cpg_tile``, eight pairs, 175 MHz
+     - 129.6, 504.6
+     - 306.7, 504.6
+     - 489.1, 504.6
+     - 670.6, 504.6
+   * - ``cpg_top``, eight pairs, 150 MHz
+     - 350.4, 391.2
+     - 1345.0, 398.8
+     - 1936.8, 398.8
+     - 2728.8, 391.2
+   * - ``cpg_top``, eight pairs, 175 MHz
+     - 350.4, 391.2
+     - 1337.3, 395.0
+     - 1936.8, 395.0
+     - 2728.8, 391.2
+   * - ``cpg_tile``, twelve pairs
+     - 138.7, 485.7
+     - 300.5, 485.7
+     - 645.1, 485.7
+     - 814.1, 485.7
+   * - ``cpg_top``, twelve pairs
+     - 534.2, 599.1
+     - 1310.4, 421.5
+     - 2266.6, 421.5
+     - 3228.0, 599.1
+
+Each quarter's high tie stands near its enable register, within 16 um at every level but
+the twelve-pair tile, where the farthest is 27 um away (quarter 0).
+
+Metal-only changes
+------------------
+
+A fix after the base layers of a release are made uses the spare cells that already stand
+in the layout and changes the metal layers alone. It may alter the masks of Metal1 to
+Metal5, TopMetal1 and TopMetal2 and of the vias between them (Via1 to Via4, TopVia1 and
+TopVia2). Cont, GatPoly, Activ, the implants and every other base layer
+stay as released. Inside the tile only Metal1 to Metal4 carry signals, so a tile change
+alters Metal1 to Metal4 and Via1 to Via3 and keeps the tile's Metal5 grid and pins. The
+top's signals use Metal1 to Metal5, and its TopMetal1 and TopMetal2 grid stays. The four
+tiles are placements of one master, so a change in the tile changes all four.
+
+A change is a scripted stage (``flow/metal_eco.tcl``) on a level's final routed database,
+which make rebuilds from the release's RTL and scripts. It moves pins of placed cells
+between nets and routes the touched nets again incrementally. No instance is added,
+removed, moved or resized, and the fill stays. To make one:
+
+1. Write a change file for each level that you change (``eco/cpg_tile_p3.change`` and
+   ``eco/cpg_top_p3.change``), with one line for each pin that the change touches, as
+   ``INSTANCE PIN LEAVES_NET JOINS_NET``, with ``-`` for no net. Text after ``#`` is a
+   comment. A net given as ``@INSTANCE/PIN`` is the net on that pin in the release, which
+   is safer than a name that repair gave, because such names change with each layout. Use
+   only spare cells, leave no input open and give each net exactly one driver.
+2. Write the same change into the RTL, the reference model and the bench as patches in
+   ``eco/`` (``rtl.patch``, ``model.patch`` and ``bench.patch``), which make applies to
+   copies in ``build/p3/eco/src``. The released RTL, the model and the locked testbench do
+   not change. Give each new register the name of the spare flop that it stands for and
+   read its ``Q_N`` pin, so that equivalence pairs them and the scan chain through ``Q``
+   stays as it is.
+3. Run ``make GRADE=p3 eco-sources eco eco-gds eco-views``, which patches the copies and
+   runs the stage, the GDS and the views of both levels in ``build/p3/eco/``. The top's
+   stage reads the changed tile's views. ``make GRADE=p3 signoff`` runs the whole flow,
+   the release and then the change, with every check below.
+
+The make rules serve the twelve-pair build, which carries the rehearsed change, and stop
+with a message in the eight-pair builds. The rehearsal's change files join each spare
+flop's ``RESET_B`` to the net on the ``RESET_B`` pin of the register beside it, and the
+other nets that they name carry RTL signals (for example ``u_port.port_strobe``). Check
+them again whenever the twelve-pair layouts are rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it covers
+     - how to run it
+   * - the ECO stage
+     - the change file, one driver on each touched net, every cell as it was after each
+       route, antennas mended only with jumpers and with the clusters' spare diodes joined
+       by metal, no router violation, setup and hold on the extracted wires at the slow and
+       fast corners in ``func`` and ``shift``, and the slew, capacitance and fanout limits.
+       It stops on any failure and keeps no database when timing fails.
+     - ``make GRADE=p3 eco``
+   * - sign-off at the ECO's names
+     - ``cpg_tile_p3_eco`` and ``cpg_top_p3_eco``, with the twelve-pair block's locked
+       limits and a ``[frozen]`` table started from the release's final database
+       (``build/p3/cpg_*/final/final.def``). It keeps the base layers, placement, clock
+       tree, pins and their order, outline, ports and the grid layers above the level's
+       signal layers, and no cell may be added, removed, moved or resized.
+     - ``make GRADE=p3 eco-signoff``
+   * - equivalence
+     - sign-off's check of the ECO's netlist against the synthesis of the patched copy
+     - ``make GRADE=p3 eco-signoff``, which runs ``eco-synth`` first
+   * - flat timing
+     - the changed top with the changed tile in each of its four places
+     - ``make GRADE=p3 eco-flat-timing``
+   * - strict antenna deck
+     - the ECO's GDS of both levels, worst gate at most 190
+     - ``make GRADE=p3 signoff``, or ``make GRADE=p3 tile-antennas
+       ANTENNA_GDS=build/p3/eco/cpg_tile/eco.gds ANTENNA_OUT=build/p3/eco/cpg_tile/antennas``
+       and the same with ``top-antennas`` and ``cpg_top``
+   * - benches and model
+     - the patched bench on the patched RTL, the locked bench failing where the change is
+       seen, and the model's tests on the patched model
+     - ``make GRADE=p3 eco-bench eco-bench-fails eco-model``
+
+The stage writes its databases, GDS and views in ``build/p3/eco/``, apart from the
+release's. ``make handoff`` does not read them, so the rehearsal's views are not handed
+off and the twelve-pair hand-off stays the release's.
+
+To open a quarter's spare clock, move its enable register's ``D`` pin from the low tie to
+the high tie with this line in the level's change file (here quarter 2):
+
+::
+
+    spare_quarter2_register  D  spare_quarter2_low  spare_quarter2_high
+
+The register then loads 1 on the first ``clk_sample`` edge after the sample reset ends,
+and the gate opens. The patched RTL must hold the same register (reset 0, ``D`` at 1) and
+the clock gate that it enables, which clocks the spare flops that the change uses. Opening a quarter
+in the tile opens it in all four tiles. ``make spare-report`` gives the power of one
+opened quarter.
+
+Rehearsal
+~~~~~~~~~
+
+One metal-only change is rehearsed at each level of the twelve-pair block. Both keep the
+port list, and each opens one quarter's spare clock for the flop that it uses.
+
+In the tile, the strobe of an epoch that is not applied (because its bank was not
+committed or its preload was incomplete) restarts the epoch-relative sample counter in
+the release, although every pair keeps integrating the last applied epoch. A slip ramp
+armed in such an epoch then starts on a count from a load edge that loaded nothing. After
+the change the counter restarts on the load edge of an applied epoch and counts on
+through one that is not applied. Until the first applied epoch after a reset every load
+edge still restarts it, so that the counter has an origin from the first strobe on. You
+see the change at the tile's ports in the partial sums and truth words of a ramp armed
+in an epoch that is not applied. Two NAND2 of cluster 2_1 set ``spare_2_1_flop0`` on the
+first applied strobe after reset, and the cluster's OAI21 and an inverter give the
+counter's strobe register its new restart.
+
+At the top, ``dac_valid`` follows ``dac_enable`` in the release from the first edges after
+a sample-domain reset, while every word is still zero. After the change ``dac_valid``
+stays 0 after each reset of the sample domain until the generator has applied an epoch.
+It can first be 1 after edge 3 of the first applied epoch, edge 0 being the edge that
+first samples that epoch's ``epoch_pulse`` high, and then follows ``dac_enable`` as before.
+The first sample of the loaded parameters reaches ``dac_data`` after edge 15. The DAC
+ports keep their registers, because the new logic stands between the ``dac_enable``
+capture register and the ``dac_valid`` register. An inverter and a NAND2 of cluster 3_16
+set ``spare_3_16_flop0`` on the east tile's ``epoch_load`` register, and the cluster's
+other inverter and its NOR2 qualify ``dac_valid`` with it. The cluster's buffer drives the
+wire of about 740 um to the ``dac_valid`` register.
+
+The figures below come from |eco run|, in the stage's logs ``build/p3/eco/cpg_tile/eco.log``
+and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks, and this page gives
+no sign-off result for the rehearsal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cpg_tile``
+     - ``cpg_top``
+   * - cluster, quarter opened
+     - 2_1, quarter 1
+     - 3_16, quarter 3
+   * - spare cells used
+     - 6 (``spare_quarter1_register``, ``spare_2_1_flop0``, ``nand0``, ``nand1``,
+       ``oai0`` and ``inv0``)
+     - 7 (``spare_quarter3_register``, ``spare_3_16_flop0``, ``inv0``, ``inv1``,
+       ``nand0``, ``nor0`` and ``buf0``)
+   * - other cells rewired
+     - 1, the ``D`` pin of ``u_port.counter_strobe``
+     - 1, the ``D`` pin of ``u_combiner.dac_valid``
+   * - pins moved, nets created
+     - 17, 5
+     - 17, 6
+   * - nets rerouted
+     - 14
+     - 15
+   * - wire of those nets, before and after
+     - 1,076.8 and 1,749.1 um, 672.4 um added
+     - 737.9 and 2,187.5 um, 1,449.6 um added
+   * - other nets whose wires the router changed
+     - none
+     - none
+   * - cells added, removed, moved or resized
+     - none of 59,442
+     - none of 181,466
+   * - antenna faults
+     - none in the router's check or after the route
+     - one in the router's check, which the router bridged with a jumper, and none after
+       the route
+   * - antenna repairs by the stage
+     - no jumper and no spare diode
+     - no jumper and no spare diode
+   * - worst touched net in the router's antenna check, share of its limit
+     - 52.2% (``eco_counter_clear``)
+     - 83.8% (``u_epoch_pipe.tile_load[3]``)
+   * - router violations, slew, capacitance and fanout faults
+     - none
+     - none
+   * - run time of the stage after reading the database
+     - 8 s
+     - 8 s
+
+The stage timed each level on its extracted wires, the top with the changed tile's timing
+views. Worst slack of each level, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``cpg_tile``, setup / hold
+     - ``cpg_top``, setup / hold
+   * - ``func``, slow
+     - +0.055 / +0.262
+     - +0.451 / +0.344
+   * - ``func``, fast
+     - +2.540 / +0.071
+     - +1.580 / +0.082
+   * - ``shift``, slow
+     - +18.086 / +0.262
+     - +18.537 / +0.344
+   * - ``shift``, fast
+     - +19.174 / +0.071
+     - +21.984 / +0.082
+
+Worst slack of the paths through the changed pins, over both corners, in ns. The recovery
+check at the new flop's ``RESET_B`` pin is given apart. The enable register's ``D`` pin is
+on a constant, so no path passes through it. Every path through the changed pins has more
+slack than the level's worst setup path at the slow corner and its worst hold path at the
+fast corner, so none of those worst paths passes through a changed pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - ``cpg_tile``
+     - ``cpg_top``
+   * - ``func``, setup
+     - +4.414 (``RESET_B`` +1.242)
+     - +4.822 (``RESET_B`` +3.331)
+   * - ``func``, hold
+     - +0.186
+     - +0.182
+   * - ``shift``, setup
+     - +37.747 (``RESET_B`` +34.575)
+     - +38.155 (``RESET_B`` +35.884)
+   * - ``shift``, hold
+     - +0.186
+     - +0.182
 
 SRAM tie-offs
 -------------
@@ -511,9 +1172,9 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 119,902 at the top and 21,211 in each tile in
-|run|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
-inserts no metal fill, so neither the databases nor the GDS of |run| hold a fill shape.
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 122,326 at the top and 23,259 in each tile in
+|layout|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
+inserts no metal fill, so neither the databases nor the GDS hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
 density check must therefore cover the block's area, on the merged GDS.
 
@@ -563,10 +1224,12 @@ failed with ratios of 213 to 603 once the 516 tile-input diodes of the top were 
 out, so the top keeps them.
 
 The same holds one level up. The block's LEF gives the gate area and metal of each input
-pin, but the router of your chip may not count the block's own metal behind the pin. The
-top places no diode at its own input pins. Put an antenna diode beside each input pin of
-the block on your side, as the top does for its tiles, or check the merged chip GDS with
-a deck that counts it.
+pin, but the router of your chip may not count the block's own metal behind the pin.
+Since release 1.5 the top has an antenna diode at each of its 81 signal input pins,
+inside its own outline at the pin, as the tile has at its inputs, so the gates behind
+those pins are protected whatever layer your wire arrives on. The two clock pins,
+``clk_sample`` and ``clk_fabric``, have no diode. Put a diode beside each of them on your
+side, or check the merged chip GDS with a deck that counts the block's metal.
 
 The 175 MHz grade
 -----------------
@@ -651,8 +1314,9 @@ and ``cpg_top``, but their outlines, pin maps and per-pair port widths differ fr
 eight-pair views, so use the views of one hand-off folder together and never mix a
 twelve-pair tile with an eight-pair top or the reverse. Every manifest names its build's
 sign-off names (``cpg_tile_p3`` and ``cpg_top_p3`` here). The ports, clocks, resets,
-budgets, scan ports and SRAM tie-offs of the sections above hold unchanged, and the figures
-below come from |run| on the derivative's final databases.
+budgets, scan ports and SRAM tie-offs of the sections above hold unchanged. The layout
+figures of the first table are read from |layout|, and the others come from |run| on the
+derivative's final databases of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -684,11 +1348,15 @@ below come from |run| on the derivative's final databases.
      - Metal5, 12 ``VDD`` and 13 ``VSS`` straps of 2.2 um at a pitch of 75.6 um (first at
        83.16 and 45.36 um)
    * - fill cells, no metal fill
-     - 163,867
-     - 33,879
+     - 162,756
+     - 30,912
 
 The pin groups keep the order and the placement rule of the eight-pair block, but they sit
 at other positions on the larger edges. Route your chip to the pins of the twelve-pair LEF.
+Release 1.5 adds the spare cells inside the released outlines, and the outlines, cores,
+tile origins, pin spans and supply straps of both levels in |layout| are those of release
+1.4 in every figure of the table, so a chip built for the twelve-pair block of release 1.4
+takes this one in the same place.
 
 Clock latency from the ``clk_sample`` pin at each corner, in ns:
 
@@ -757,7 +1425,8 @@ every tile pin as an ideal source, so the share of the busiest strap was not mea
 The first-transfer figures, the cycle counts and the truth record are those of the
 eight-pair block except where the pair count enters: a truth record holds 51 words after
 its header, and the preload after each epoch takes 48 parameter-bus cycles. Each tile's
-eight scan chains hold up to 607 flops, so a load at 25 MHz takes 24.3 us.
+eight scan chains hold 610 flops each with the spare flops, so a load at 25 MHz takes
+24.4 us. The top's longest chain holds 535 flops.
 
 Known limitations
 -----------------
@@ -769,6 +1438,8 @@ Known limitations
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.
+- A metal-only change has been rehearsed on the twelve-pair block alone, and the make
+  rules of the ECO stage serve that build only.
 - At the top, DRC and LVS treat the tile and the SRAMs as black boxes. The tile passes
   both in its own run, and the SRAMs are the kit's.
 - The top's sign-off times each tile by its Liberty view. Flat timing with the tiles'
