@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R25 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R28 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -886,6 +886,86 @@ the table, and the sign-off command's output of R25 is in ``runs/signoff/``.
      - not read
      - 0
      - 6.930
+   * - R28
+     - 3ed907f
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +1.205
+     - 0
+     - +0.090 (fast)
+     - not read
+     - 0
+     - 0.587
+   * - R28
+     - 3ed907f
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.557
+     - 0
+     - +0.115 (fast)
+     - not read
+     - 0
+     - 5.243
+   * - R28
+     - 3ed907f
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.454
+     - 0
+     - +0.083 (fast)
+     - not read
+     - 0
+     - 0.587
+   * - R28
+     - 3ed907f
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.257
+     - 0
+     - +0.086 (fast)
+     - not read
+     - 0
+     - 5.243
+   * - R28
+     - 3ed907f
+     - tile, 12 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.312
+     - 0
+     - +0.090 (fast)
+     - not read
+     - 0
+     - 0.848
+   * - R28
+     - 3ed907f
+     - top, 12 pairs
+     - sign-off, SIGNOFF PASS; every project script passes
+     - +0.699
+     - 0
+     - +0.121 (fast)
+     - not read
+     - 0
+     - 6.930
+   * - R28
+     - 3ed907f
+     - tile, 12 pairs, metal-only ECO
+     - sign-off, SIGNOFF PASS; frozen: no cell added, removed, moved or resized, 14 nets rerouted
+     - +0.312
+     - 0
+     - +0.090 (fast)
+     - not read
+     - 0
+     - 0.848
+   * - R28
+     - 3ed907f
+     - top, 12 pairs, metal-only ECO
+     - sign-off, SIGNOFF PASS; frozen: no cell added, removed, moved or resized, 15 nets rerouted
+     - +0.527
+     - 0
+     - +0.121 (fast)
+     - not read
+     - 0
+     - 6.930
 
 Records:
 
@@ -918,3 +998,4 @@ Records:
    r25_release_1_4
    r26_spare_trials
    r27_spare_signoff
+   r28_release_1_5
