@@ -1,6 +1,111 @@
 Petrel-CPG releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 adds spare clusters at every level of every build, each quarter of a level's
+spare flops behind a clock gate that stays closed in normal operation, a diode at each
+signal input of the top, and a metal-only ECO stage, rehearsed once on the twelve-pair
+block at both levels. The eight-pair dies grew for the spare cells to 725.76 x 808.92 um
+(tile) and 3,210.72 x 1,632.96 um (top), within release 1.3's caps (R26). The twelve-pair
+block keeps its outline and pin map. The RTL does not change. It is the commit that
+records run R28 and the release's documents, and its RTL, constraints, flow and sign-off
+configurations are those of commit 3ed907f, on which R28 ran ``make signoff`` of each
+build from a clean checkout, with the locked limits beside it. The commits after 3ed907f
+change the hand-off check's count of drivers without parasitics (fe9287a), documents, run
+records, pictures and ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_p3: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cpg_tile_p3_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Every script of the project passes at every build, ``signoff/pending`` is empty and
+``make signoff`` exits 0 at every build, so release 1.5 is signed off. R28 ran with
+``--record``, so its record check wrote the figures that later runs are compared with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - twelve pairs, 150 MHz (release 1.4)
+     - eight pairs, 150 MHz (release 1.4)
+     - eight pairs, 175 MHz (release 1.4)
+   * - tile die
+     - 872.64 x 971.46 um (the same)
+     - 725.76 x 808.92 um, 587,081 um2 (719.04 x 805.14 um)
+     - the same as 150 MHz
+   * - top die
+     - 3,696.00 x 1,874.88 um, 6.93 mm2 (the same)
+     - 3,210.72 x 1,632.96 um, 5.24 mm2 (3,184.80 x 1,617.84 um)
+     - the same as 150 MHz
+   * - spare clusters, tile and top
+     - 25 and 76
+     - 16 and 64
+     - 16 and 64
+   * - tile utilization, start and placed
+     - 59.9%, 61.9% (59.2%, 61.6%)
+     - 59.3%, 61.5% (59.3%, 61.7%)
+     - 59.5%, 61.6% (59.5%, 61.5%)
+   * - top utilization, start and placed
+     - 62.3%, 62.9% (61.9%, 62.5%)
+     - 61.9%, 62.7% (61.9%, 62.8%)
+     - 61.9%, 62.8% (62.0%, 62.9%)
+   * - power, ``cpg_top`` with its four tiles, every spare gate closed
+     - 158.54 mW (158.82 mW)
+     - 118.69 mW (118.60 mW)
+     - 137.02 mW (136.87 mW)
+   * - the same with one quarter open, estimated
+     - 158.95 to 159.28 mW
+     - 119.00 to 119.17 mW
+     - 137.42 to 137.59 mW
+   * - mean ``clk_sample`` latency of the top's registers, slow corner
+     - 2.333 ns (2.469 ns)
+     - 2.316 ns (2.322 ns)
+     - 2.256 ns (2.297 ns)
+   * - mean insertion of the tile, slow corner
+     - 1.413 ns (1.421 ns)
+     - 1.182 ns (1.229 ns)
+     - 1.170 ns (1.177 ns)
+   * - worst setup and hold, tile
+     - +0.312, +0.090 ns
+     - +1.205, +0.090 ns
+     - +0.454, +0.083 ns
+   * - worst setup and hold, top
+     - +0.699, +0.121 ns
+     - +0.557, +0.115 ns
+     - +0.257, +0.086 ns
+   * - flat timing, setup and hold
+     - +0.056, +0.070 ns
+     - +0.465, +0.078 ns
+     - +0.168, +0.056 ns
+   * - strict antenna worst, tile and top
+     - 180.0, 180.0
+     - 178.7, 178.7
+     - 175.3, 179.9
+   * - longest scan chain
+     - 610
+     - 527
+     - 527
+
+The rehearsal changes the twelve-pair tile's epoch-relative counter and the top's
+``dac_valid`` after reset with placed spare cells and metal alone (``eco/README.rst``).
+Sign-off's ``frozen`` check found no cell added, removed, moved or resized at either
+level, with 14 and 15 nets rerouted, and equivalence proved each ECO netlist equal to the
+patched RTL's synthesis. Its views are not handed off.
+
+The hand-off of each build is written from a clean checkout of the release commit, with
+R28's sign-off reports beside it. Release 1.4 stays buildable: a clean checkout of
+51d5887 built both levels of the 150 MHz grade to GDS and views, placing at 61.7% and
+62.8% as in R25.
+
 Release 1.4
 -----------
 

@@ -12,9 +12,10 @@ six SRAMs. One RTL and one testbench give three builds, each signed off at both 
 - the eight-pair block, two pairs a tile, at 150 MHz (`make`);
 - the eight-pair block at 175 MHz (`make GRADE=g175`).
 
-Release 1.4 adds the twelve-pair block, whose pair count is set by one define, and keeps
-both eight-pair grades on the dies, pin maps and grid of release 1.3. Every level of every
-build now keeps its worst antenna ratio at least 5% under the limit.
+Release 1.5 adds spare cells at every level of every build, so that a fix found after the
+base layers are made needs new metal masks alone, and a metal-only ECO stage, rehearsed
+once on the twelve-pair block at both levels. The eight-pair dies grew for the spare
+cells, within release 1.3's caps. The twelve-pair block keeps its outline and pin map.
 
 ![cpg_top_p3 routed at 150 MHz: four three-pair tiles along the north edge, SRAMs along the south](doc/images/cpg_top_p3_routed.png)
 
@@ -22,42 +23,51 @@ build now keeps its worst antenna ratio at least 5% under the limit.
 |---|---|---|---|---|
 | ![cpg_tile routed with three pairs](doc/images/cpg_tile_p3_routed.png) | ![cpg_top routed at 150 MHz](doc/images/cpg_top_routed.png) | ![cpg_tile routed at 150 MHz](doc/images/cpg_tile_routed.png) | ![cpg_top routed at 175 MHz](doc/images/cpg_top_g175_routed.png) | ![cpg_tile routed at 175 MHz](doc/images/cpg_tile_g175_routed.png) |
 
-The pictures are the final routed layouts of run R25 (commit 9ee527a), drawn by
-`flow/picture.tcl` and reduced by `make doc-images`. In R25 (`make signoff` of each build
-from a clean checkout) the installed `signoff` command gives SIGNOFF PASS for `cpg_tile`,
-`cpg_top`, `cpg_tile_g175`, `cpg_top_g175`, `cpg_tile_p3` and `cpg_top_p3`, every script
-of the project passes at every build, `signoff/pending` is empty and `make signoff` exits
-0 at every build, so release 1.4 is signed off. The releases are described in
-`doc/releases.rst`.
+| spare clusters of the twelve-pair top | of its tile |
+|---|---|
+| ![spare clusters and quarter gates of cpg_top_p3](doc/images/spare_map_top_p3.png) | ![spare clusters and quarter gates of cpg_tile_p3](doc/images/spare_map_tile_p3.png) |
+
+The routed pictures are the final layouts of run R28 (commit 3ed907f), drawn by
+`flow/picture.tcl` and reduced by `make doc-images`; the spare maps are drawn by
+`flow/spare_map.py` from the same layouts, with each quarter in its own colour and its
+gate as a square. In R28 (`make signoff` of each build from a clean checkout) the
+installed `signoff` command gives SIGNOFF PASS for `cpg_tile`, `cpg_top`,
+`cpg_tile_g175`, `cpg_top_g175`, `cpg_tile_p3`, `cpg_top_p3` and the rehearsal's
+`cpg_tile_p3_eco` and `cpg_top_p3_eco`, every script of the project passes at every
+build, `signoff/pending` is empty and `make signoff` exits 0 at every build, so release
+1.5 is signed off. The releases are described in `doc/releases.rst`.
 
 ## Targets and results
 
-Every figure comes from run R25 on commit 9ee527a. The runs are in `runs/runs.rst`, and
-the sign-off command's output of R25 is in `runs/signoff/`. Slacks are sign-off's, setup
+Every figure comes from run R28 on commit 3ed907f. The runs are in `runs/runs.rst`, and
+the sign-off command's output of R28 is in `runs/signoff/`. Slacks are sign-off's, setup
 at the slow corner and hold at the worst corner (the fast one). Figures in parentheses
-are release 1.3's (run R21).
+are release 1.4's (run R25).
 
 | target | limit | twelve pairs, 150 MHz | eight pairs, 150 MHz | eight pairs, 175 MHz |
 |---|---|---|---|---|
-| outline | under 7 mm2, about 2:1 | top 3696.00 x 1874.88 um, 6.93 mm2, 1.97:1; tile 872.64 x 971.46 um | top 3184.80 x 1617.84 um, 5.15 mm2, 1.97:1; tile 719.04 x 805.14 um | the same dies, pins and grid as 150 MHz |
-| utilization, starting figure (`make check`) | tile 60%, top 62%, within a point | 59.2% and 61.9% | 59.3% and 61.9% | 59.5% and 62.0% |
-| utilization after placement and repair (`make utilization`) | within 2 points | 61.6% and 62.5% | 61.7% and 62.8% | 61.5% and 62.9% |
+| outline | under 7 mm2, about 2:1 | top 3696.00 x 1874.88 um, 6.93 mm2, 1.97:1; tile 872.64 x 971.46 um, both as released | top 3210.72 x 1632.96 um, 5.24 mm2, 1.97:1; tile 725.76 x 808.92 um, within release 1.3's caps | the same dies, pins and grid as 150 MHz |
+| utilization with the spare cells, starting figure (`make check`) | tile 60%, top 62%, within a point | 59.9% and 62.3% | 59.3% and 61.9% | 59.5% and 61.9% |
+| utilization after placement and repair (`make utilization`) | within 2 points | 61.9% and 62.9% | 61.5% and 62.7% | 61.6% and 62.8% |
 | channels between tiles | at most 40 um | 19.7 um | 19.7 um | 19.7 um |
-| power of `cpg_top` with its four tiles, workload, typical corner | 8 pairs: no more than release 1.2 (119.45 and 139.14 mW) | 158.82 mW, 13.24 mW a pair | 118.60 mW (118.81 mW) | 136.87 mW (137.68 mW) |
-| power of one tile | none | 32.96 mW | 23.08 mW | 26.69 mW |
-| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.469 ns | 2.322 ns (2.300 ns) | 2.297 ns (2.260 ns) |
-| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.421 ns | 1.229 ns (1.227 ns) | 1.177 ns (1.173 ns) |
-| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.766 ns, top +0.839 ns | tile +0.874 ns, top +0.854 ns | tile +0.426 ns, top +0.223 ns |
-| hold, slow and fast corners | slack >= 0 | tile +0.109 ns, top +0.119 ns | tile +0.094 ns, top +0.118 ns | tile +0.092 ns, top +0.102 ns |
-| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.523 ns, hold +0.085 ns | setup +0.608 ns, hold +0.074 ns | setup +0.096 ns, hold +0.073 ns (+0.122, +0.055 ns) |
-| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +1.346 ns, hold +0.320 ns | setup +0.825 ns, hold +0.322 ns | setup +0.405 ns, hold +0.309 ns |
-| DAC ports, in and out | 4.333 ns outside | pass; `dac_enable` +0.922 ns setup | pass | pass, held at 4.333 ns (not 65% of 5.714 ns); `dac_enable` +0.223 ns setup, +0.102 ns hold |
+| spare clusters, tile and top (`make spare-report`) | a grid of at most 200 um over each level's own logic | 25 (5 x 5, one flop each) and 76 (19 x 4) | 16 (4 x 4) and 64 (16 x 4) | the same |
+| spare cell area, tile and top | counted in both utilization figures | 5,810 and 21,991 um2 | 4,986 and 18,612 um2 | the same |
+| power of `cpg_top` with its four tiles, workload, typical corner, every spare gate closed | 8 pairs: the project's goals of 119.45 and 139.14 mW | 158.54 mW (158.82 mW), 13.21 mW a pair | 118.69 mW (118.60 mW) | 137.02 mW (136.87 mW) |
+| the same with one quarter's spare gate open (estimate, `make spare-report`) | within the goals | 158.95 to 159.28 mW | 119.00 to 119.17 mW | 137.42 to 137.59 mW |
+| power of one tile | none | 32.87 mW | 23.06 mW | 26.64 mW |
+| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.333 ns (2.469 ns) | 2.316 ns (2.322 ns) | 2.256 ns (2.297 ns) |
+| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.413 ns (1.421 ns) | 1.182 ns (1.229 ns) | 1.170 ns (1.177 ns) |
+| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.312 ns, top +0.699 ns | tile +1.205 ns, top +0.557 ns | tile +0.454 ns, top +0.257 ns |
+| hold, slow and fast corners | slack >= 0 | tile +0.090 ns, top +0.121 ns | tile +0.090 ns, top +0.115 ns | tile +0.083 ns, top +0.086 ns |
+| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.056 ns, hold +0.070 ns (+0.523, +0.085 ns) | setup +0.465 ns, hold +0.078 ns | setup +0.168 ns, hold +0.056 ns |
+| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +0.889 ns, hold +0.305 ns | setup +1.048 ns, hold +0.289 ns | setup +0.672 ns, hold +0.293 ns |
+| DAC ports, in and out | 4.333 ns outside | pass | pass | pass, held at 4.333 ns (not 65% of 5.714 ns) |
 | port budgets and skew at port registers | sign-off timing checks | pass | pass | pass |
-| clock skew over the registers, slow corner (`make clock-report`) | sign-off clock checks | 120 ps (tile), 149 ps (top) | 129 ps, 105 ps | 95 ps, 154 ps |
-| static IR drop, `VDD` and `VSS` | 1.5% a level (3% in all) | tile 0.17%, 0.13%; top 0.35%, 0.33% | tile 0.17%, 0.13%; top 0.30%, 0.29% | tile 0.20%, 0.16%; top 0.34%, 0.34% |
+| clock skew over the registers, slow corner (`make clock-report`) | sign-off clock checks | 123 ps (tile), 190 ps (top) | 119 ps, 122 ps | 126 ps, 157 ps |
+| static IR drop, worst rail | 1.5% a level (3% in all) | tile 0.17%, top 0.35% | tile 0.18%, top 0.28% | tile 0.21%, top 0.32% |
 | DRC, LVS, antennas, routing | clean | clean at both levels | clean at both levels | clean at both levels |
-| strict antenna deck on each level's GDS (`make tile-antennas top-antennas`) | 5% under the limit of 200 | tile 178.9, top 179.8 | tile 179.7, top 179.7 (200.0) | tile 171.2, top 179.5 (199.8) |
-| scan chains (`make scan-check`) | at most 600 flops, 610 with twelve pairs | 48 chains, longest 607; all shift | 48 chains, longest 509; all shift | the same |
+| strict antenna deck on each level's GDS (`make tile-antennas top-antennas`) | 5% under the limit of 200 | tile 180.0, top 180.0 | tile 178.7, top 178.7 | tile 175.3, top 179.9 |
+| scan chains (`make scan-check`), spare flops on them | at most 600 flops, 610 with twelve pairs | 48 chains, longest 610; all shift | 48 chains, longest 527; all shift | the same |
 | epoch latency | at most 5 cycles | 4 | 4 | 4 |
 | phase register to `dac_data` | at most 12 cycles | 11 | 11 | 11 |
 | epoch update | at most 4 cycles a pair | 4 (48 cycles for twelve pairs) | 4 | 4 |
@@ -70,6 +80,29 @@ are release 1.3's (run R21).
 | build size (`make size-check`) | tile, bench and model agree with the build | 3 pairs a tile, 12 pairs, truth records of 51 words | 2, 8, 35 words | the same |
 | stand-alone constraints against the level's own timing (`make sdc-check`), every corner | within 5 ps | pass | pass | pass |
 
+### Rehearsed metal-only change
+
+The rehearsal (`make GRADE=p3 eco`, part of `make GRADE=p3 signoff`) changes the
+twelve-pair block after tape-out at each level, with placed spare cells and metal alone:
+the tile's epoch-relative sample counter restarts only on applied epochs once one has
+been applied, and the top holds `dac_valid` low after a reset until the first applied
+epoch (`eco/README.rst`). Figures from R28.
+
+| target | limit | `cpg_tile_p3_eco` | `cpg_top_p3_eco` |
+|---|---|---|---|
+| sign-off at the rehearsal's names, locked limits | SIGNOFF PASS | pass, 29 checks | pass, 31 checks |
+| metal-only, sign-off's `frozen` from the release's final layout | base layers, placement, clock tree, pins, pin order, outline, ports kept | pass | pass |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| spare cells used | at least one flop and four gates | one flop, four gates and quarter 1's enable register | one flop, five gates and quarter 3's enable register |
+| nets rerouted, other nets whose wires changed | | 14, 0 | 15, 0 |
+| wire added | | 672 um | 1,450 um |
+| equivalence with the patched RTL's synthesis | proved | proved | proved |
+| setup / hold, sign-off | slack >= 0 | +0.312 / +0.090 ns | +0.527 / +0.121 ns |
+| worst slack through the changed pins, setup / hold | slack >= 0 | +1.242 / +0.186 ns | +3.331 / +0.182 ns |
+| flat timing of the top with the changed tiles | slack >= 0 | | setup +0.055 ns, hold +0.071 ns |
+| strict antenna deck on the ECO's GDS | 5% under 200, no new diode | 180.0 | 180.0 |
+| ECO stage run time | | 15 s | 15 s |
+
 ### Cells
 
 The requirements plan about 113,000 placed cells with four channel pairs a tile. Four
@@ -77,8 +110,8 @@ pairs a tile do not fit the 7 mm2 outline at the specification's utilization (ru
 and R2). Three pairs a tile, the twelve-pair block, fit since the clock gates of release
 1.2 and the smaller outlines of release 1.3, with 1.0% of the outline to spare (R22).
 The eight-pair block, with `PAIRS_PER_TILE` at its default of 2, stays the block of both
-speed grades. Synthesized and placed figures from R25; the placed count holds tree,
-repair and hold buffers and antenna diodes, without fill.
+speed grades. Synthesized and placed figures from R28; the placed count holds tree,
+repair and hold buffers, antenna diodes and the spare cells, without fill.
 
 | count | `cpg_tile` | `cpg_top` | whole block |
 |---|---|---|---|
@@ -86,8 +119,8 @@ repair and hold buffers and antenna diodes, without fill.
 | synthesized, eight pairs at 150 MHz | 15,910 | 11,011 | 74,651 |
 | sign-off's size count, the synthesized cells without buffers and ties, twelve pairs | 23,021 | 10,765 | 102,849 |
 | the same, eight pairs at 150 MHz | 15,400 | 10,667 | 72,267 |
-| placed at sign-off, twelve pairs | 28,126 | 17,193 | 129,697 |
-| placed at sign-off, eight pairs at 150 MHz | 19,028 | 16,937 | 93,049 |
+| placed at sign-off, twelve pairs | 28,530 | 18,700 | 132,820 |
+| placed at sign-off, eight pairs at 150 MHz | 19,458 | 18,377 | 96,209 |
 | planned, four pairs a tile | about 22,000 | about 25,000 | about 113,000 |
 
 ## Known limitations
@@ -97,21 +130,42 @@ figures that a chip team needs.
 
 - The twelve-pair block fills the outline: its top is 1.0% under 7 mm2, so about
   5,000 um2 more cells in each tile would need a larger outline than the limit (R22).
-- The tiles' utilization sits inside its bands with little room: the 150 MHz eight-pair
-  tile starts at 59.3%, 0.27 points over the lower edge of 59%, and places at 61.7%, 0.29
-  points under the ceiling of 62%, and the twelve-pair tile has 0.24 and 0.37 points
-  (R18, R22). A change that adds about 1,600 um2 of repair to the eight-pair tile, or
-  takes 1,500 um2 from its synthesis, needs a new die.
+- The twelve-pair tile holds its 25 spare clusters on the released outline only with area
+  recovery at placement, which took its setup margin: +0.312 ns at sign-off and +0.056 ns
+  in flat timing, against +0.766 and +0.523 ns in R25. It places at 61.9%, 898 um2 under
+  the 62% ceiling, and its chains hold exactly their bound of 610 flops, so it has room
+  for no more spare flops (R26, R28).
+- The eight-pair tile's bands have 0.3 to 0.5 points of room: 59.3% and 59.5% to start,
+  61.5% and 61.6% placed (R28). Its die is 2,919 um2 and the top's 7,023 um2 under
+  release 1.3's caps.
+- The 150 MHz block takes 118.69 mW against its goal of 119.45 mW, and up to 119.17 mW
+  with one quarter's spare gate open, an estimate from the analysis tool's activity. Opening
+  two of the tile's quarters would reach the goal.
+- The tops hold 64 and 76 clusters, more than the plan's 45 and 55, because the band
+  between the SRAM tiers and the tile row is over 600 um tall and takes four rows at a
+  pitch of at most 200 um.
+- A metal-only change reaches a spare cell within about 200 um, but a net it must join can
+  lie farther: the rehearsal's tile wire is 672 um and its top wire to `dac_valid` about
+  740 um. The ECO stage keeps the other wires only as far as the router does (none of
+  them moved in R28) and does not route the changed nets apart from them. A failing
+  path is not mended by the stage itself: it stops, and the change file must add the
+  spare buffers or inverters.
+- The rehearsal's patched RTL leaves two mutants alive that the release does not: in the
+  tile, the clause that restarts the counter on every strobe until the first applied epoch
+  (`~spare_2_1_flop0` stuck at 0), because no bench test has an epoch that is not applied
+  before the first applied one; and at the top a slip-ramp gate enable (`!clear` stuck at
+  1 in `u_tile_0.g_pair[2]`). The four-state reset run and the first-transfer bench run on
+  the released RTL only.
 - The twelve-pair top's tree places its trunk buffers 1,200 um apart, where the
   eight-pair tops keep 600 um, because 600 um gave a mean latency of 2.815 ns against
-  the 2.8 ns target on the wider die (R23). Its latency moved by 0.4 ns between layouts
-  of the same settings (2.06 ns in a trial, 2.463 ns in R25).
+  the 2.8 ns target on the wider die (R23). Its latency moved between layouts of the same
+  settings (2.06 ns in a trial, 2.469 ns in R25, 2.333 ns in R28).
 - The clock-gate check before the tree allows 0.5 ns for a gate's branch, while the
   gates of R17 lead their registers by up to 0.95 ns in the tile and 0.73 ns at the top.
   The check behind the tree and sign-off's slack check time every gate.
-- The DAC margin at 175 MHz is thin: the top's worst setup is +0.223 ns on `dac_enable`,
-  with +0.102 ns of hold, and flat timing gives +0.096 ns and +0.073 ns. Your DAC clock
-  must arrive with the block's mean latency of `clk_sample` (`doc/integration.rst`).
+- The DAC margin at 175 MHz is thin: the top's worst setup is +0.257 ns, with +0.086 ns
+  of hold, and flat timing gives +0.168 ns and +0.056 ns. Your DAC clock must arrive with
+  the block's mean latency of `clk_sample` (`doc/integration.rst`).
 - The static IR drop is fed by ideal supplies at the block's TopMetal2 pins and at each
   tile's Metal5 pins, so the share of the busiest tile pin was not measured. The chip's
   own drop to those pins adds to it within the 3% a rail.
@@ -119,8 +173,8 @@ figures that a chip team needs.
   density check cover the block's area.
 - The top's DRC and LVS take the tiles and the SRAMs as black boxes. Each tile passes both
   in its own run, and the SRAMs are the kit's.
-- The top's own input pins carry no antenna diode. Your chip's router must protect the
-  gates behind them, as the top does for its tiles.
+- The clock pins `clk_sample` and `clk_fabric` carry no antenna diode; every other input
+  pin of both levels has one.
 - The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
 - Equivalence is proved with scan off. The scan paths are simulated by shifting through
   every chain.
@@ -136,7 +190,7 @@ figures that a chip team needs.
 `make handoff` writes the views of each level to `build/handoff/cpg_tile` and
 `build/handoff/cpg_top`, `make GRADE=g175 handoff` those of the 175 MHz grade to
 `build/g175/handoff/`, and `make GRADE=p3 handoff` those of the twelve-pair block to
-`build/p3/handoff/`, each folder with its own manifest. The twelve-pair views keep the
+`build/p3/handoff/`, each folder with its own manifest. The rehearsal's views in `build/p3/eco/` are not handed off. The twelve-pair views keep the
 module names `cpg_tile` and `cpg_top` but have other outlines and wider per-pair ports,
 so they never mix with the eight-pair views. Each folder holds the GDS, the LEF, Liberty and SPEF at the slow, typical and fast
 corners, the final netlist with scan, and the stand-alone SDC of `func` and `shift` at
@@ -169,7 +223,7 @@ each step.
 | `make report` | timing, congestion and layout pictures |
 | `make route gds views` | clock trees, routing, post-route ECO, fill, GDS and the views of both levels |
 | `make signoff` | rebuilds every level of the build to GDS and runs `signoff` at both levels and every script of the project |
-| `make handoff SIGNOFF_RUN=R25` | the hand-off views of both levels in `build/handoff/`, with a manifest |
+| `make handoff SIGNOFF_RUN=R28` | the hand-off views of both levels in `build/handoff/`, with a manifest |
 | `make handoff-check` | loads each level's hand-off views and reports the worst setup and hold slack of each mode |
 | `make sdc sdc-check` | writes the stand-alone SDC of each mode and corner and compares its timing with the flow's |
 | `make register-kit` | the tile's register placement script, plan and check, runnable on your own database |
@@ -182,6 +236,10 @@ each step.
 | `make scan-check utilization flat-timing` | scan shift through every chain, utilization, flat timing |
 | `make equiv-place equiv-final` | the placed and routed netlists against the RTL |
 | `make clock-report pin-report` | clock latency at each corner, and the pin and grid map of each level |
+| `make spare-report` | each level's spare cells, their area and coordinates, and the power of every spare gate closed and of each quarter opened |
+| `make spare-check-fails` | the floorplan check on a copy of the placed tile with one spare cluster removed, which must fail |
+| `make GRADE=p3 eco-sources eco-bench eco-bench-fails eco-model` | the rehearsal's patched sources, its bench on the patched RTL, the locked bench failing on it, and the patched model's tests |
+| `make GRADE=p3 eco eco-gds eco-views eco-synth eco-flat-timing eco-signoff` | the metal-only ECO of both levels from `eco/*.change`, its GDS and views, the patched synthesis, flat timing and sign-off at the rehearsal's names |
 
 Build products go to `build/`. The design's documents are in `doc/`: the specification,
 the interface, the integration notes, the verification plan, the design review and the
