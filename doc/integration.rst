@@ -1,9 +1,9 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R25 (commit 9ee527a)
+.. |run| replace:: R28 (commit 3ed907f)
 .. |layout| replace:: the final databases of commit 3ed907f
-.. |eco run| replace:: the ECO stage on the layouts of commit 3ed907f
+.. |eco run| replace:: the ECO stage of run R28 on the layouts of commit 3ed907f
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -14,8 +14,8 @@ interface, and the plan behind the numbers is in Petrel-CPG specification.
 Release 1.5 gives the eight-pair block new dies and adds spare cells at every level, so
 the outline, pin, grid, spare-cell, fill and scan-chain figures on this page are read from
 |layout|, of the 150 MHz grade unless a figure names another build. The timing, power,
-IR-drop and antenna figures are those of release 1.4, measured in run |run| on that
-release's layouts, until sign-off measures them on release 1.5. The 175 MHz grade and the
+IR-drop, clock latency and skew and antenna figures were measured on the same layouts in
+the sign-off run |run|. The 175 MHz grade and the
 twelve-pair block have sections of their own below. ``make clock-report pin-report
 INTEGRATION_OUT=DIR`` prints the clock, pin and grid figures again from the databases in
 ``build/``, one file a level and corner in ``DIR``. The IR-drop figures are sign-off's,
@@ -58,12 +58,21 @@ Both grades still share one outline, pin map and grid.
    * - longest scan chain of ``cpg_top`` and of each tile
      - 509 and 420 flops
      - 527 and 425 flops
+   * - DAC clock latency from the ``clk_sample`` pin, 150 MHz (slow, typical, fast)
+     - 2.321, 1.470, 0.996 ns
+     - 2.313, 1.449, 0.960 ns
+   * - DAC clock latency from the ``clk_sample`` pin, 175 MHz
+     - 2.293, 1.436, 0.952 ns
+     - 2.254, 1.424, 0.960 ns
+
+The release 1.4 figures are those of run R25 and the release 1.5 figures those of |run|.
 
 Every pin group keeps its edge, layer and order, but the pins move with the longer edges,
 and the supply straps and the ring follow the larger outline (see Outline and pins and
 Power). Read the new LEF, GDS, Liberty
 views, netlists and SPEF of both levels, place the new outline and route your chip to its
-pins and straps. The twelve-pair block keeps its outline, tile origins, pin map and supply
+pins and straps. Rebalance the DAC interface block's clock to the new latency at every
+corner. The twelve-pair block keeps its outline, tile origins, pin map and supply
 pins as released in 1.4, so it drops into your chip unchanged.
 
 Every level now holds spare clusters and four quarter gates (see Spare cells). Their flops
@@ -319,15 +328,15 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.167% (2.00 mV)
-     - 0.295% (3.54 mV)
+     - 0.176% (2.11 mV)
+     - 0.280% (3.36 mV)
      - 0.46%
      - 2.54%
    * - ``VSS``
-     - 0.132% (1.59 mV)
-     - 0.294% (3.52 mV)
-     - 0.43%
-     - 2.57%
+     - 0.144% (1.73 mV)
+     - 0.271% (3.25 mV)
+     - 0.42%
+     - 2.58%
 
 Clocks
 ------
@@ -335,7 +344,7 @@ Clocks
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample`` tree
 drives the top's registers, the SRAM clock pins, which it drives early to ease the macros'
-input hold (0.81 to 1.16 ns ahead of the registers' mean at the slow corner), and the four
+input hold (0.65 to 1.05 ns ahead of the registers' mean at the slow corner), and the four
 tile clock pins, which it drives early by the tile's own insertion delay. The table gives
 the latency from the clock pin of the level at each corner, in ns, as
 ``make clock-report`` measured it in |run|. A pin's latency is taken midway between its
@@ -352,30 +361,30 @@ level on ``clk_sample``, which ``scan_en`` opens (see Spare cells).
      - slow (min, mean, max, skew)
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3557 registers
-     - 2.275, 2.321, 2.380, 0.105
-     - 1.442, 1.470, 1.513, 0.071
-     - 0.971, 0.996, 1.028, 0.056
+   * - ``cpg_top``, ``clk_sample``, 3689 registers
+     - 2.262, 2.313, 2.384, 0.122
+     - 1.412, 1.449, 1.500, 0.088
+     - 0.924, 0.960, 0.993, 0.069
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.166 to 1.515
-     - 0.745 to 0.954
-     - 0.509 to 0.636
+     - 1.267 to 1.660
+     - 0.792 to 1.044
+     - 0.524 to 0.690
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.158 to 1.315
-     - 0.735 to 0.830
-     - 0.499 to 0.555
+     - 1.242 to 1.458
+     - 0.773 to 0.909
+     - 0.513 to 0.595
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.044, 1.060, 1.082, 0.038
-     - 0.662, 0.673, 0.687, 0.025
-     - 0.439, 0.450, 0.459, 0.019
-   * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.187, 1.233, 1.316, 0.129
-     - 0.739, 0.774, 0.830, 0.091
-     - 0.481, 0.508, 0.546, 0.064
+     - 1.086, 1.109, 1.132, 0.046
+     - 0.684, 0.700, 0.716, 0.032
+     - 0.458, 0.465, 0.473, 0.015
+   * - ``cpg_tile``, ``clk_sample``, 3395 registers
+     - 1.134, 1.184, 1.253, 0.119
+     - 0.697, 0.742, 0.783, 0.086
+     - 0.450, 0.486, 0.509, 0.059
 
-The registers inside a tile are therefore reached about 2.48 ns (slow), 1.56 ns (typical)
-and 1.04 ns (fast) after the edge at the top's ``clk_sample`` pin, the sum of the tile pin
-and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
+The registers inside a tile are therefore reached about 2.43 to 2.64 ns (slow), 1.52 to
+1.65 ns (typical) and 1.00 to 1.08 ns (fast) after the edge at the top's ``clk_sample``
+pin, the sum of the tile pin and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
 
@@ -385,8 +394,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 19 ps early to 4 ps late at the slow corner, the ``dac_enable`` register 4 ps
-early and the ``epoch_pulse`` register 20 ps early.
+lie from 7 ps early to 17 ps late at the slow corner, the ``dac_enable`` register 9 ps
+early and the ``epoch_pulse`` register 41 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +428,9 @@ early and the ``epoch_pulse`` register 20 ps early.
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 2.321 ns at the slow corner, 1.470 ns at
-the typical and 0.996 ns at the fast (2.295, 1.454 and 0.985 ns in release 1.3). Because
-the latency spans 1.33 ns across the corners, balance the DAC interface block's clock
+from the edge at the ``clk_sample`` pin, that is 2.313 ns at the slow corner, 1.449 ns at
+the typical and 0.960 ns at the fast (2.321, 1.470 and 0.996 ns in release 1.4). Because
+the latency spans 1.35 ns across the corners, balance the DAC interface block's clock
 against the block's insertion delay at every corner, for example by timing the link with
 the Liberty views, rather than with one fixed delay. Any difference comes out of the
 4.333 ns. A DAC clock that arrives early by d takes d from the time for ``dac_data`` to
@@ -1046,9 +1055,14 @@ set ``spare_3_16_flop0`` on the east tile's ``epoch_load`` register, and the clu
 other inverter and its NOR2 qualify ``dac_valid`` with it. The cluster's buffer drives the
 wire of about 740 um to the ``dac_valid`` register.
 
+The rehearsal signed off at its own names in R28, with ``SIGNOFF PASS cpg_tile_p3_eco``
+(29 passed) and ``SIGNOFF PASS cpg_top_p3_eco`` (31 passed). Sign-off's frozen check found
+no cell added, removed, moved or resized at either level, and 14 and 15 nets rerouted.
+Equivalence proved each ECO netlist equal to the synthesis of the patched RTL, and the
+strict antenna deck read 180.0 on the ECO's GDS of both levels.
+
 The figures below come from |eco run|, in the stage's logs ``build/p3/eco/cpg_tile/eco.log``
-and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks, and this page gives
-no sign-off result for the rehearsal.
+and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -1203,21 +1217,21 @@ worst gate reads at most 190, 5% under the limit of 200. Both passed in |run|:
      - 150 MHz
      - 175 MHz
    * - tile GDS, worst gate
-     - 179.7 at (413.9, 12.6) um on Metal3
-     - 171.2 at (409.1, 673.9) um on Metal3
+     - 178.7 at (201.8, 214.3) um on Metal3
+     - 175.3 at (456.7, 35.2) um on Metal3
    * - tile GDS, gate shapes between 150 and 200
-     - 22
-     - 16
+     - 38
+     - 30
    * - top's merged GDS, worst gate
-     - 179.7 on Metal3 at the tile's worst gate, in each of the four tiles (at
-       (539.1, 804.2) um in ``u_tile_0``)
-     - 179.5 on a net of the top at (2092.9, 184.1) um on Metal3
+     - 178.7 on Metal3 at the tile's worst gate, in each of the four tiles (at
+       (325.6, 1015.7) um in ``u_tile_0``)
+     - 179.9 on a net of the top at (1890.0, 364.7) um on Metal4
    * - top's merged GDS, worst gate on a net of the top
-     - 178.8 at (2609.2, 159.7) um on Metal3
-     - 179.5, the same gate
+     - 178.1 at (1956.2, 700.5) um on Metal4
+     - 179.9, the same gate
    * - top's merged GDS, gate shapes between 150 and 200
-     - 271
-     - 235
+     - 308
+     - 261
 
 In a copy of the GDS of run R4, before the tile had diodes of its own, 26 tile inputs
 failed with ratios of 213 to 603 once the 516 tile-input diodes of the top were taken
@@ -1242,8 +1256,8 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 72 ps of that mean
-at every corner (42 to 72 ps early at the slow corner). The host streams keep 4.5 ns and
+the top's registers, and the DAC registers stand at their pins within 37 ps of that mean
+at every corner (17 to 37 ps early at the slow corner). The host streams keep 4.5 ns and
 ``epoch_pulse`` 3.3 ns.
 
 .. list-table::
@@ -1253,32 +1267,32 @@ at every corner (42 to 72 ps early at the slow corner). The host streams keep 4.
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3557 registers (min, mean, max, skew)
-     - 2.218, 2.293, 2.372, 0.154
-     - 1.384, 1.436, 1.496, 0.111
-     - 0.919, 0.952, 0.995, 0.076
+   * - ``cpg_top``, ``clk_sample``, 3689 registers (min, mean, max, skew)
+     - 2.190, 2.254, 2.347, 0.157
+     - 1.379, 1.424, 1.490, 0.111
+     - 0.929, 0.960, 1.004, 0.075
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.366 to 1.423
-     - 0.862 to 0.902
-     - 0.578 to 0.609
+     - 1.374 to 1.459
+     - 0.868 to 0.925
+     - 0.584 to 0.626
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.192 to 1.250
-     - 0.748 to 0.792
-     - 0.501 to 0.536
-   * - ``cpg_tile``, ``clk_sample``, 3359 registers
-     - 1.142, 1.181, 1.236, 0.095
-     - 0.710, 0.744, 0.782, 0.072
-     - 0.462, 0.492, 0.517, 0.055
+     - 1.164 to 1.252
+     - 0.736 to 0.789
+     - 0.498 to 0.535
+   * - ``cpg_tile``, ``clk_sample``, 3395 registers
+     - 1.114, 1.173, 1.240, 0.126
+     - 0.694, 0.736, 0.785, 0.091
+     - 0.449, 0.482, 0.522, 0.073
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.056, 1.071, 1.092, 0.036
-     - 0.666, 0.679, 0.695, 0.028
-     - 0.440, 0.453, 0.463, 0.024
+     - 1.045, 1.057, 1.077, 0.032
+     - 0.655, 0.672, 0.688, 0.034
+     - 0.433, 0.450, 0.464, 0.031
 
-Deliver your DAC clock with 2.293 ns (slow), 1.436 ns (typical) and 0.952 ns (fast) of
-latency from the ``clk_sample`` pin (2.258, 1.427 and 0.963 ns in release 1.3). The margin
-is thin. Sign-off gives ``dac_enable`` +0.223 ns of setup, the top's worst setup path, and
-+0.102 ns of hold. The reset into a tile has +0.250 ns of setup, and flat timing with the
-tiles in place gives +0.096 ns of setup and +0.073 ns of hold.
+Deliver your DAC clock with 2.254 ns (slow), 1.424 ns (typical) and 0.960 ns (fast) of
+latency from the ``clk_sample`` pin (2.293, 1.436 and 0.952 ns in release 1.4). The margin
+is thin. Sign-off gives ``dac_enable`` +0.257 ns of setup, the top's worst setup path, and
++0.086 ns of hold, the top's worst hold path. The reset into a tile has +0.273 ns of setup,
+and flat timing with the tiles in place gives +0.168 ns of setup and +0.056 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -1287,16 +1301,16 @@ tiles in place gives +0.096 ns of setup and +0.073 ns of hold.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 26.69 mW (23.08 mW at 150 MHz)
-     - 136.87 mW (118.60 mW at 150 MHz)
+     - 26.64 mW (23.06 mW at 150 MHz)
+     - 137.02 mW (118.69 mW at 150 MHz)
    * - static IR drop, ``VDD``
-     - 0.200% (2.40 mV)
-     - 0.341% (4.09 mV)
+     - 0.188% (2.26 mV)
+     - 0.324% (3.88 mV)
    * - static IR drop, ``VSS``
-     - 0.164% (1.97 mV)
-     - 0.340% (4.07 mV)
+     - 0.210% (2.52 mV)
+     - 0.313% (3.75 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.54% and 0.50%, which leaves your chip 2.46% and 2.50%
+     - 0.51% and 0.52%, which leaves your chip 2.49% and 2.48%
      -
 
 The first transfer after each reset is counted as above. At 5.714 ns the first word of
@@ -1316,7 +1330,7 @@ twelve-pair tile with an eight-pair top or the reverse. Every manifest names its
 sign-off names (``cpg_tile_p3`` and ``cpg_top_p3`` here). The ports, clocks, resets,
 budgets, scan ports and SRAM tie-offs of the sections above hold unchanged. The layout
 figures of the first table are read from |layout|, and the others come from |run| on the
-derivative's final databases of release 1.4.
+same databases.
 
 .. list-table::
    :header-rows: 1
@@ -1367,30 +1381,31 @@ Clock latency from the ``clk_sample`` pin at each corner, in ns:
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3585 registers (min, mean, max, skew)
-     - 2.396, 2.463, 2.544, 0.149
-     - 1.521, 1.574, 1.624, 0.103
-     - 1.032, 1.074, 1.111, 0.079
+   * - ``cpg_top``, ``clk_sample``, 3741 registers (min, mean, max, skew)
+     - 2.264, 2.329, 2.455, 0.190
+     - 1.443, 1.493, 1.573, 0.130
+     - 0.983, 1.024, 1.081, 0.098
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.353 to 1.639
-     - 0.874 to 1.039
-     - 0.598 to 0.704
+     - 1.162 to 1.452
+     - 0.738 to 0.938
+     - 0.499 to 0.658
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.196 to 1.403
-     - 0.766 to 0.888
-     - 0.523 to 0.592
-   * - ``cpg_tile``, ``clk_sample``, 4851 registers
-     - 1.378, 1.425, 1.497, 0.120
-     - 0.867, 0.897, 0.948, 0.081
-     - 0.568, 0.594, 0.632, 0.063
+     - 1.149 to 1.298
+     - 0.739 to 0.844
+     - 0.508 to 0.578
+   * - ``cpg_tile``, ``clk_sample``, 4880 registers
+     - 1.362, 1.417, 1.485, 0.123
+     - 0.850, 0.894, 0.934, 0.084
+     - 0.563, 0.595, 0.623, 0.060
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.095, 1.108, 1.116, 0.021
-     - 0.702, 0.709, 0.716, 0.014
-     - 0.477, 0.484, 0.489, 0.013
+     - 1.102, 1.114, 1.135, 0.032
+     - 0.704, 0.716, 0.729, 0.025
+     - 0.487, 0.492, 0.499, 0.012
 
-Deliver your DAC clock with 2.463 ns (slow), 1.574 ns (typical) and 1.074 ns (fast) of
-latency from the ``clk_sample`` pin. The DAC output registers stand 7 ps before to 12 ps
-after that mean at the slow corner, and ``dac_enable`` has +0.922 ns of setup. The top's
+Deliver your DAC clock with 2.329 ns (slow), 1.493 ns (typical) and 1.024 ns (fast) of
+latency from the ``clk_sample`` pin (2.463, 1.574 and 1.074 ns in release 1.4). The DAC
+output registers stand 42 to 10 ps before that mean at the slow corner, and
+``dac_enable`` has +0.890 ns of setup. The top's
 tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
 top's.
 
@@ -1401,23 +1416,24 @@ top's.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 32.96 mW (23.08 mW with two pairs)
-     - 158.82 mW (118.60 mW with eight pairs), 13.24 mW a pair
+     - 32.87 mW (23.06 mW with two pairs)
+     - 158.54 mW (118.69 mW with eight pairs), 13.21 mW a pair
    * - static IR drop, ``VDD``
-     - 0.171% (2.05 mV)
-     - 0.354% (4.25 mV)
+     - 0.165% (1.98 mV)
+     - 0.353% (4.24 mV)
    * - static IR drop, ``VSS``
-     - 0.133% (1.59 mV)
-     - 0.329% (3.95 mV)
+     - 0.154% (1.85 mV)
+     - 0.328% (3.94 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.53% and 0.46%, which leaves your chip 2.47% and 2.54%
+     - 0.52% and 0.48%, which leaves your chip 2.48% and 2.52%
      -
-   * - current from ``VDD``, typical corner
-     - 27.5 mA over 12 Metal5 straps, 2.3 mA a strap on average (1.9 mA with two pairs)
+   * - current from ``VDD``, typical corner, from the power at 1.2 V
+     - 27.4 mA over 12 Metal5 straps, 2.3 mA a strap on average (1.9 mA with two pairs)
      -
    * - strict antenna deck, worst gate
-     - 178.9
-     - 179.8, in the top's own nets, with the tiles merged
+     - 180.0
+     - 180.0 at the tile's worst gate with the tiles merged, and 179.4 in the top's own
+       nets
 
 A Metal5 strap of 2.2 um carries 4.4 mA by the kit's DC limit of 2 mA/um. The solver feeds
 every tile pin as an ideal source, so the share of the busiest strap was not measured.
