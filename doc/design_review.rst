@@ -399,7 +399,8 @@ that covers it.
        top has no room for a larger tile. Trial placements of all three builds come
        first.
      - R26 (trial placements of the three builds); ``utilization`` and ``check`` in the
-       sign-off run of every build
+       sign-off run of every build (R28: tiles 61.5%, 61.6% and 61.9% placed, tops 62.7%,
+       62.8% and 62.9%)
    * - SC-2
      - With two flops a cluster, the 50 spare flops of the twelve-pair tile give 4,901
        flops on eight chains, about 613 a chain against the bound of 610. The plan leaned
@@ -423,7 +424,8 @@ that covers it.
        is opened by a metal change at that register's D pin. Power is reported with every
        spare gate closed and with one quarter open.
      - ``gate-check``, which times each quarter gate's enable; the power of the spare
-       report (``spare-report``) with every gate closed and with one quarter open
+       report (``spare-report``) with every gate closed and with one quarter open (R28:
+       118.69 mW closed and at most 119.17 mW with one quarter open at 150 MHz)
    * - SC-4
      - An ECO net whose long run lies on the top signal layer (Metal4 in the tile, Metal5
        at the top) has no higher layer for a jumper. The router's repair adds a diode,
@@ -434,7 +436,8 @@ that covers it.
        stage mends antennas only with jumpers and spare diodes, and fails on any net that
        it cannot mend.
      - the antenna step of the metal-only ECO stage (``flow/metal_eco.tcl``); the strict
-       antenna deck (``tile-antennas``, ``top-antennas``) on the rehearsal's GDS
+       antenna deck (``tile-antennas``, ``top-antennas``) on the rehearsal's GDS (R28:
+       no diode added, 180.0 at both levels)
    * - SC-5
      - A sign-off configuration includes the locked limits of its own name, and there
        were none for ``cpg_tile_p3_eco`` and ``cpg_top_p3_eco``, so the lock check fails.
@@ -446,7 +449,7 @@ that covers it.
        bench changes are patches in ``eco/`` that make applies to copies. Each rehearsal
        configuration has a ``[frozen]`` table and its own targets.
      - the locked limits of ``cpg_tile_p3_eco`` and ``cpg_top_p3_eco``; the patches in
-       ``eco/``; the rehearsal's configurations
+       ``eco/``; the rehearsal's configurations (R28: SIGNOFF PASS at both names)
    * - SC-6
      - The plan had the project compare the ECO's GDS with the release's below Metal1.
        Sign-off's ``[frozen]`` check does that with ``base_layers``, and the requirements
@@ -458,4 +461,5 @@ that covers it.
        writes no comparison, and ``make signoff`` of the derivative builds and signs off
        the rehearsal.
      - the ``[frozen]`` table of the rehearsal's configurations; no comparison of the
-       project's own
+       project's own (R28: no cell added, removed, moved or resized, 14 and 15 nets
+       rerouted)
