@@ -10,8 +10,8 @@ signal input of the top, and a metal-only ECO stage, rehearsed once on the twelv
 block at both levels. The eight-pair dies grew for the spare cells to 725.76 x 808.92 um
 (tile) and 3,210.72 x 1,632.96 um (top), within release 1.3's caps (R26). The twelve-pair
 block keeps its outline and pin map. The RTL does not change. It is the commit that
-records run R28 and the release's documents, and its RTL, constraints, flow and sign-off
-configurations are those of commit 3ed907f, on which R28 ran ``make signoff`` of each
+records run R28 and the release's documents, 3a690fe, and its RTL, constraints, flow and
+sign-off configurations are those of commit 3ed907f, on which R28 ran ``make signoff`` of each
 build from a clean checkout, with the locked limits beside it. The commits after 3ed907f
 change the hand-off check's count of drivers without parasitics (fe9287a), documents, run
 records, pictures and ``runs/signoff.csv``.
@@ -101,8 +101,12 @@ Sign-off's ``frozen`` check found no cell added, removed, moved or resized at ei
 level, with 14 and 15 nets rerouted, and equivalence proved each ECO netlist equal to the
 patched RTL's synthesis. Its views are not handed off.
 
-The hand-off of each build is written from a clean checkout of the release commit, with
-R28's sign-off reports beside it. Release 1.4 stays buildable: a clean checkout of
+The hand-off of each build was written from a clean checkout of 3a690fe, with R28's
+sign-off reports copied beside it: each of the three manifests names 3a690fe with no dirty
+mark and links all 35 files to R28's PASS reports, every file equals the one that R28's
+own checkout wrote, byte for byte, and ``make handoff-check`` passes at every build. The
+commits after 3a690fe change only the design review's coverage column and this record.
+Release 1.4 stays buildable: a clean checkout of
 51d5887 built both levels of the 150 MHz grade to GDS and views, placing at 61.7% and
 62.8% as in R25.
 
