@@ -303,11 +303,13 @@ The record status word has bit 0 ``applied`` (the epoch loaded new parameters), 
 slot header did not match the epoch, bit 2 the bank was not committed, bit 3 the preload
 was not complete. The trailer is ``0xE0D0_0000`` for a whole record, ``0xE0D0_0001``
 when the next strobe came first (its pair words stop where it was, and the trailer is the
-last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A record is
-sent for every strobe, except while the fabric domain is in reset and when the outgoing
-link has not taken the record's header by the next strobe. A record cut by the next
-strobe, and one not sent because its header was not taken, count in
-``truth_incomplete``.
+last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A record cut
+by the next strobe still sends its epoch number and record status. A record is sent for
+every strobe, except while the fabric domain is in reset and when the outgoing link has
+not taken the record's header by the next strobe. The header is taken when it enters the
+outgoing path to ``m_axis``, which it cannot do while that path is full or a status or
+error packet is passing through it. A record cut by the next strobe, and one not sent
+because its header was not taken, count in ``truth_incomplete``.
 
 The epoch number word is the number of the epoch that the strobe starts. The four words
 of a pair are:
@@ -509,6 +511,12 @@ says. A pair that is enabled by that strobe also
 takes its rover offset, G2 start, code states and navigation indices from A, B and C, and
 sets its ambiguity, slip count, ramp and slip slot to zero. A pair disabled by a strobe
 holds all its state.
+
+A strobe never applies words of two ``PAIR_CONFIG`` packets. The decoder holds a
+``PAIR_CONFIG`` for a pair until the first strobe whose edge 0 comes after the word C of
+that pair's previous configuration left the parameter arbiter, and takes no other packet
+meanwhile. Word A withdraws a configuration that still waits in the pair because its
+window has not filled, and that configuration is never applied.
 
 **Partial sums.** The sum at edge n includes pair p when p was enabled after edge n - 1
 and after edge n - 5, so no stale product of a re-enabled pair is summed. A disabled pair
