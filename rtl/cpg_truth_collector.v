@@ -57,6 +57,7 @@ module cpg_truth_collector (
     reg [6:0]  pair_words_left;
     reg [31:0] record_epoch;
     reg [3:0]  record_flags;
+    reg [3:0]  sent_flags;
 
     // Accept strobes while the fabric side runs
     wire strobe_taken = strobe & ~fabric_reset;
@@ -80,11 +81,19 @@ module cpg_truth_collector (
     wire sample = reading & (settle == 4'd0) & (hold_count == 2'd0);
 
     // Emit the record words
+    // The header is taken on the edge that leaves the epoch stage. A record cut after that
+    // still sends its epoch and status words, so the cut trailer waits for the pair stage.
     wire output_load = ~record_valid | record_ready;
-    wire emit_cut = output_load & cut & (stage != STAGE_IDLE);
+    wire header_taken = output_load & (stage == STAGE_EPOCH);
+    wire words_done = (stage == STAGE_PAIRS) | (stage == STAGE_TRAILER);
+    wire emit_cut = output_load & cut & words_done;
     wire emit_whole = output_load & ~cut & (stage == STAGE_TRAILER);
     wire emit_pair = output_load & ~cut & (stage == STAGE_PAIRS) & (hold_count != 2'd0);
     wire record_alive = ((stage != STAGE_IDLE) & ~emit_cut & ~emit_whole) | start_pending;
+    wire record_open = header_taken | (stage == STAGE_STATUS) | (words_done & ~emit_cut & ~emit_whole);
+
+    // A header still waiting, or loaded on this edge, serves the record of a new strobe
+    wire header_waiting = ((stage == STAGE_EPOCH) & ~output_load) | ((stage == STAGE_IDLE) & start_pending & output_load);
 
     // Read the tiles
     always @(posedge clk or negedge rst_n) begin
@@ -179,6 +188,7 @@ module cpg_truth_collector (
             start_pending <= 1'b0;
             cut <= 1'b0;
             pair_words_left <= 7'd0;
+            sent_flags <= 4'd0;
         end else if (fabric_reset) begin
             record_valid <= 1'b0;
             stage <= STAGE_IDLE;
@@ -197,21 +207,20 @@ module cpg_truth_collector (
                         record_valid <= start_pending;
                         record_data <= RECORD_HEADER;
                         record_last <= 1'b0;
-                        // A record cut before its header went out still sends the header
-                        // and the cut trailer, and the start stays pending for the new one.
                         if (start_pending) begin
                             stage <= STAGE_EPOCH;
-                            start_pending <= cut;
+                            start_pending <= 1'b0;
                         end
                     end
                     STAGE_EPOCH: begin
                         record_valid <= 1'b1;
                         record_data <= record_epoch;
+                        sent_flags <= record_flags;
                         stage <= STAGE_STATUS;
                     end
                     STAGE_STATUS: begin
                         record_valid <= 1'b1;
-                        record_data <= {28'd0, record_flags};
+                        record_data <= {28'd0, sent_flags};
                         stage <= STAGE_PAIRS;
                         pair_words_left <= PAIR_WORDS;
                     end
@@ -234,10 +243,14 @@ module cpg_truth_collector (
                 endcase
             end
 
-            // Start a record on each strobe, cutting the one still open
+            // Start a record on each strobe
+            // A record whose header was taken is cut. One whose header was not taken is
+            // dropped, and a header that waits goes out for the new record.
             if (strobe_taken) begin
-                start_pending <= 1'b1;
-                if (record_alive) begin
+                if (~header_waiting) begin
+                    start_pending <= 1'b1;
+                end
+                if (record_open) begin
                     cut <= 1'b1;
                 end
             end
