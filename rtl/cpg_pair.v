@@ -250,10 +250,12 @@ module cpg_pair (
             if (apply_config) begin
                 enabled <= config_enable;
             end
+            // Withdraw a waiting configuration when word A of the next one arrives, so
+            // that no strobe applies words of two packets
             if (write_config_c) begin
                 config_pending <= 1'b1;
                 config_enable <= par_data[0];
-            end else if (apply_config) begin
+            end else if (apply_config | write_config_a) begin
                 config_pending <= 1'b0;
             end
         end
