@@ -77,7 +77,7 @@ $(eval $(call stage,cpg_tile,tile,cts,cts.odb,$(tile)/place/placed.odb,flow/cts.
 $(eval $(call stage,cpg_tile,tile,groute,groute.odb,$(tile)/cts/cts.odb,flow/global_route.tcl))
 $(eval $(call stage,cpg_tile,tile,route,route.odb,$(tile)/groute/groute.odb,flow/detail_route.tcl))
 $(eval $(call stage,cpg_tile,tile,eco,eco.odb,$(tile)/route/route.odb,flow/eco.tcl flow/extract.tcl))
-$(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/eco/eco.odb,flow/final.tcl))
+$(eval $(call stage,cpg_tile,tile,final,final.odb,$(tile)/eco/eco.odb,flow/final.tcl flow/extract.tcl))
 
 # Size of the build: the synthesized tile, the bench's own sizing from the
 # build's file list and the model agree with the build's defines, or the
@@ -128,7 +128,7 @@ $(eval $(call stage,cpg_top,top,cts,cts.odb,$(top)/place/placed.odb,flow/cts.tcl
 $(eval $(call stage,cpg_top,top,groute,groute.odb,$(top)/cts/cts.odb,flow/global_route.tcl))
 $(eval $(call stage,cpg_top,top,route,route.odb,$(top)/groute/groute.odb,flow/detail_route.tcl))
 $(eval $(call stage,cpg_top,top,eco,eco.odb,$(top)/route/route.odb,flow/eco.tcl flow/extract.tcl))
-$(eval $(call stage,cpg_top,top,final,final.odb,$(top)/eco/eco.odb,flow/final.tcl))
+$(eval $(call stage,cpg_top,top,final,final.odb,$(top)/eco/eco.odb,flow/final.tcl flow/extract.tcl))
 
 # GDS, merged from the DEF and the layouts of the cells, SRAMs and tiles
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set flow_corners {slow fast}
 source flow/setup.tcl
+source flow/extract.tcl
 set out [file rootname $::env(FLOW_OUT)]
 set reports [file dirname $::env(FLOW_OUT)]
 
@@ -24,7 +25,9 @@ write_def $out.def
 write_verilog -remove_cells $fill_cells $out.v
 
 # Report timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The wires take the scaled capacitance of each corner, as in the ECO stage and sign-off,
+# so that the routed-layout check judges the figures that sign-off will.
+read_extracted_parasitics $flow_corners $reports final
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/timing_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
