@@ -1175,12 +1175,10 @@ RM_IHPSG13_1P_256x32_c2_bm_bist), all on ``clk_sample``. Their wrappers tie thes
      - 1
    * - ``A_BM``
      - all ones
-   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
-     - 0
-   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
-     - all zeros
 
-No BIST port reaches the block's pins, so the SRAMs cannot be tested from the chip.
+The BIST pins are driven by the memory self-test's collar in each wrapper, with
+``A_BIST_CLK`` on the ``A_CLK`` net. You start the test over the host link with
+``MEM_TEST`` (Petrel-CPG interface, section Memory self-test).
 
 Fill and density
 ----------------
@@ -1450,7 +1448,6 @@ Known limitations
 - No build has the planned four pairs a tile, which do not fit the 7 mm2 outline at the
   specification's utilization. The twelve-pair block, with three, is 1.0% under the
   outline, and the eight-pair block has two.
-- The SRAMs' BIST ports are tied off, so the memories cannot be tested from the chip.
 - The IR drop is static and assumes ideal supplies on every TopMetal2 pin. It was not
   run with your chip's bumps or grid.
 - Metal density was not checked, and the block holds no metal fill.

@@ -14,7 +14,7 @@ n" means the value that a register holds between edge n and edge n+1. Bit 0 is t
 significant bit. Signed values are two's complement. ``PAIRS_PER_TILE`` (P) is set once in
 ``rtl/cpg_config.vh``, and there are four tiles, so ``PAIRS`` = 4P pairs. Pair ``n`` is
 local pair ``n mod P`` of tile ``n / P``. Every field given as "reserved" is written as 0
-and reads as 0.
+and reads as 0. A register whose reset value is not given resets to 0.
 
 Top-level ports
 ---------------
@@ -136,8 +136,9 @@ clear, so the running domain changes state only on its own clock edges.
      - peer flag set within 3 ``clk_sample`` edges. The generator, the epoch path, the
        DAC port and all counters run on. The decoder drops the packet that it has open, with
        no effect, and the outgoing source drops the packet that it is writing. Truth records
-       of strobes while the flag is set are dropped and counted (``truth_dropped``). Both
-       FIFO sides are emptied.
+       of strobes while the flag is set are dropped and counted (``truth_dropped``). The
+       record being written when the flag sets is dropped and not counted. Both FIFO sides
+       are emptied.
      - every register at its reset value, ``s_axis_tready`` 0, ``m_axis_tvalid`` 0
    * - flag clears
      - the decoder starts at a packet boundary, and the next record is sent whole
@@ -245,11 +246,14 @@ already written, when any of these holds:
    * - 6
      - ``MEM_TEST`` while the admission rule of the memory self-test does not hold
 
-Opcode 9 is not listed. Where several codes apply, the lowest is sent. Codes 1, 3, 4, 5 and 6 are found at the header, so no word of such a packet is written. A
-length error found later leaves the SRAM words written up to that point; these are in an
-uncommitted bank or in the navigation store. Every error is counted (``packet_errors``,
-and code 4 also in ``bank_rejects``) and answered with an error packet. Packets are taken
-strictly in order, and each takes effect in full before the next header is read.
+Opcode 9 is not listed. Codes 1, 3, 4, 5 and 6 are found at the header, so no word of such
+a packet is written. Where several codes apply at the header, the lowest is sent, and a
+packet in error at its header keeps that code whatever its ``tlast`` does. A length error
+found later, at a word with an early ``tlast`` or at word ``length`` without one, leaves
+the SRAM words written before that word. That word is not written, nor a 64-bit word that
+it would complete. Every error is counted (``packet_errors``, and code 4 also in
+``bank_rejects``) and answered with an error packet. Packets are taken strictly in order,
+and each takes effect in full before the next header is read.
 
 Registers
 ---------
@@ -299,17 +303,18 @@ length}``, where length is the number of words after the header.
      - 8
      - summary; test cycles; one word for each memory 0 to 5 (see Memory self-test)
 
-The record status word has bit 0 ``applied`` (the epoch loaded new parameters), bit 1 the
-slot header did not match the epoch, bit 2 the bank was not committed, bit 3 the preload
-was not complete. The trailer is ``0xE0D0_0000`` for a whole record, ``0xE0D0_0001``
-when the next strobe came first (its pair words stop where it was, and the trailer is the
-last word), and ``0xE0D0_0002`` when a sample-domain reset cut the packet. A record cut
-by the next strobe still sends its epoch number and record status. A record is sent for
-every strobe, except while the fabric domain is in reset and when the outgoing link has
-not taken the record's header by the next strobe. The header is taken when it enters the
-outgoing path to ``m_axis``, which it cannot do while that path is full or a status or
-error packet is passing through it. A record cut by the next strobe, and one not sent
-because its header was not taken, count in ``truth_incomplete``.
+The record status word has exactly one of these bits set: bit 0 ``applied`` (the epoch
+loaded new parameters), bit 1 the slot header did not match the epoch, bit 2 the bank was
+not committed, bit 3 the preload was not complete for any other reason. The trailer is
+``0xE0D0_0000`` for a whole record, ``0xE0D0_0001`` when the next strobe came first (its
+pair words stop where it was, and the trailer is the last word), and ``0xE0D0_0002`` when
+a sample-domain reset cut the packet. A record cut by the next strobe still sends its
+epoch number and record status. A record is sent for every strobe, except while the fabric
+domain is in reset and when the outgoing link has not taken the record's header by the
+next strobe. The header is taken when it enters the outgoing path to ``m_axis``, which it
+cannot do while that path is full or a status or error packet is passing through it. A
+record cut by the next strobe, and one not sent because its header was not taken, count in
+``truth_incomplete``.
 
 The epoch number word is the number of the epoch that the strobe starts. The four words
 of a pair are:
@@ -340,7 +345,8 @@ Status words, each a 16-bit count in bits 15:0 that wraps, except where noted:
    * - 0
      - epoch number (32 bits)
    * - 1
-     - bit 0 bank 0 in use, bit 1 bank 1 in use, bits 11:4 events in the slip queue (0 to 128)
+     - bit 0 bank 0 in use, bit 1 bank 1 in use, bits 11:4 slip events appended and not
+       yet sent or dropped, the one that the scheduler holds included (0 to 128)
    * - 2
      - ``packet_errors``
    * - 3
@@ -371,10 +377,11 @@ enabled pair loads its parameter registers on edge 4, the *load edge*. ``epoch_l
 travels with the strobe and is sampled at edge 1: it is 1 when the preload for the new
 epoch is complete. The epoch number changes at edge 1.
 
-Epoch pulses must be at least 1024 sample cycles apart for every preload to complete;
-a closer pulse is still an epoch, without a load. On every load edge, loaded or not, each pair captures its truth fields, and each tile
-clears its epoch-relative sample counter. The captured values are those that the
-registers held before the load edge, which is the last sample of the ending epoch.
+Epoch pulses must be at least 1024 sample cycles apart for every preload to complete. A
+closer pulse is still an epoch and loads only if its preload is complete. On every load
+edge, loaded or not, each pair captures its truth fields, and each tile clears its
+epoch-relative sample counter. The captured values are those that the registers held
+before the load edge, which is the last sample of the ending epoch.
 
 Geometry banks and preload
 --------------------------
@@ -420,8 +427,10 @@ its headers do not match, and it is released after that turn.
 
 Host writes to a bank that is not in use never meet feeder reads of it. The
 differential-state table holds both banks, so a host write can meet a feeder read there:
-the feeder wins and the host write waits. A commit takes effect at its ``tlast``; if the
-feeder is waiting for that bank, it starts in the next cycle.
+the feeder wins and the host write waits. A ``WRITE_DIFF`` whose first word is in a bank
+not in use writes all its words, also those in a bank in use, and a preload that meets
+such a write reads either version of the word. A commit takes effect at its ``tlast``; if
+the feeder is waiting for that bank, it starts in the next cycle.
 
 Parameter bus
 -------------
@@ -462,7 +471,8 @@ Channel pair
 Each pair runs on a clock gate that is open while the pair is enabled, in the cycle
 before a load edge that enables it, while the bus writes to it or a navigation response
 comes to it, and in test mode. A pair disabled by a strobe neither loads nor integrates
-on that load edge.
+on that load edge. A pair enabled by a strobe runs from that load edge, so without a load
+its phase and frequency integrate on it.
 
 **Epoch load.** On the load edge with ``epoch_load`` 1, an enabled pair sets its phase,
 frequency, rate, gains, code rate, differential carrier rate and differential code rate
@@ -481,23 +491,26 @@ offset uses the differential rate from before the edge.
 ``phase + rover_offset`` for the rover. ``S(a) = round(127 sin(2 pi (a + 0.5) / 512))``,
 rounded half away from zero, and ``C(a) = S((a + 128) mod 512)``. I uses C and Q uses S.
 
-**Code.** Each of the base and rover code generators has G1 and G2 (10 bits each, bit 0
-is stage 1, the output is stage 10, bit 9), a 32-bit chip fraction, a code period count
-(0 to 19) and a 6-bit navigation bit index. The PRN is given by the G2 state, which the
-host computes for the configured chip. On every edge, ``fraction <= fraction + rate``; a
-carry shifts G1 and G2 once (G1 feedback ``s3 ^ s10``, G2 feedback ``s2 ^ s3 ^ s6 ^ s8 ^
-s9 ^ s10``, into stage 1). A shift that leaves G1 at all ones ends a code period; after
-the twentieth the navigation bit index moves on by one. The chip is ``G1[9] ^ G2[9]``. The
-base rate is the code rate, the rover rate ``code_rate + diff_code_rate`` (mod 2^32), each
-taken as it was before the edge.
+**Code.** Each of the base and rover code generators has G1 and G2 (10 bits each, bit 0 is
+stage 1, the output is stage 10, bit 9), a 32-bit chip fraction, a code period count (0 to
+19) and a 6-bit navigation bit index. The PRN is given by the G2 state, which the host
+computes for the configured chip. On every edge, ``fraction <= fraction + rate``; a carry
+shifts G1 and G2 once (G1 feedback ``s3 ^ s10``, G2 feedback ``s2 ^ s3 ^ s6 ^ s8 ^ s9 ^
+s10``, into stage 1). A shift that leaves G1 at all ones ends a code period, and on the
+edge of the shift that ends the twentieth the navigation bit index moves on by one. The
+chip is ``G1[9] ^ G2[9]``. The base rate is the code rate, the rover rate ``code_rate +
+diff_code_rate`` (mod 2^32), each taken as it was before the edge.
 
 **Navigation bits.** A pair holds a window of two navigation words (64 bits, bit 0 of the
 first word is the earliest) and the 4-bit index of the next word of its store. Base and
-rover each have a bit index into the window. When both indices are 32 or more, the window
-moves on by one word and both indices drop by 32. The pair asks for the word that the
-window lacks by its index, with at most one request open, and takes a response only if
-its index is the one that it waits for; others are dropped. The data bit is the window bit
-at the index, and a bit of a word that has not arrived reads 0.
+rover each have a bit index into the window. When both indices are 32 or more and no
+configuration waits for its strobe, the window moves on by one word and both indices drop
+by 32. The pair asks for the word that the window lacks by its index, with at most one
+request open, and takes a response only if its index is the one that it waits for; others
+are dropped. The data bit is the window bit at the index, and a bit of a word that has not
+arrived reads 0. The two indices must stay less than 32 apart, because the window holds
+two words. An index at 63 that steps while the other is below 32 wraps to 0, so a
+differential code rate that takes them farther apart is not supported.
 
 **Products.** ``product = amplitude * gain``, negated when chip and data bit differ,
 16 bits signed, for base I, base Q, rover I and rover Q. The chip, data bit and gain are
@@ -544,24 +557,26 @@ The scheduler takes the event at the head of the queue and decides when it sends
 command, after the divide and after the pair's slot is free. It makes no decision in the
 first eight cycles after the epoch number changes, so that it sees each pair's enable as
 the strobe left it. With ``d = (epoch - (E + 1)) mod 64`` and ``E`` the current epoch
-number, ``d = 0`` sends it with ``now = 0`` (arm at
-the next strobe), ``d = 63`` sends it with ``now = 1`` and ``d`` in 32 to 62 sends it with
-``now = 1`` and offset 0; both of these count in ``slips_late``. ``d`` in 1 to 31 waits.
-An event for a pair that is not enabled is dropped and counted in ``slips_dropped``.
-Before sending, it waits until the pair's slot is free. It divides ``|amount| * 2^31`` by
-the ramp length ``L`` (radix 4, about 24 cycles), giving ``q`` and ``r``.
+number, ``d = 0`` sends it with ``now = 0`` (arm at the next strobe), ``d = 63`` sends it
+with ``now = 1`` and ``d`` in 32 to 62 sends it with ``now = 1`` and offset 0; both of
+these count in ``slips_late``. ``d`` in 1 to 31 waits, whatever the pair's enable. Once
+``d`` is 0 or late, an event for a pair that is not enabled is dropped and counted in
+``slips_dropped``. Before sending, it waits until the pair's slot is free. It divides
+``|amount| * 2^31`` by the ramp length ``L`` (radix 4, about 24 cycles), giving ``q`` and
+``r``.
 
 A pair has one slot and one ramp. On a load edge that enables or reconfigures a pair, the
-clearing of its slot wins over a slip word that arrives on the same edge. A command with ``now = 0`` waits in the slot for the
-next load edge (one that arrives on a load edge is armed by it), and one with ``now = 1``
-is armed at once. An armed command starts when the ramp is idle and the epoch-relative
-sample counter is at or past its offset, or at once when a strobe passes while it is
-armed (on the load edge itself if no ramp runs). When it starts it leaves the slot, the ambiguity moves by the amount, and the slip
-count goes up by one. On ramp sample ``i`` (0 to ``L``-1), ``ramp_increment = sign * (q +
-(i < r))``, so the ramp adds ``amount * 2^31`` in total. A ramp is never cut short. A
-command that could not start on its programmed sample because a ramp ran sets the pair's
-late flag, which the next truth capture reports and clears. The tile reports each pair's
-slot as free (``slip_free``) two edges after it empties.
+clearing of its slot wins over a slip word that arrives on the same edge. A command with
+``now = 0`` waits in the slot for the next load edge (one that arrives on a load edge is
+armed by it), and one with ``now = 1`` is armed at once. An armed command starts when the
+ramp is idle and the epoch-relative sample counter is at or past its offset, or at once
+when a strobe passes while it is armed (on the load edge itself if no ramp runs). When it
+starts it leaves the slot, the ambiguity moves by the amount, and the slip count goes up
+by one. On ramp sample ``i`` (0 to ``L``-1), ``ramp_increment = sign * (q + (i < r))``, so
+the ramp adds ``amount * 2^31`` in total. A ramp is never cut short. An armed command that
+would start but for a running ramp sets the pair's late flag, also one that arrived after
+its programmed sample. The next truth capture reports and clears the flag. The tile
+reports each pair's slot as free (``slip_free``) two edges after it empties.
 
 The sample counter is 32 bits, reads 0 after the load edge, and counts every edge. A ramp
 with offset ``o`` adds its first increment on the edge after the counter reads ``o``.
@@ -652,8 +667,9 @@ partial sums. It is divided by ``2^scale``, rounded half to even, and saturated 
 -32768 to 32767.
 
 ``dac_enable`` is captured at edge n and ``dac_valid`` follows it after edge n + 1.
-``dac_valid`` is 0 while ``rst_sample_n`` is asserted. ``dac_data`` changes every cycle
-whether ``dac_valid`` is 1 or not.
+``dac_valid`` is 0 while ``rst_sample_n`` is asserted. The stages from the top capture on
+have no reset, so ``dac_data`` reads 0 from the fifth edge after ``rst_sample_n`` falls.
+``dac_data`` changes every cycle whether ``dac_valid`` is 1 or not.
 
 Memory self-test
 ----------------

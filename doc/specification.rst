@@ -177,9 +177,10 @@ Memories
 
 All six SRAMs are single-port IHP macros at the top, on ``clk_sample``. Read data is
 captured by a register at the macro's output pins, with no logic in between, because the
-slow-corner clock-to-output takes most of the period. ``A_DLY`` is tied to 1, the BIST
-port is tied off and the bit mask is all ones. Each SRAM has one reading client, which
-wins, and the decoder as its writing client, which waits.
+slow-corner clock-to-output takes most of the period. ``A_DLY`` is tied to 1 and the bit
+mask is all ones. The BIST port is driven by the memory self-test's collar in the SRAM's
+wrapper, with ``A_BIST_CLK`` on the ``A_CLK`` net (see Memory self-test). Each SRAM has
+one reading client, which wins, and the decoder as its writing client, which waits.
 
 .. list-table::
    :header-rows: 1
