@@ -24,4 +24,4 @@ spare_2_1_oai0 B1 spare_2_1_low2 u_port.port_strobe
 spare_2_1_oai0 Y - eco_counter_clear_n
 spare_2_1_inv0 A spare_2_1_low1 eco_counter_clear_n
 spare_2_1_inv0 Y - eco_counter_clear
-u_port.counter_strobe$_DFF_PN0_ D u_port.port_strobe eco_counter_clear
+u_port.counter_strobe$_DFF_PN0_ D @u_port.counter_strobe$_DFF_PN0_/D eco_counter_clear
