@@ -76,8 +76,8 @@
       "+test=workload +seed=1",
       "+test=reset_sample +seed=2",
       "+test=reset_fabric +seed=3",
-      "+test=slip_truth +seed=4",
-      "+test=enable +seed=5",
+      "+test=slip_truth +then=truth_cut +seed=4",
+      "+test=enable +then=config_overlap +seed=5",
       "+test=slips +seed=6",
       "+test=late_bank +seed=7",
       "+test=extremes +seed=8",

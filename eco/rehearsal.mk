@@ -21,14 +21,15 @@ ECO_BENCH_LIST := tb/cpg_top_p3_tb.f
 ECO_BENCH_RTL ?= $(ECO_SRC)/rtl
 ECO_FAILS_RTL ?= $(ECO_SRC)/rtl
 
-# Bench tests of the twelve-pair design, as NAME:SEED
+# Bench tests of the twelve-pair design, as NAME:SEED or NAME:SEED:THEN
 ECO_DESIGN := designs/cpg_top_p3.json
 ECO_TESTS := $(shell python3 -c 'import json, re, sys; \
   runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-  print(" ".join("%s:%s" % (re.search(r"\+test=(\S+)", run).group(1), re.search(r"\+seed=(\d+)", run).group(1)) for run in runs))' \
+  print(" ".join(":".join([re.search(r"\+test=(\S+)", run).group(1), re.search(r"\+seed=(\d+)", run).group(1)] + re.findall(r"\+then=(\S+)", run)) for run in runs))' \
   $(ECO_DESIGN))
 eco_test_names = $(foreach test,$(ECO_TESTS),$(firstword $(subst :, ,$(test))))
-eco_seed = $(lastword $(subst :, ,$(filter $1:%,$(ECO_TESTS))))
+eco_seed = $(word 2,$(subst :, ,$(filter $1:%,$(ECO_TESTS))))
+eco_then = $(word 3,$(subst :, ,$(filter $1:%,$(ECO_TESTS))))
 
 # Tests in which the locked bench sees the change, and the lines that it
 # must print there. Both hold dac_valid low before the first applied epoch,
@@ -67,8 +68,9 @@ eco_bench_list = sed -e 's|^+incdir+rtl$$|+incdir+$1|' -e 's|^rtl/|$1/|' -e 's|^
 
 # Run one bench test and keep its log
 # $(call eco_bench_run,LIST,TEST,LOG)
-eco_bench_run = echo "eco bench: $2, seed $(call eco_seed,$2), log in $3"; \
-  $(SIM_LIST_RUN) -f $1 --top cpg_top_tb --seed $(call eco_seed,$2) +test=$2 +seed=$(call eco_seed,$2) > $3 2>&1; \
+eco_bench_run = echo "eco bench: $2$(if $(call eco_then,$2), then $(call eco_then,$2)), seed $(call eco_seed,$2), log in $3"; \
+  $(SIM_LIST_RUN) -f $1 --top cpg_top_tb --seed $(call eco_seed,$2) +test=$2 $(if $(call eco_then,$2),+then=$(call eco_then,$2)) \
+    +seed=$(call eco_seed,$2) > $3 2>&1; \
   grep -h '^SUMMARY' $3 || echo "eco bench: $2 printed no summary"
 
 # Count the verdicts of some tests, and fail on any failed or missing one

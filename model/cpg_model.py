@@ -61,6 +61,14 @@ SLIP_BUS_EDGES = 3
 SLIP_FREE_EDGES = 2
 NAV_SERVE_EDGES = 6
 
+# Model timing of the decoder's hold on PAIR_CONFIG
+# Word C leaves the parameter arbiter CONFIG_BUS_EDGES before the pair takes it. A
+# configuration that a strobe releases reaches its pair CONFIG_RELEASE_EDGES after that
+# strobe's edge 0, after the load edge, and each further one three bus cycles later.
+CONFIG_BUS_EDGES = 3
+CONFIG_RELEASE_EDGES = 9
+CONFIG_WORD_EDGES = 3
+
 ZERO_SAMPLE = (0, 0, 0, 0)
 
 
@@ -660,6 +668,12 @@ class Generator:
         self.config_deliveries = {}
         self.slip_deliveries = {}
 
+        # Configurations that the decoder holds until a strobe
+        self.last_edge0 = None
+        self.config_left = {}
+        self.held_configs = deque()
+        self.released_configs = {}
+
         # Slip scheduler
         self.slip_queue = deque()
         self.dividing = None
@@ -723,6 +737,7 @@ class Generator:
         # Advance the epoch path
         if edge in self.pulse_edges:
             self.number_edges[edge + EPOCH_NUMBER_EDGE] = self.pulse_edges.pop(edge)
+            self._release_configs(edge)
         load_edge = self.load_edges.pop(edge, None)
         if edge in self.number_edges:
             epoch_load = self.number_edges.pop(edge)
@@ -753,6 +768,7 @@ class Generator:
 
     def _step_pairs(self, edge, load_edge):
         configs = dict(self.config_deliveries.pop(edge, []))
+        configs = self._decode_configs(edge, configs)
         slips = dict(self.slip_deliveries.pop(edge, []))
         responses = {pair: (word, data) for pair, word, data in self.nav_responses.pop(edge, [])}
         shadows = {}
@@ -783,6 +799,41 @@ class Generator:
                 requests[pair.index] = request
             self.slot_history[pair.index].append(pair.slot_empty())
         return captures, requests
+
+    # Decoder hold on configurations
+
+    def _config_held(self, pair):
+        """A PAIR_CONFIG waits behind a held one, or until a strobe whose edge 0 comes after
+        the word C of the pair's previous configuration left the arbiter."""
+        if self.held_configs:
+            return True
+        left = self.config_left.get(pair)
+        return left is not None and (self.last_edge0 is None or self.last_edge0 <= left)
+
+    def _decode_configs(self, edge, configs):
+        taken = dict(self.released_configs.pop(edge, []))
+        for pair, words in configs.items():
+            if self._config_held(pair):
+                self.held_configs.append((pair, words))
+                if self.log:
+                    self.log("edge %d: configuration of pair %d held until a strobe" % (edge, pair))
+            else:
+                taken[pair] = words
+                self.config_left[pair] = edge - CONFIG_BUS_EDGES
+        return taken
+
+    def _release_configs(self, edge):
+        # Release in order, up to one for a pair whose word C leaves after this edge 0
+        self.last_edge0 = edge
+        arrival = edge + CONFIG_RELEASE_EDGES
+        while self.held_configs:
+            pair, words = self.held_configs[0]
+            if self.config_left.get(pair, edge - 1) >= edge:
+                break
+            self.held_configs.popleft()
+            self.released_configs.setdefault(arrival, []).append((pair, words))
+            self.config_left[pair] = arrival - CONFIG_BUS_EDGES
+            arrival += CONFIG_WORD_EDGES
 
     def _slot_free(self, pair, edge):
         return self.slot_history[pair][0] and edge > self.in_flight_until[pair]
@@ -881,6 +932,7 @@ class Generator:
         return MemTestConditions(
             pairs_enabled=sum(pair.enabled for pair in self.pairs),
             configs_pending=(sum(len(deliveries) for deliveries in self.config_deliveries.values())
+                             + len(self.held_configs) + sum(len(released) for released in self.released_configs.values())
                              + sum(pair.config_pending for pair in self.pairs)),
             banks_in_use=banks_in_use,
             slip_events=len(self.slip_queue),

@@ -30,6 +30,20 @@ package cpg_model_pkg;
     int append_hi;
   } slip_event_t;
 
+  // Packet that the decoder holds until a strobe: a PAIR_CONFIG (kind 0), a COMMIT (kind 1)
+  // or a WRITE_SLIP of as many events as target (kind 2)
+  typedef struct {
+    int kind;
+    int target;
+    bit [63:0] a;
+    bit [63:0] b;
+    bit [63:0] c;
+    int lo;
+    int hi;
+  } held_packet_t;
+
+  typedef bit [63:0] snapshot_t[];
+
   // Table amplitude
   function automatic int sine_amplitude(int address);
     real x;
@@ -181,6 +195,13 @@ package cpg_model_pkg;
     bit [63:0] config_c;
     int config_lo;
     int config_hi;
+    bit next_valid;
+    bit [63:0] next_a;
+    bit [63:0] next_b;
+    bit [63:0] next_c;
+    int next_hi;
+    int config_left_lo;
+    int config_left_hi;
     int enable_changed_at;
     bit enabled_ring[8];
     int product[16][4];
@@ -247,6 +268,13 @@ package cpg_model_pkg;
       config_c = '0;
       config_lo = 0;
       config_hi = 0;
+      next_valid = 0;
+      next_a = '0;
+      next_b = '0;
+      next_c = '0;
+      next_hi = 0;
+      config_left_lo = -200000;
+      config_left_hi = -200000;
       enable_changed_at = -1000;
       for (int i = 0; i < 8; i++)
         enabled_ring[i] = 0;
@@ -284,6 +312,9 @@ package cpg_model_pkg;
     int run_from;
     bit pulse_last;
     int strobe_edge0[$];
+    int last_edge0;
+    held_packet_t held_packets[$];
+    slip_event_t held_slips[$];
     bit [31:0] epoch_number;
     bit [31:0] loaded_epoch;
     int last_edge1;
@@ -295,6 +326,20 @@ package cpg_model_pkg;
     bit [31:0] record_status;
     bit [31:0] record_status_mask;
     bit [63:0] snapshot[];
+
+    // Epoch state that each strobe sets at edge 1, kept for its own load edge, because a
+    // pulse two edges after another starts its epoch before the first one's load edge
+    bit [31:0] strobe_number[$];
+    bit strobe_load[$];
+    bit [31:0] strobe_status[$];
+    bit [31:0] strobe_status_mask[$];
+    snapshot_t strobe_snapshot[$];
+    bit strobe_swapped;
+    bit [31:0] live_number;
+    bit live_load;
+    bit [31:0] live_status;
+    bit [31:0] live_status_mask;
+    snapshot_t live_snapshot;
 
     bit [63:0] geo[2][256];
     bit [63:0] diff[256];
@@ -392,6 +437,15 @@ package cpg_model_pkg;
       run_from = 32'h7FFF_FFFF;
       pulse_last = 0;
       strobe_edge0 = {};
+      last_edge0 = -100000;
+      held_packets = {};
+      held_slips = {};
+      strobe_number = {};
+      strobe_load = {};
+      strobe_status = {};
+      strobe_status_mask = {};
+      strobe_snapshot = {};
+      strobe_swapped = 0;
       epoch_number = 32'hFFFF_FFFF;
       loaded_epoch = 32'hFFFF_FFFF;
       last_edge1 = 0;
@@ -487,6 +541,11 @@ package cpg_model_pkg;
       for (int p = 0; p < pairs; p++)
         if (pair[p].enabled || pair[p].config_pending)
           refuse = 1;
+      for (int p = 0; p < pairs; p++)
+        if (pair[p].next_valid)
+          refuse = 1;
+      if (held_packets.size() > 0)
+        refuse = 1;
       if (committed[0] || committed[1])
         refuse = 1;
       if (events.size() > 0) begin
@@ -546,20 +605,97 @@ package cpg_model_pkg;
     endfunction
 
     function void commit(int bank, int lo, int hi);
+      if (hold_packet(1, bank, '0, '0, '0, lo, hi))
+        return;
       committed[bank] = 1;
       commit_lo[bank] = lo;
       commit_hi[bank] = hi;
     endfunction
 
     function void pair_config(int p, bit [63:0] a, bit [63:0] b, bit [63:0] c, int lo, int hi);
+      if (config_held(p) && hold_packet(0, p, a, b, c, lo, hi))
+        return;
       pair[p].config_pending = 1;
       pair[p].config_a = a;
       pair[p].config_b = b;
       pair[p].config_c = c;
       pair[p].config_lo = lo;
       pair[p].config_hi = hi;
+      pair[p].config_left_lo = lo;
+      pair[p].config_left_hi = hi;
       if (pair[p].enabled)
         config_window_check(p, a);
+    endfunction
+
+    // The decoder holds a PAIR_CONFIG until a strobe whose edge 0 comes after the word C of
+    // the pair's previous configuration left the arbiter
+    function bit config_held(int p);
+      if (held_packets.size() > 0)
+        return 1'b1;
+      if (last_edge0 > pair[p].config_left_hi)
+        return 1'b0;
+      if (last_edge0 >= pair[p].config_left_lo)
+        report_indeterminate($sformatf("PAIR_CONFIG of pair %0d after a strobe that its previous word C may have come before or after", p));
+      return 1'b1;
+    endfunction
+
+    // Packets behind a held configuration wait with it
+    function bit hold_packet(int kind, int target, bit [63:0] a, bit [63:0] b, bit [63:0] c, int lo, int hi);
+      held_packet_t entry;
+      if (kind != 0 && held_packets.size() == 0)
+        return 1'b0;
+      entry.kind = kind;
+      entry.target = target;
+      entry.a = a;
+      entry.b = b;
+      entry.c = c;
+      entry.lo = lo;
+      entry.hi = hi;
+      held_packets.push_back(entry);
+      return 1'b1;
+    endfunction
+
+    // Release held packets at edge 1, until one meets a pair whose word C leaves after this edge 0.
+    // The words reach the pair after the load edge, so the pair takes them then.
+    function void release_held();
+      int edge0;
+      edge0 = t - 1;
+      while (held_packets.size() > 0) begin
+        held_packet_t entry;
+        cpg_pair_model P;
+        entry = held_packets[0];
+        if (entry.kind == 1) begin
+          void'(held_packets.pop_front());
+          committed[entry.target] = 1;
+          commit_lo[entry.target] = t;
+          commit_hi[entry.target] = t + HOST_LATENCY;
+          continue;
+        end
+        if (entry.kind == 2) begin
+          void'(held_packets.pop_front());
+          for (int i = 0; i < entry.target; i++) begin
+            slip_event_t event_entry;
+            event_entry = held_slips.pop_front();
+            event_entry.append_lo = t;
+            event_entry.append_hi = t + HOST_LATENCY;
+            events.push_back(event_entry);
+          end
+          continue;
+        end
+        P = pair[entry.target];
+        if (P.config_left_lo >= edge0 || P.next_valid)
+          break;
+        if (P.config_left_hi >= edge0)
+          report_indeterminate($sformatf("held PAIR_CONFIG of pair %0d behind a word C that may have left on either side of edge 0", entry.target));
+        void'(held_packets.pop_front());
+        P.next_valid = 1;
+        P.next_a = entry.a;
+        P.next_b = entry.b;
+        P.next_c = entry.c;
+        P.next_hi = (entry.hi > t + CONFIG_LATENCY) ? entry.hi : t + CONFIG_LATENCY;
+        P.config_left_lo = t;
+        P.config_left_hi = P.next_hi;
+      end
     endfunction
 
     // Mask a running pair whose window a configuration reloads, because the reload time is not visible
@@ -579,6 +715,11 @@ package cpg_model_pkg;
     endfunction
 
     function void append_slips(slip_event_t list[$], int lo, int hi);
+      if (hold_packet(2, list.size(), '0, '0, '0, lo, hi)) begin
+        foreach (list[i])
+          held_slips.push_back(list[i]);
+        return;
+      end
       foreach (list[i]) begin
         slip_event_t event_entry;
         event_entry = list[i];
@@ -665,6 +806,12 @@ package cpg_model_pkg;
       if (slot == 3)
         committed[bank] = 0;
       last_edge1 = t;
+      release_held();
+      strobe_number.push_back(epoch_number);
+      strobe_load.push_back(epoch_load);
+      strobe_status.push_back(record_status);
+      strobe_status_mask.push_back(record_status_mask);
+      strobe_snapshot.push_back(snapshot);
     endfunction
 
     // Ramp increment of one sample
@@ -897,6 +1044,19 @@ package cpg_model_pkg;
           P.config_pending = 0;
         end
 
+        // Take a configuration that this strobe released from the decoder
+        if (is_load && P.next_valid) begin
+          P.config_pending = 1;
+          P.config_a = P.next_a;
+          P.config_b = P.next_b;
+          P.config_c = P.next_c;
+          P.config_lo = t + 1;
+          P.config_hi = P.next_hi;
+          P.next_valid = 0;
+          if (P.enabled)
+            config_window_check(p, P.config_a);
+        end
+
         // Products of this sample
         begin
           int base_address;
@@ -1079,6 +1239,8 @@ package cpg_model_pkg;
       is_load = 0;
       if (pulse && !pulse_last)
         strobe_edge0.push_back(t);
+      if (pulse && !pulse_last)
+        last_edge0 = t;
       pulse_last = pulse;
       foreach (strobe_edge0[i]) begin
         if (strobe_edge0[i] + 1 == t)
@@ -1092,7 +1254,30 @@ package cpg_model_pkg;
         begin_epoch();
       if (is_load)
         check_guards(1'b1, "a load edge");
+      // Load with the epoch state of this load edge's own strobe
+      if (is_load && strobe_number.size() > 0) begin
+        live_number = epoch_number;
+        live_load = epoch_load;
+        live_status = record_status;
+        live_status_mask = record_status_mask;
+        live_snapshot = snapshot;
+        epoch_number = strobe_number.pop_front();
+        epoch_load = strobe_load.pop_front();
+        record_status = strobe_status.pop_front();
+        record_status_mask = strobe_status_mask.pop_front();
+        snapshot = strobe_snapshot.pop_front();
+        strobe_swapped = 1;
+      end
       update_pairs(is_load);
+      // Return to the state of the latest strobe
+      if (strobe_swapped) begin
+        epoch_number = live_number;
+        epoch_load = live_load;
+        record_status = live_status;
+        record_status_mask = live_status_mask;
+        snapshot = live_snapshot;
+        strobe_swapped = 0;
+      end
       schedule();
       finalize();
       mem_test_step();

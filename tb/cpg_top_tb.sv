@@ -32,6 +32,7 @@ module cpg_top_tb;
 
   // Run settings
   string test_name;
+  string then_name;
   int seed;
   real sample_period;
   int edge_limit;
@@ -394,6 +395,8 @@ module cpg_top_tb;
   int rx_records_skipped;
   bit held_at_load[int];
   int rx_sample_cuts;
+  int truth_epochs_seen[$];
+  bit truth_cuts_seen[$];
   int records_checked;
   bit [31:0] status_received[$];
   int expected_error_code[$];
@@ -565,6 +568,11 @@ module cpg_top_tb;
         fail($sformatf("truth record of epoch %0d cut after %0d words while the link was not held off", rx_record.epoch, position));
       else if (main.last_load_edge <= rx_record.load_edge)
         fail($sformatf("truth record of epoch %0d marked incomplete before the next strobe", rx_record.epoch));
+      if (position <= 2)
+        fail($sformatf("truth record of epoch %0d ends with the cut trailer as word %0d, before its epoch number and record status",
+                       rx_record.epoch, position));
+      truth_epochs_seen.push_back(position >= 2 ? int'(rx_words[1]) : -1);
+      truth_cuts_seen.push_back(1'b1);
       rx_strobe_cuts++;
       $display("PROGRESS truth record of epoch %0d ended incomplete after %0d words", rx_record.epoch, position);
       end_packet();
@@ -616,6 +624,8 @@ module cpg_top_tb;
         end
         if (position == rx_length) begin
           records_checked++;
+          truth_epochs_seen.push_back(int'(rx_words[1]));
+          truth_cuts_seen.push_back(1'b0);
           note_record(rx_record);
           end_packet();
         end
@@ -1220,6 +1230,12 @@ module cpg_top_tb;
 
   // Finish once every expected packet has arrived
   task automatic finish_run();
+    settle_run();
+    finish_now();
+  endtask
+
+  // Let every expected packet arrive, then judge what is left over
+  task automatic settle_run();
     int waited;
     stop_pulses();
     m_hold = 0;
@@ -1242,7 +1258,6 @@ module cpg_top_tb;
       fail("the run ended while a memory test was running");
     if (status_received.size() > 0)
       fail($sformatf("%0d status words that no READ_STATUS asked for", status_received.size()));
-    finish_now();
   endtask
 
   function void finish_now();
@@ -2309,6 +2324,7 @@ module cpg_top_tb;
   task automatic run_mem_test();
     bit enable_mask[];
     int taken_at;
+    realtime test_started_ns;
     int records_before;
     edge_limit = 40000;
     fill_enable(enable_mask, 0);
@@ -2317,6 +2333,7 @@ module cpg_top_tb;
     // Start the test
     send(packet_mem_test(), taken_at);
     expect_mem_test(taken_at);
+    test_started_ns = $realtime;
 
     // Strobe inside the test
     records_before = records_checked;
@@ -2336,6 +2353,8 @@ module cpg_top_tb;
     if (records_checked != records_before + 1)
       fail($sformatf("%0d truth records checked during the memory test, expected 1", records_checked - records_before));
     $display("FIGURE mem_test_cycles %0d", mem_cycles_seen);
+    $display("FIGURE mem_test_start_ns %0.1f", test_started_ns);
+    $display("FIGURE mem_test_end_ns %0.1f", test_started_ns + MEM_TEST_CYCLES * sample_period);
 
     // Run every pair on memories written again
     standard_setup(enable_mask, 1, 3);
@@ -2446,6 +2465,324 @@ module cpg_top_tb;
     if (mem_results_received != 6)
       fail($sformatf("%0d memory test results received, expected 6 of 8 tests", mem_results_received));
     check_status_idle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Truth records cut or left out by the next strobe
+  //--------------------------------------------------------------------------
+
+  typedef int int_queue_t[$];
+  typedef bit bit_queue_t[$];
+
+  bit pulse_plan_running = 0;
+
+  // One epoch pulse, first sampled high at edge first
+  function void plan_pulse(int first, int width);
+    pulse_start.push_back(first);
+    pulse_width.push_back(width);
+  endfunction
+
+  // Plan each pulse 1,100 to 1,300 edges after the edge 0 of the last strobe
+  task automatic plan_pulses();
+    int epoch;
+    pulse_plan_running = 1;
+    while (pulse_plan_running) begin
+      epoch = int'(main.loaded_epoch);
+      plan_pulse(load_edge_of[epoch] - LOAD_EDGE + link_rng.range(1100, 1300), link_rng.range(1, 8));
+      while (pulse_plan_running && int'(main.loaded_epoch) == epoch)
+        @(posedge clk_sample);
+    end
+  endtask
+
+  // Compare the records that arrived since a mark with the expected epochs, cut or whole
+  function void check_records_since(int mark, int_queue_t epochs, bit_queue_t cuts, string what);
+    string seen;
+    string expected;
+    bit same;
+    seen = "";
+    expected = "";
+    same = (truth_epochs_seen.size() - mark == epochs.size());
+    for (int i = mark; i < truth_epochs_seen.size(); i++)
+      seen = {seen, $sformatf(" %0d%s", truth_epochs_seen[i], truth_cuts_seen[i] ? " cut" : "")};
+    foreach (epochs[i]) begin
+      expected = {expected, $sformatf(" %0d%s", epochs[i], cuts[i] ? " cut" : "")};
+      if (same && (truth_epochs_seen[mark + i] != epochs[i] || truth_cuts_seen[mark + i] != cuts[i]))
+        same = 0;
+    end
+    if (same)
+      $display("PROGRESS %s: records%s, as expected", what, seen);
+    else
+      fail($sformatf("%s: records%s seen, expected%s", what, seen, expected));
+  endfunction
+
+  // Hold m_axis_tready low once the record of an epoch has sent some words
+  task automatic hold_in_record(int epoch, output int hold_start);
+    while (!(rx_type == 1 && rx_position >= 8 && rx_record != null && rx_record.epoch == epoch))
+      @(posedge clk_fabric);
+    m_hold = 1;
+    hold_start = fabric_edge;
+    $display("PROGRESS m_axis held after %0d words of the record of epoch %0d", rx_position, epoch);
+  endtask
+
+  task automatic release_hold(int hold_start);
+    m_hold = 0;
+    $display("PROGRESS m_axis released after %0d fabric cycles", fabric_edge - hold_start);
+  endtask
+
+  // truth_incomplete at a time when no record is open
+  task automatic check_incomplete(int expected);
+    read_and_check_status();
+    check_status_word(8, 32'(expected), "truth_incomplete");
+    if (rx_strobe_cuts + rx_records_skipped != expected)
+      fail($sformatf("%0d records cut and %0d left out, expected %0d in all", rx_strobe_cuts, rx_records_skipped, expected));
+  endtask
+
+  task automatic run_truth_cut();
+    bit enable_mask[];
+    int gaps[$];
+    int first;
+    int epoch;
+    int mark;
+    int hold_start;
+    int incomplete;
+    int outcome_counts[3];
+    edge_limit = 150000;
+    gaps = {2, 3, 4, 5, 7, 12, 20, 30};
+    fill_enable(enable_mask, 0);
+    allow_strobe_cut = 1;
+    m_ready_percent = 100;
+    power_up();
+    standard_setup(enable_mask, 1, 0);
+    stop_pulses();
+    fork
+      bank_keeper(120);
+    join_none
+    plan_pulse(sample_edge + 400, 3);
+    wait_epoch(0, 20);
+    incomplete = 0;
+
+    // Case a: a second pulse two or more edges after the first, every word taken at once
+    foreach (gaps[i]) begin
+      epoch = int'(main.loaded_epoch);
+      wait_epoch(epoch, 400);
+      first = load_edge_of[epoch] - LOAD_EDGE + link_rng.range(1100, 1300);
+      plan_pulse(first, 1);
+      plan_pulse(first + gaps[i], 1);
+      $display("PROGRESS epoch pulses sampled at edges %0d and %0d, m_axis_tready held at 1", first, first + gaps[i]);
+      mark = truth_epochs_seen.size();
+      wait_epoch(epoch + 2, 400);
+      check_records_since(mark, {epoch + 1, epoch + 2}, {1'b1, 1'b0}, $sformatf("pulses %0d edges apart", gaps[i]));
+      incomplete++;
+    end
+    wait_epoch(int'(main.loaded_epoch), 500);
+    check_incomplete(incomplete);
+
+    // Case b: pulses 1,100 to 1,300 edges apart, the host holding m_axis_tready low
+    fork
+      plan_pulses();
+    join_none
+
+    // Hold from inside a record, or once it has ended, across two strobes. The sweep over the
+    // words taken before the hold reaches the point where the record just fits the output path
+    // and the next header waits in front of it.
+    outcome_counts = '{0, 0, 0};
+    for (int taken = RECORD_LENGTH - 13; taken <= RECORD_LENGTH + 1; taken++) begin
+      int outcome;
+      epoch = int'(main.loaded_epoch) + 1;
+      mark = truth_epochs_seen.size();
+      if (taken <= RECORD_LENGTH) begin
+        while (!(rx_type == 1 && rx_position >= taken && rx_record != null && rx_record.epoch == epoch))
+          @(posedge clk_fabric);
+      end else begin
+        while (truth_epochs_seen.size() == mark)
+          @(posedge clk_fabric);
+      end
+      m_hold = 1;
+      hold_start = fabric_edge;
+      $display("PROGRESS m_axis held after %0d words of the record of epoch %0d", taken, epoch);
+      wait_epoch(epoch + 2, 150);
+      release_hold(hold_start);
+      wait_epoch(epoch + 2, 700);
+
+      // The held record is cut and the next one left out, or the held one is whole and the next
+      // one cut or left out
+      outcome = -1;
+      if (truth_epochs_seen.size() == mark + 2 && truth_epochs_seen[mark] == epoch && truth_epochs_seen[mark + 1] == epoch + 2
+          && !truth_cuts_seen[mark + 1])
+        outcome = truth_cuts_seen[mark] ? 0 : 2;
+      if (truth_epochs_seen.size() == mark + 3 && truth_epochs_seen[mark] == epoch && !truth_cuts_seen[mark]
+          && truth_epochs_seen[mark + 1] == epoch + 1 && truth_cuts_seen[mark + 1]
+          && truth_epochs_seen[mark + 2] == epoch + 2 && !truth_cuts_seen[mark + 2])
+        outcome = 1;
+      if (outcome < 0) begin
+        check_records_since(mark, {epoch, epoch + 2}, {1'b1, 1'b0}, $sformatf("held after %0d words across two strobes", taken));
+      end else begin
+        outcome_counts[outcome]++;
+        incomplete += (outcome == 0) ? 2 : 1;
+        $display("PROGRESS held after %0d words across two strobes: %s", taken,
+                 outcome == 0 ? "held record cut, next one left out" :
+                 outcome == 1 ? "held record whole, next one cut" : "held record whole, next header not taken, next record left out");
+      end
+    end
+    if (outcome_counts[0] == 0 || outcome_counts[1] == 0 || outcome_counts[2] == 0)
+      fail($sformatf("holds across two strobes: %0d cut and left out, %0d whole and cut, %0d whole and left out; each must occur",
+                     outcome_counts[0], outcome_counts[1], outcome_counts[2]));
+
+    // Hold from inside a record for 900 fabric cycles, across one strobe
+    epoch = int'(main.loaded_epoch) + 1;
+    mark = truth_epochs_seen.size();
+    hold_in_record(epoch, hold_start);
+    wait_epoch(epoch + 1, 20);
+    while (fabric_edge < hold_start + 900)
+      @(posedge clk_fabric);
+    release_hold(hold_start);
+    wait_epoch(epoch + 1, 700);
+    check_records_since(mark, {epoch, epoch + 1}, {1'b1, 1'b0}, "held across one strobe from inside a record");
+    incomplete++;
+
+    // Hold from inside a record across three strobes: two headers wait past a strobe
+    epoch = int'(main.loaded_epoch) + 1;
+    mark = truth_epochs_seen.size();
+    hold_in_record(epoch, hold_start);
+    wait_epoch(epoch + 3, 200);
+    release_hold(hold_start);
+    wait_epoch(epoch + 3, 700);
+    check_records_since(mark, {epoch, epoch + 3}, {1'b1, 1'b0}, "held across three strobes from inside a record");
+    incomplete += 3;
+    check_incomplete(incomplete);
+
+    // Holds of random start and length
+    for (int n = 0; n < 3; n++) begin
+      epoch = int'(main.loaded_epoch);
+      wait_epoch(epoch, link_rng.range(0, 1000));
+      m_hold = 1;
+      hold_start = fabric_edge;
+      $display("PROGRESS m_axis held at edge %0d, %0d edges after the load edge of epoch %0d",
+               sample_edge, sample_edge - load_edge_of[epoch], epoch);
+      wait_fabric(link_rng.range(900, 2600));
+      release_hold(hold_start);
+      wait_epoch(int'(main.loaded_epoch) + 1, 700);
+    end
+    pulse_plan_running = 0;
+    wait_epoch(int'(main.loaded_epoch), 100);
+    stop_pulses();
+    wait_samples(2000);
+    check_incomplete(rx_strobe_cuts + rx_records_skipped);
+
+    // Every record names its own epoch, in strobe order
+    for (int i = 1; i < truth_epochs_seen.size(); i++)
+      if (truth_epochs_seen[i] <= truth_epochs_seen[i - 1])
+        fail($sformatf("record %0d names epoch %0d after a record of epoch %0d", i, truth_epochs_seen[i], truth_epochs_seen[i - 1]));
+    if (rx_records_skipped < 3 || rx_strobe_cuts < gaps.size() + 4)
+      fail($sformatf("only %0d records cut and %0d left out", rx_strobe_cuts, rx_records_skipped));
+    $display("PROGRESS %0d records, %0d cut, %0d left out", truth_epochs_seen.size(), rx_strobe_cuts, rx_records_skipped);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Second PAIR_CONFIG to one pair before the strobe that applies the first
+  //--------------------------------------------------------------------------
+
+  // The model's rover offset must show the configuration applied on the load edge of the epoch
+  function void check_model_offset(int p, bit [63:0] a, int epoch, string what);
+    bit [47:0] expected;
+    expected = a[63:16] + 48'(main.t - load_edge_of[epoch]) * {{16{main.pair[p].diff_rate[31]}}, main.pair[p].diff_rate};
+    if (!main.pair[p].enabled || main.pair[p].rover_offset != expected)
+      fail($sformatf("model: pair %0d at epoch %0d does not run the rover offset of the %s configuration (enabled %0d, offset %012h, expected %012h)",
+                     p, epoch, what, main.pair[p].enabled, main.pair[p].rover_offset, expected));
+  endfunction
+
+  task automatic run_config_overlap();
+    bit enable_mask[];
+    int offsets[$];
+    bit [63:0] first_a;
+    bit [63:0] first_b;
+    bit [63:0] first_c;
+    bit [63:0] second_a;
+    bit [63:0] second_b;
+    bit [63:0] second_c;
+    int previous_pair;
+    bit [63:0] previous_a;
+    bit previous_enable;
+    word_queue_t words;
+    int epoch;
+    int p;
+    int index;
+    int offered;
+    int taken_at;
+    offsets = {6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+
+    // Zero navigation words, so that a new window never hides a pair's products
+    foreach (nav_zero[q])
+      nav_zero[q] = 1;
+    fill_enable(enable_mask, 1);
+    m_ready_percent = 100;
+    power_up();
+    standard_setup(enable_mask, 1, 0);
+    stop_pulses();
+    plan_pulse(sample_edge + 400, 2);
+    wait_epoch(0, 20);
+    previous_pair = -1;
+
+    foreach (offsets[i]) begin
+      epoch = int'(main.loaded_epoch);
+      p = (5 * i + 1) % PAIRS;
+
+      // First configuration, enabling, with its window filled long before the strobe
+      make_config(p, 1'b1, 1'b0, first_a, first_b, first_c);
+      host_config(p, first_a, first_b, first_c);
+      if (epoch >= 3 && (epoch + 5) % 4 == 0) begin
+        host_write_bank(epoch + 5);
+        host_commit(((epoch + 5) >> 2) & 1);
+      end
+
+      // Second configuration, then a pulse a fixed number of edges after its last word is offered
+      while (sample_edge < load_edge_of[epoch] - LOAD_EDGE + 1100 - offsets[i] - 12)
+        @(posedge clk_sample);
+      make_config(p, 1'(i % 2), 1'b0, second_a, second_b, second_c);
+      words = packet_pair_config(p, second_a, second_b, second_c);
+      s_gap_percent = 0;
+      index = push_words(words, 1'b0);
+      offered = -1;
+      while (offered < 0) begin
+        @(posedge clk_sample);
+        if ((s_axis_tvalid === 1'b1 && s_axis_tlast === 1'b1 && s_axis_tdata === words[words.size() - 1]) || tx_accepted > index)
+          offered = sample_edge;
+      end
+      plan_pulse(offered + offsets[i], 1 + i % 3);
+      wait_taken(index, taken_at);
+      s_gap_percent = 20;
+      foreach (models[m])
+        models[m].pair_config(p, second_a, second_b, second_c, taken_at, taken_at + CONFIG_LATENCY);
+      $display("PROGRESS pair %0d: second PAIR_CONFIG (enable %0d) offered until edge %0d, epoch pulse at edge %0d",
+               p, i % 2, offered, offered + offsets[i]);
+
+      // The first configuration applies whole, and the second waits for the next strobe, at
+      // which the second configuration of the last case applies
+      wait_epoch(epoch + 1, 60);
+      check_model_offset(p, first_a, epoch + 1, "first");
+      if (previous_pair >= 0) begin
+        if (previous_enable)
+          check_model_offset(previous_pair, previous_a, epoch + 1, "second");
+        else if (main.pair[previous_pair].enabled)
+          fail($sformatf("model: pair %0d is still enabled after its disabling configuration", previous_pair));
+      end
+      if (!main.pair[p].config_pending || main.pair[p].config_a != second_a)
+        fail($sformatf("model: the second configuration of pair %0d does not wait for the next strobe", p));
+      previous_pair = p;
+      previous_a = second_a;
+      previous_enable = (i % 2 == 1);
+    end
+
+    // Apply the last second configuration
+    epoch = int'(main.loaded_epoch);
+    plan_pulse(load_edge_of[epoch] - LOAD_EDGE + 1150, 2);
+    wait_epoch(epoch + 1, 60);
+    if (previous_enable)
+      check_model_offset(previous_pair, previous_a, epoch + 1, "second");
+    else if (main.pair[previous_pair].enabled)
+      fail($sformatf("model: pair %0d is still enabled after its disabling configuration", previous_pair));
+    wait_epoch(epoch + 1, 500);
+    read_and_check_status();
   endtask
 
   initial begin
@@ -2572,11 +2909,41 @@ module cpg_top_tb;
       "code_nav": run_code_nav();
       "mem_test": run_mem_test();
       "mem_test_modes": run_mem_test_modes();
+      "truth_cut": run_truth_cut();
+      "config_overlap": run_config_overlap();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();
       end
     endcase
+
+    // Run a second test in the same run, from a new power-up
+    // The bench may have twelve runs at most, so the truth-cut and configuration
+    // overlap tests follow the slip truth and enable tests.
+    if ($value$plusargs("then=%s", then_name)) begin
+      settle_run();
+      stop_pulses();
+      load_edge_of.delete();
+      held_at_load.delete();
+      applied_edge0 = {};
+      dac_check_from = 32'h7FFF_FFFF;
+      valid_check_from = 32'h7FFF_FFFF;
+      scale_now = 0;
+      scale_pending = 0;
+      rx_strobe_cuts = 0;
+      rx_records_skipped = 0;
+      truth_epochs_seen.delete();
+      truth_cuts_seen.delete();
+      $display("PROGRESS test %s follows at edge %0d", then_name, sample_edge);
+      case (then_name)
+        "truth_cut": run_truth_cut();
+        "config_overlap": run_config_overlap();
+        default: begin
+          fail($sformatf("unknown test %s", then_name));
+          finish_now();
+        end
+      endcase
+    end
     finish_run();
   end
 

@@ -466,6 +466,76 @@ def test_slip_ramp_in_scenario(tmp_path):
     assert flags >> 28 == 0b1000
 
 
+# Two configurations of one pair between strobes
+
+def overlap_generator():
+    # Pair 0 of the case, configured twice before its first strobe, and pair 5 behind it
+    case = load_case()
+    entry = case["pairs"][0]
+    first = [int(word, 0) for word in entry["config"]]
+    second = [first[0] ^ (0x1234_5678 << 16), first[1] ^ (0x155 << 44), first[2] ^ (0x2AA << 44)]
+    generator = model.Generator(4, 0)
+    for epoch in range(3):
+        words = entry["geometry"][min(epoch, 1)]
+        generator.set_geometry(epoch, 0, [int(word, 0) for word in words])
+        generator.set_geometry(epoch, 5, [int(word, 0) for word in words])
+    for word, data in enumerate(entry["navigation"]):
+        generator.write_nav(0, word, int(data, 0))
+        generator.write_nav(5, word, int(data, 0))
+    generator.configure(0, *first, edge=2)
+    generator.configure(0, *second, edge=200)
+    generator.configure(5, *first, edge=210)
+    generator.pulse(400)
+    generator.pulse(1500)
+    return generator, first, second
+
+
+def test_second_config_waits_for_the_strobe():
+    generator, first, second = overlap_generator()
+    pair = generator.pairs[0]
+    generator.run(300)
+    assert pair.config == tuple(first) and generator.mem_test_conditions().configs_pending == 3
+
+    # The strobe applies the first configuration whole
+    generator.run(405 - generator.edge)
+    assert pair.enabled and pair.rover_offset == first[0] >> 16
+    assert pair.base_code.g2 == model.field(first[1], 53, 44)
+    assert pair.rover_code.g2 == model.field(first[2], 53, 44)
+    assert pair.config_pending is False
+
+    # Its edge 0 released the second, which reaches the pair after the load edge
+    generator.run(400 + model.CONFIG_RELEASE_EDGES + 1 - generator.edge)
+    assert pair.config == tuple(second) and pair.config_pending
+
+    # The next strobe applies the second
+    generator.run(1505 - generator.edge)
+    assert pair.rover_offset == second[0] >> 16
+    assert pair.base_code.g2 == model.field(second[1], 53, 44)
+    assert pair.rover_code.g2 == model.field(second[2], 53, 44)
+
+
+def test_config_behind_a_held_one_waits_too():
+    generator, first, _ = overlap_generator()
+    generator.run(405)
+    assert not generator.pairs[5].enabled
+    generator.run(1505 - generator.edge)
+    assert generator.pairs[5].enabled and generator.pairs[5].rover_offset == first[0] >> 16
+    _, epoch, applied, captures = generator.records[0]
+    assert (epoch, captures[5].enabled) == (0, 0)
+
+
+def test_config_after_a_strobe_is_not_held():
+    case = load_case()
+    entry = case["pairs"][0]
+    first = [int(word, 0) for word in entry["config"]]
+    generator = model.Generator(4, 0)
+    generator.configure(0, *first, edge=2)
+    generator.pulse(100, load=False)
+    generator.configure(0, first[0], first[1], first[2] & ~1, edge=200)
+    generator.run(201)
+    assert generator.pairs[0].config[2] == first[2] & ~1 and not generator.held_configs
+
+
 def test_truth_word_layout():
     pair = model.Pair(0)
     pair.phase = 0x1234_5678_9ABC
