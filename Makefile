@@ -466,6 +466,21 @@ sine-table-check:
 	  exit 1; \
 	fi
 
+# Power and IR drop of the top while the memory self-test runs (estimate)
+# The top's sign-off configuration, with the bench's memory test run and the
+# test's own window as the workload, is written to the build folder and run
+# there with the power and IR checks alone. Each tile counts with its own
+# sign-off run's power, which is that of the workload.
+MEM_POWER_OUT ?= $(BUILD)/mem_test_power
+
+.PHONY: mem-test-power
+mem-test-power:
+	@mkdir -p $(MEM_POWER_OUT)
+	{ cat signoff/cpg_top$(GRADE_SUFFIX).toml; \
+	  printf '\n[power]\nworkload = "test=mem_test,seed=11"\nfrom_ns = "mem_test_start_ns"\nto_ns = "mem_test_end_ns"\n'; \
+	} > $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml
+	signoff run $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml --only power,ir -j $(THREADS) --out $(MEM_POWER_OUT)/signoff
+
 # Small copies of the final layout pictures for the documents (ImageMagick)
 .PHONY: doc-images
 doc-images: $(tile)/final/layout.png $(top)/final/layout.png
