@@ -12,7 +12,9 @@ it stands in the top, so the same runs serve both levels.
 Testbench runs
 --------------
 
-Each run is a ``+test=`` plusarg of ``cpg_top_tb``. All ten take about 4 s together.
+Each run is a ``+test=`` plusarg of ``cpg_top_tb``, and a run may name a second test with
+``+then=``, which follows the first after a new power-up, because sign-off takes twelve
+runs at most. The twelve runs take about 20 s together in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +32,17 @@ Each run is a ``+test=`` plusarg of ``cpg_top_tb``. All ten take about 4 s toget
      - ``rst_fabric_n`` alone with both FIFOs holding words and the decoder mid-packet,
        no word replayed, truth records dropped and counted, a packet in the first cycle
        after the reset (DR-2, R2-1, R2-4)
-   * - ``slip_truth``
-     - a slip just after an epoch with ``m_axis`` held off, every record checked (DR-3)
-   * - ``enable``
+   * - ``slip_truth``, then ``truth_cut``
+     - a slip just after an epoch with ``m_axis`` held off, every record checked (DR-3);
+       then pulses 2 to 30 edges apart with every word taken, and ``m_axis`` held across
+       one to three strobes from every point of a record, each record checked to keep its
+       epoch number and status before a cut trailer, no record sent whose header was not
+       taken, and ``truth_incomplete`` counting both
+   * - ``enable``, then ``config_overlap``
      - pairs enabled and disabled at epochs, the configuration loaded on the enabling
-       strobe, a slip to a disabled pair (DR-4, R2-6)
+       strobe, a slip to a disabled pair (DR-4, R2-6); then a second ``PAIR_CONFIG`` to a
+       pair before the strobe of the first, with the pulse 6 to 16 edges after its last
+       word, the first configuration applied whole and the second at the next strobe
    * - ``slips``
      - overlapping slips, offsets 0 to 10, twenty slips in one shortest epoch, a second
        slip on one pair in one epoch, each ramp's total (DR-5, R2-3)

@@ -1006,6 +1006,66 @@ the table, and the sign-off command's output of R28 is in ``runs/signoff/``.
      - not read
      - 0 (router)
      - 0.848
+   * - R31
+     - 94541c2
+     - tile, 150 MHz, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.701
+     - 0
+     - +0.062 (fast)
+     - not read
+     - 0 (router)
+     - 0.587
+   * - R31
+     - 94541c2
+     - top, 150 MHz, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.601
+     - 0
+     - +0.101 (fast)
+     - not read
+     - 0 (router)
+     - 5.243
+   * - R31
+     - 94541c2
+     - tile, 175 MHz, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.046
+     - 0
+     - +0.053 (fast)
+     - not read
+     - 0 (router)
+     - 0.587
+   * - R31
+     - 94541c2
+     - top, 175 MHz, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.099
+     - 0
+     - +0.053 (fast)
+     - not read
+     - 0 (router)
+     - 5.243
+   * - R31
+     - 94541c2
+     - tile, 12 pairs, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.338
+     - 0
+     - +0.050 (fast)
+     - not read
+     - 0 (router)
+     - 0.848
+   * - R31
+     - 94541c2
+     - top, 12 pairs, mended RTL
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.153
+     - 0
+     - +0.101 (fast)
+     - not read
+     - 0 (router)
+     - 6.930
 
 Records:
 
@@ -1041,3 +1101,4 @@ Records:
    r28_release_1_5
    r29_memory_test_trials
    r30_twelve_pair_margin
+   r31_mended_rtl_trials
