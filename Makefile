@@ -466,20 +466,22 @@ sine-table-check:
 	  exit 1; \
 	fi
 
-# Power and IR drop of the top while the memory self-test runs (estimate)
-# The top's sign-off configuration, with the bench's memory test run and the
-# test's own window as the workload, is written to the build folder and run
-# there with the power and IR checks alone. Each tile counts with its own
-# sign-off run's power, which is that of the workload.
+# Power and IR drop while the memory self-test runs (estimate)
+# Each level's sign-off configuration, with the bench's memory test run and
+# the test's own window as the workload, is written to the build folder and
+# run there with the power and IR checks alone. The top then counts each tile
+# at the tile's power in the same window, in place of its workload power.
 MEM_POWER_OUT ?= $(BUILD)/mem_test_power
+mem_power_window = printf '\n[power]\nworkload = "test=mem_test,seed=11"\nfrom_ns = "mem_test_start_ns"\nto_ns = "mem_test_end_ns"\n'
 
 .PHONY: mem-test-power
 mem-test-power:
 	@mkdir -p $(MEM_POWER_OUT)
-	{ cat signoff/cpg_top$(GRADE_SUFFIX).toml; \
-	  printf '\n[power]\nworkload = "test=mem_test,seed=11"\nfrom_ns = "mem_test_start_ns"\nto_ns = "mem_test_end_ns"\n'; \
-	} > $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml
-	signoff run $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml --only power,ir -j $(THREADS) --out $(MEM_POWER_OUT)/signoff
+	{ cat signoff/cpg_tile$(GRADE_SUFFIX).toml; $(mem_power_window); } > $(MEM_POWER_OUT)/cpg_tile$(GRADE_SUFFIX).toml
+	signoff run $(MEM_POWER_OUT)/cpg_tile$(GRADE_SUFFIX).toml --only power,ir -j $(THREADS) --out $(MEM_POWER_OUT)/cpg_tile
+	tile_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(MEM_POWER_OUT)/cpg_tile/report.json) && \
+	{ cat signoff/cpg_top$(GRADE_SUFFIX).toml; $(mem_power_window); echo "macro_mw.cpg_tile = $$tile_mw"; } > $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml
+	signoff run $(MEM_POWER_OUT)/cpg_top$(GRADE_SUFFIX).toml --only power,ir -j $(THREADS) --out $(MEM_POWER_OUT)/cpg_top
 
 # Small copies of the final layout pictures for the documents (ImageMagick)
 .PHONY: doc-images
