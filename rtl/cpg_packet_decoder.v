@@ -182,7 +182,8 @@ module cpg_packet_decoder (
     // Hold a configuration while the pair's last one waits for its strobe
     // The pair holds one set of words A, B and C, so a strobe between the words of two
     // packets would apply a mix of both.
-    wire config_held = op_config & pairs_waiting[config_pair];
+    wire [PAIRS-1:0] config_select = {{(PAIRS - 1){1'b0}}, 1'b1} << config_pair;
+    wire config_held = op_config & ((pairs_waiting & config_select) != {PAIRS{1'b0}});
 
     // Take the lowest code that applies
     reg [2:0] check_code;
@@ -418,11 +419,12 @@ module cpg_packet_decoder (
             end
 
             // Mark the pair until a strobe after word C
-            if (strobe_pending) begin
+            if (config_granted & strobe_pending) begin
+                pairs_waiting <= config_select;
+            end else if (config_granted) begin
+                pairs_waiting <= pairs_waiting | config_select;
+            end else if (strobe_pending) begin
                 pairs_waiting <= {PAIRS{1'b0}};
-            end
-            if (config_granted) begin
-                pairs_waiting[config_pair] <= 1'b1;
             end
 
             // Count edges 1 to 4 of the strobe
