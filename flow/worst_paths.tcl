@@ -87,6 +87,38 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   stop "no driver count in $annotation"
 }
+
+# Leave out outputs that drive no net or a net without loads, such as the
+# spare gates' outputs and the quarters' high ties
+set floating 0
+set listing 0
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    set listing 0
+    continue
+  }
+  set pin [string trim $line]
+  if {!$listing || $pin eq ""} {
+    continue
+  }
+  # The timing tool gives NULL for the net of a pin that has none
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set nets [get_nets -quiet -of_objects $pins]
+  if {[llength $nets] == 0 || $nets eq "NULL"} {
+    incr floating
+  } elseif {[llength [get_pins -quiet -of_objects $nets]] == 1 && [llength [get_ports -quiet -of_objects $nets]] == 0} {
+    incr floating
+  }
+}
+set unannotated [expr {$unannotated - $floating}]
+puts "$session: $floating outputs drive no net or no load"
 if {$unannotated > 0 || $partial > 0} {
   stop "$spef leaves $unannotated drivers without parasitics and $partial in part, listed in $annotation"
 }
