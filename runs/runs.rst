@@ -1066,6 +1066,66 @@ the table, and the sign-off command's output of R28 is in ``runs/signoff/``.
      - not read
      - 0 (router)
      - 6.930
+   * - R32
+     - 122eca0
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.978
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 0.587
+   * - R32
+     - 122eca0
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 2 on the routed top's equivalence
+     - +0.782
+     - 0
+     - +0.115
+     - not read
+     - 0
+     - 5.243
+   * - R32
+     - 122eca0
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS
+     - +0.289
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 0.587
+   * - R32
+     - 122eca0
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 2, the same
+     - +0.311
+     - 0
+     - +0.045
+     - not read
+     - 0
+     - 5.243
+   * - R32
+     - 122eca0
+     - tile, 12 pairs
+     - sign-off, SIGNOFF PASS
+     - +0.664
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 0.848
+   * - R32
+     - 122eca0
+     - top, 12 pairs
+     - stopped during sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 6.930
 
 Records:
 
@@ -1102,3 +1162,4 @@ Records:
    r29_memory_test_trials
    r30_twelve_pair_margin
    r31_mended_rtl_trials
+   r32_equivalence_index
