@@ -954,6 +954,9 @@ recorded strobe, and both levels were routed and signed off on it for releases 1
 1.1. Release 1.2 changes it for the clock gates alone, for the power that sign-off's
 per-instance report put in registers that hold their value and in the clock tree. Release
 1.5 leaves the RTL as it is, because the flow adds the spare cells and an ECO's RTL
-change is a patch in ``eco/``. Release 1.6 adds the memory self-test at the top and
-leaves the tiles' RTL as it is. A later change of the RTL needs a reason from a report, a
+change is a patch in ``eco/``. Release 1.6 adds the memory self-test at the top, and
+changes the RTL for two faults that the interface's rules showed: a truth record cut by
+the next strobe lost its epoch number and status, and a strobe could apply the words of
+two ``PAIR_CONFIG`` packets to one pair. The tile's only change is that word A withdraws
+a configuration still waiting in the pair, which adds no flop. A later change of the RTL needs a reason from a report, a
 review or a failing test, named in its commit.
