@@ -75,8 +75,8 @@ depths beside its own, and only 4 and 11 match the output.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run on the RTL in CI. The ten runs reach 99.3% of
-the lines and 98.8% of the branches at the top, and 100% and 99.6% in the tile. What they miss is the decoder's handling of a
+Sign-off's coverage and mutant checks run on the RTL in CI. In R33 the twelve runs reach
+99.0% of the lines and 98.7% of the branches at the top, and 100% and 99.6% in the tile. What they miss is the decoder's handling of a
 fabric reset at three points of a packet, one default arm of its state machine, one arm
 of the navigation window's fill, and the reset synchronizer's bypass in test mode.
 
@@ -116,6 +116,18 @@ sample counter stuck at 0. A slip whose offset is 2,048 samples or more then sta
 the next strobe instead of its own sample, and the bench runs every epoch at the
 shortest interval of 1,024 samples, so it never schedules such an offset. The long-epoch
 bench below catches it, so with it the tile's draw catches 18 of 20 in control logic.
+
+In R33 (release 1.6) the draw moved with the memory test and the two mends. At 150 MHz
+the tile's draw catches 96.7% over all modules and 95% in control logic, and the top's the
+same. Its survivors are the arbiter's grant of pair 0 and ``early_valid`` without its reset
+in the tile, and ``config_pending`` of pair 7 without its reset at the top, all three
+argued above, and one new one at the top: ``first_fail`` of memory 3 stuck at 0 in the
+controller, which would let a later failing address replace the first one in the result.
+A fault-free memory never fails, so no bench run can see it. Sign-off's faults check,
+which the mutant check does not run, expects the predicted first addresses of its planted
+faults (0 and 128). At
+175 MHz the tile's draw also leaves a disabled pair allowed to ask for words, argued
+above.
 
 For the second survivor of the top, the mutant was also built into a copy of the RTL and
 every output port recorded on every edge of both clocks, in all ten runs at both sample
@@ -257,6 +269,19 @@ Known weaknesses
   while a test runs, which the ports allow only through a configuration whose load edge
   has passed with its window not yet full; the ``mem_test_modes`` run does not set that
   case up.
+- The admission rule's clauses on a word on the parameter bus and on a request in the
+  navigation fetcher cannot be set up alone from the ports, and no run sends
+  ``MEM_TEST`` inside the order-free window near a load edge.
+- The bench's model holds a ``PAIR_CONFIG``, and the ``COMMIT`` and ``WRITE_SLIP`` packets
+  behind it, while the decoder waits for a strobe, but applies SRAM writes and the scale
+  register behind a held configuration when they are sent. No run sends those behind a
+  held configuration, and one that did would be mispredicted.
+- The ``config_overlap`` test uses navigation words of zero, so the reload of a window
+  during the overlap does not show in ``dac_data``. Its pulse offsets of 6 to 9 edges pass
+  on the previous RTL too; offsets 10 to 16 fail there.
+- The ``truth_cut`` test cannot see when a header is taken. Its sweep assumes the output
+  path holds fewer than about 14 words, and judges a record left out by whether
+  ``m_axis`` was held at the next load edge.
 - The ``code_nav`` run meets the buffer B collision only at the fetch latency of the
   present RTL. A change of about 30 cycles in that latency would leave the run passing
   without the collision.

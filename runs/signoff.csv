@@ -1,36 +1,42 @@
 name,figure,value
 cpg_tile,bench_epoch_latency_cycles,4
 cpg_tile,bench_epoch_update_cycles_per_pair,4
+cpg_tile,bench_mem_test_cycles,5904
+cpg_tile,bench_mem_test_end_ns,39728.3
+cpg_tile,bench_mem_test_start_ns,366.4
 cpg_tile,bench_output_words_per_cycle,1
 cpg_tile,bench_phase_to_output_cycles,11
-cpg_tile,cell_area_um2,368049
+cpg_tile,cell_area_um2,366779
 cpg_tile,core_area_um2,567726
 cpg_tile,die_area_um2,587082
 cpg_tile,excepted_endpoints,0
 cpg_tile,exceptions,4
-cpg_tile,hold_slack_ns,0.09014
+cpg_tile,hold_slack_ns,0.078002
 cpg_tile,period_ns,6.667
-cpg_tile,power_mw,23.056
-cpg_tile,setup_slack_ns,1.20471
-cpg_tile,synth_cells,15910
+cpg_tile,power_mw,22.949
+cpg_tile,setup_slack_ns,0.978203
+cpg_tile,synth_cells,15975
 cpg_tile,timed_endpoints,20598
-cpg_tile,wire_length_um,919042
+cpg_tile,wire_length_um,884603
 cpg_tile_g175,bench_epoch_latency_cycles,4
 cpg_tile_g175,bench_epoch_update_cycles_per_pair,4
+cpg_tile_g175,bench_mem_test_cycles,5904
+cpg_tile_g175,bench_mem_test_end_ns,34081.8
+cpg_tile_g175,bench_mem_test_start_ns,346.4
 cpg_tile_g175,bench_output_words_per_cycle,1
 cpg_tile_g175,bench_phase_to_output_cycles,11
-cpg_tile_g175,cell_area_um2,367389
+cpg_tile_g175,cell_area_um2,366712
 cpg_tile_g175,core_area_um2,567726
 cpg_tile_g175,die_area_um2,587082
 cpg_tile_g175,excepted_endpoints,0
 cpg_tile_g175,exceptions,4
-cpg_tile_g175,hold_slack_ns,0.082622
+cpg_tile_g175,hold_slack_ns,0.072187
 cpg_tile_g175,period_ns,5.714
-cpg_tile_g175,power_mw,26.6435
-cpg_tile_g175,setup_slack_ns,0.454387
-cpg_tile_g175,synth_cells,16053
+cpg_tile_g175,power_mw,26.5041
+cpg_tile_g175,setup_slack_ns,0.288573
+cpg_tile_g175,synth_cells,16099
 cpg_tile_g175,timed_endpoints,20598
-cpg_tile_g175,wire_length_um,929635
+cpg_tile_g175,wire_length_um,897316
 cpg_tile_p3,bench_epoch_latency_cycles,4
 cpg_tile_p3,bench_epoch_update_cycles_per_pair,4
 cpg_tile_p3,bench_output_words_per_cycle,1
@@ -49,38 +55,44 @@ cpg_tile_p3,timed_endpoints,29566
 cpg_tile_p3,wire_length_um,1.39266e+06
 cpg_top,bench_epoch_latency_cycles,4
 cpg_top,bench_epoch_update_cycles_per_pair,4
+cpg_top,bench_mem_test_cycles,5904
+cpg_top,bench_mem_test_end_ns,39728.3
+cpg_top,bench_mem_test_start_ns,366.4
 cpg_top,bench_output_words_per_cycle,1
 cpg_top,bench_phase_to_output_cycles,11
-cpg_top,cell_area_um2,395260
+cpg_top,cell_area_um2,427890
 cpg_top,core_area_um2,5.03333e+06
 cpg_top,die_area_um2,5.24298e+06
-cpg_top,excepted_endpoints,2046
+cpg_top,excepted_endpoints,2394
 cpg_top,exceptions,13
-cpg_top,hold_slack_ns,0.115417
+cpg_top,hold_slack_ns,0.11417
 cpg_top,max_delays_ns,46.667
 cpg_top,period_ns,6.667
-cpg_top,power_mw,118.689
-cpg_top,setup_slack_ns,0.556832
-cpg_top,synth_cells,11011
-cpg_top,timed_endpoints,19856
-cpg_top,wire_length_um,2.46399e+06
+cpg_top,power_mw,118.522
+cpg_top,setup_slack_ns,0.505987
+cpg_top,synth_cells,12841
+cpg_top,timed_endpoints,22048
+cpg_top,wire_length_um,2.62094e+06
 cpg_top_g175,bench_epoch_latency_cycles,4
 cpg_top_g175,bench_epoch_update_cycles_per_pair,4
+cpg_top_g175,bench_mem_test_cycles,5904
+cpg_top_g175,bench_mem_test_end_ns,34081.8
+cpg_top_g175,bench_mem_test_start_ns,346.4
 cpg_top_g175,bench_output_words_per_cycle,1
 cpg_top_g175,bench_phase_to_output_cycles,11
-cpg_top_g175,cell_area_um2,397437
+cpg_top_g175,cell_area_um2,431571
 cpg_top_g175,core_area_um2,5.03333e+06
 cpg_top_g175,die_area_um2,5.24298e+06
-cpg_top_g175,excepted_endpoints,2046
+cpg_top_g175,excepted_endpoints,2394
 cpg_top_g175,exceptions,13
-cpg_top_g175,hold_slack_ns,0.086209
+cpg_top_g175,hold_slack_ns,0.100345
 cpg_top_g175,max_delays_ns,45.714
 cpg_top_g175,period_ns,5.714
-cpg_top_g175,power_mw,137.018
-cpg_top_g175,setup_slack_ns,0.25651
-cpg_top_g175,synth_cells,11202
-cpg_top_g175,timed_endpoints,19856
-cpg_top_g175,wire_length_um,2.48658e+06
+cpg_top_g175,power_mw,137.046
+cpg_top_g175,setup_slack_ns,0.140383
+cpg_top_g175,synth_cells,13037
+cpg_top_g175,timed_endpoints,22048
+cpg_top_g175,wire_length_um,2.62127e+06
 cpg_top_p3,bench_epoch_latency_cycles,4
 cpg_top_p3,bench_epoch_update_cycles_per_pair,4
 cpg_top_p3,bench_output_words_per_cycle,1
