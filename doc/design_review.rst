@@ -495,7 +495,7 @@ each fix, and says where that run has not been made yet.
        the BIST inputs counted.
      - ``make clock-report`` of every build, seen to fail on a 175 MHz layout with
        ``A_BIST_CLK`` on the ordinary tree (316 to 1,397 ps apart) and to pass on the
-       trial layouts of R29 (0.2 ps at most); not yet run on the release's layouts
+       trial layouts of R29 and on the release's layouts of R33 at every build
    * - MT-2
      - ``PAIR_CONFIG`` with the enable set, then ``MEM_TEST``: the pair still reads
        disabled until its next strobe, so the test is taken, while configuration C makes
@@ -518,7 +518,8 @@ each fix, and says where that run has not been made yet.
        element.
      - The bench's ``mem_test`` and ``mem_test_modes`` runs and the ``[[fault]]`` entries
        of the tops' sign-off configurations (the faults check passes on the 150 MHz top,
-       each fault printing its predicted line); no full sign-off run yet
+       each fault printing its predicted line); sign-off's faults and gate-level checks
+       pass at every top in R33
    * - MT-4
      - 350 scan flops alone take about 23,000 um2, so 15,000 um2 was about half the true
        figure, and 33,000 um2 would start the twelve-pair top at about 62.8% against 63%.
@@ -536,7 +537,7 @@ each fix, and says where that run has not been made yet.
      - The three pins and ``A_BIST_EN`` reset low and stay low whenever no test runs,
        and all four are low while ``test_mode`` is 1.
      - Four-state reset run on the test's RTL (passing); power of every build with the
-       test idle not yet run
+       test idle in R33, within the eight-pair goals
    * - MT-6
      - No test of a fabric reset alone during a test or of the test started on the first
        cycle that a reset allows, no running clock behind the result packet, no tile
@@ -548,4 +549,4 @@ each fix, and says where that run has not been made yet.
        starts from this release's final databases. The specification says why the data
        sheet's scrambling is not used.
      - ``mem_test_modes`` run; the interface's section on the memory self-test; the
-       rehearsal's sign-off; not yet run
+       rehearsal's sign-off from the release's final layouts in R33

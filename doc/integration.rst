@@ -1,9 +1,9 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R28 (commit 3ed907f)
-.. |layout| replace:: the final databases of commit 3ed907f
-.. |eco run| replace:: the ECO stage of run R28 on the layouts of commit 3ed907f
+.. |run| replace:: R33 (commit 456e0b5)
+.. |layout| replace:: the final databases of commit 456e0b5
+.. |eco run| replace:: the ECO stage of run R33 on the layouts of commit 456e0b5
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -11,17 +11,75 @@ macro, give it ``clk_sample`` at the east edge and ``clk_fabric`` at the west, a
 its supply over its TopMetal2 straps. The ports and their behaviour are in Petrel-CPG
 interface, and the plan behind the numbers is in Petrel-CPG specification.
 
-Release 1.5 gives the eight-pair block new dies and adds spare cells at every level, so
-the outline, pin, grid, spare-cell, fill and scan-chain figures on this page are read from
-|layout|, of the 150 MHz grade unless a figure names another build. The timing, power,
-IR-drop, clock latency and skew and antenna figures were measured on the same layouts in
-the sign-off run |run|. The 175 MHz grade and the
+Release 1.6 adds the memory self-test at the top of every build and mends two faults of
+the RTL. A truth record cut by the next strobe now keeps its epoch number and status, and
+the decoder holds a ``PAIR_CONFIG`` for a pair until the strobe after that pair's previous
+word C, while the pair's word A withdraws a configuration that still waits for its window
+(see Petrel-CPG interface). The outline, pin, grid, spare-cell, fill and scan-chain
+figures on this page are read from |layout|, of the 150 MHz grade unless a figure names
+another build. The timing, power, IR-drop, clock latency and skew and antenna figures were
+measured on the same layouts in the sign-off run |run|. The 175 MHz grade and the
 twelve-pair block have sections of their own below. ``make clock-report pin-report
 INTEGRATION_OUT=DIR`` prints the clock, pin and grid figures again from the databases in
 ``build/``, one file a level and corner in ``DIR``. The IR-drop figures are sign-off's,
 and the antenna figures come from ``make tile-antennas top-antennas``, both recorded in
 the run's record. The reset figures are measured on the RTL by
 ``make reset-first-transfer``.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 adds a memory self-test of the six SRAMs. You start it with ``MEM_TEST``
+(opcode 10) on ``s_axis`` in ``func`` mode, and it answers with a result packet of type 4
+after 5,904 ``clk_sample`` cycles, 39.4 us at 150 MHz and 33.7 us at 175 MHz. A
+``MEM_TEST`` that the admission rule refuses is dropped with error code 6 (Petrel-CPG
+interface, section Memory self-test, and Memory self-test under Test below). The BIST pins
+of every SRAM, tied off up to release 1.5, are now driven by the test's collar beside each
+macro (see SRAM tie-offs).
+
+Two mends change what the host link sees. A truth record cut by the next strobe keeps its
+epoch number and record status. A second ``PAIR_CONFIG`` to one pair, sent before the
+strobe that applies the first, now stalls ``s_axis`` until that strobe, because the decoder
+holds the packet and takes no other meanwhile, and ``s_axis_tready`` falls once the receive
+FIFO is full. Space a pair's configurations a strobe apart if your host must not stall.
+Word A of a pair's new configuration withdraws one that still waits for its window.
+
+The clock tree now holds every SRAM clock pin about 1.1 ns or more ahead of the registers'
+mean at every grade, so that the collars' BIST inputs meet hold (Petrel-CPG specification,
+section Speed grade at 175 MHz). The test adds 300 registers on ``clk_sample`` at the top,
+which move its clock latency later and lengthen its scan chains.
+
+The dies, tile origins, pin maps and supply straps of all three builds are those of release
+1.5, as the pin report of |layout| shows, so your placement of the block, its pins and its
+straps stay as they are. Read the new GDS, LEF, Liberty views, netlists and SPEF of both
+levels, and rebalance the DAC interface block's clock to the new latency at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 1.6
+   * - ``clk_sample`` registers of ``cpg_top``, eight and twelve pairs
+     - 3689 and 3741
+     - 3989 and 4045
+   * - DAC clock latency from the ``clk_sample`` pin, 150 MHz (slow, typical, fast)
+     - 2.313, 1.449, 0.960 ns
+     - 2.424, 1.537, 1.038 ns
+   * - DAC clock latency from the ``clk_sample`` pin, 175 MHz
+     - 2.254, 1.424, 0.960 ns
+     - 2.622, 1.642, 1.094 ns
+   * - DAC clock latency from the ``clk_sample`` pin, twelve pairs
+     - 2.329, 1.493, 1.024 ns
+     - 2.555, 1.643, 1.125 ns
+   * - SRAM clock pins ahead of the registers' mean, slow corner, 150 and 175 MHz
+     - 0.65 to 1.05 ns and 0.80 to 0.88 ns
+     - 1.10 to 1.54 ns and 1.16 to 1.42 ns
+   * - longest scan chain of ``cpg_top``, eight and twelve pairs
+     - 527 and 535 flops
+     - 570 and 578 flops
+
+The release 1.5 figures are those of run R28 and the release 1.6 figures those of |run|.
 
 Changes from release 1.4
 ------------------------
@@ -65,7 +123,8 @@ Both grades still share one outline, pin map and grid.
      - 2.293, 1.436, 0.952 ns
      - 2.254, 1.424, 0.960 ns
 
-The release 1.4 figures are those of run R25 and the release 1.5 figures those of |run|.
+The release 1.4 figures are those of run R25 and the release 1.5 figures those of run R28
+(commit 3ed907f).
 
 Every pin group keeps its edge, layer and order, but the pins move with the longer edges,
 and the supply straps and the ring follow the larger outline (see Outline and pins and
@@ -328,31 +387,33 @@ rest of the 3% for your chip's drop to the pins.
      - both levels
      - left for your chip
    * - ``VDD``
-     - 0.176% (2.11 mV)
-     - 0.280% (3.36 mV)
-     - 0.46%
-     - 2.54%
+     - 0.175% (2.09 mV)
+     - 0.279% (3.34 mV)
+     - 0.45%
+     - 2.55%
    * - ``VSS``
-     - 0.144% (1.73 mV)
-     - 0.271% (3.25 mV)
-     - 0.42%
-     - 2.58%
+     - 0.138% (1.65 mV)
+     - 0.270% (3.23 mV)
+     - 0.41%
+     - 2.59%
 
 Clocks
 ------
 
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample`` tree
-drives the top's registers, the SRAM clock pins, which it drives early to ease the macros'
-input hold (0.65 to 1.05 ns ahead of the registers' mean at the slow corner), and the four
-tile clock pins, which it drives early by the tile's own insertion delay. The table gives
-the latency from the clock pin of the level at each corner, in ns, as
+drives the top's registers, the SRAM clock pins, which it drives early to ease the hold
+of the macros' functional and BIST inputs (1.10 to 1.54 ns ahead of the registers' mean
+at the slow corner), and the four tile clock pins, which it drives early by the tile's own
+insertion delay. The table gives the latency from the clock pin of the level at each
+corner, in ns, as
 ``make clock-report`` measured it in |run|. A pin's latency is taken midway between its
 early and late arrival with the 5% derates, and skew is the maximum less the minimum over
 the registers. Clock gates and macros are not counted as registers. The trees run through
-the block's clock gates (24 in each tile, 41 on ``clk_sample`` and 8 on ``clk_fabric`` at
-the top), which ``test_mode`` opens, and through the four spare quarter gates of each
-level on ``clk_sample``, which ``scan_en`` opens (see Spare cells).
+the block's clock gates (24 in each tile, 42 on ``clk_sample`` with the memory
+self-test's own and 8 on ``clk_fabric`` at the top), which ``test_mode`` opens, and
+through the four spare quarter gates of each level on ``clk_sample``, which ``scan_en``
+opens (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -361,29 +422,29 @@ level on ``clk_sample``, which ``scan_en`` opens (see Spare cells).
      - slow (min, mean, max, skew)
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3689 registers
-     - 2.262, 2.313, 2.384, 0.122
-     - 1.412, 1.449, 1.500, 0.088
-     - 0.924, 0.960, 0.993, 0.069
+   * - ``cpg_top``, ``clk_sample``, 3989 registers
+     - 2.354, 2.424, 2.539, 0.185
+     - 1.485, 1.537, 1.621, 0.137
+     - 0.994, 1.038, 1.106, 0.111
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.267 to 1.660
-     - 0.792 to 1.044
-     - 0.524 to 0.690
+     - 0.881 to 1.327
+     - 0.593 to 0.875
+     - 0.424 to 0.615
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.242 to 1.458
-     - 0.773 to 0.909
-     - 0.513 to 0.595
+     - 1.364 to 1.480
+     - 0.860 to 0.964
+     - 0.575 to 0.670
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.086, 1.109, 1.132, 0.046
-     - 0.684, 0.700, 0.716, 0.032
-     - 0.458, 0.465, 0.473, 0.015
+     - 1.041, 1.060, 1.074, 0.033
+     - 0.661, 0.670, 0.681, 0.020
+     - 0.436, 0.446, 0.453, 0.016
    * - ``cpg_tile``, ``clk_sample``, 3395 registers
-     - 1.134, 1.184, 1.253, 0.119
-     - 0.697, 0.742, 0.783, 0.086
-     - 0.450, 0.486, 0.509, 0.059
+     - 1.150, 1.190, 1.229, 0.079
+     - 0.720, 0.747, 0.775, 0.055
+     - 0.471, 0.490, 0.510, 0.040
 
-The registers inside a tile are therefore reached about 2.43 to 2.64 ns (slow), 1.52 to
-1.65 ns (typical) and 1.00 to 1.08 ns (fast) after the edge at the top's ``clk_sample``
+The registers inside a tile are therefore reached about 2.55 to 2.67 ns (slow), 1.61 to
+1.71 ns (typical) and 1.07 to 1.16 ns (fast) after the edge at the top's ``clk_sample``
 pin, the sum of the tile pin and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
@@ -394,8 +455,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 7 ps early to 17 ps late at the slow corner, the ``dac_enable`` register 9 ps
-early and the ``epoch_pulse`` register 41 ps early.
+lie from 47 to 58 ps late at the slow corner, the ``dac_enable`` register 52 ps late and
+the ``epoch_pulse`` register 37 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +489,9 @@ early and the ``epoch_pulse`` register 41 ps early.
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 2.313 ns at the slow corner, 1.449 ns at
-the typical and 0.960 ns at the fast (2.321, 1.470 and 0.996 ns in release 1.4). Because
-the latency spans 1.35 ns across the corners, balance the DAC interface block's clock
+from the edge at the ``clk_sample`` pin, that is 2.424 ns at the slow corner, 1.537 ns at
+the typical and 1.038 ns at the fast (2.313, 1.449 and 0.960 ns in release 1.5). Because
+the latency spans 1.39 ns across the corners, balance the DAC interface block's clock
 against the block's insertion delay at every corner, for example by timing the link with
 the Liberty views, rather than with one fixed delay. Any difference comes out of the
 4.333 ns. A DAC clock that arrives early by d takes d from the time for ``dac_data`` to
@@ -538,9 +599,12 @@ each level are on its chains, and the lengths in |layout| are these.
    * - chains
      - clock
      - flops in each chain
-   * - 0 to 6
+   * - 0 to 5
      - ``clk_sample``
-     - 527
+     - 570
+   * - 6
+     - ``clk_sample``
+     - 569
    * - 7
      - ``clk_fabric``
      - 417
@@ -552,6 +616,50 @@ each level are on its chains, and the lengths in |layout| are these.
      - 420
 
 ``scan_out`` is held at 0 while ``scan_en`` is 0. The SRAMs are not on any chain.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The six SRAMs are tested by the block's own March test, which writes and reads every word
+through the macros' BIST ports at the speed of ``clk_sample``. The test runs in ``func``
+mode, so hold ``test_mode`` and ``scan_en`` at 0 and run both clocks at their functional
+rates. The decoder takes ``MEM_TEST`` only while every pair is disabled and nothing is
+pending: no ``PAIR_CONFIG`` waits for its strobe, neither geometry bank is committed, the
+slip queue is empty and neither the parameter bus nor the navigation fetcher holds a word
+(Petrel-CPG interface, section Memory self-test). Right after a sample-domain reset all of
+this holds. Otherwise disable every pair, let a strobe pass the last ``PAIR_CONFIG`` and
+release both banks first. Then send the one-word packet ``0xCA00_0000`` with ``tlast`` on
+``s_axis``. A ``MEM_TEST`` sent at any other time is dropped with error code 6.
+
+The test takes 5,904 ``clk_sample`` cycles, 39.4 us at 150 MHz (both eight-pair and
+twelve-pair blocks) and 33.7 us at 175 MHz, and the decoder takes no other packet until it
+ends. It answers on ``m_axis`` with a result packet of type 4 (header ``0xD400_0008``).
+Word 0 holds the fail flags of memories 0 to 5 and is 0 when every memory passed. Word 1
+is the cycle count, 5,904. Words 2 to 7 give, for each memory, the background, element and
+address of its first failing read and the number of failing reads. After the test the
+SRAMs' contents are undefined, so write the navigation store, the geometry banks and the
+differential-state table again before you enable a pair. A sample-domain reset aborts the
+test, and no result is sent.
+
+``make mem-test-power`` gives the power at the typical corner and the static IR drop over
+the test's window of the bench's ``mem_test`` run, on the layouts of |run|. The top counts
+each tile as a macro at the tile's own figure, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``cpg_top`` with its four tiles, during the test
+     - static IR drop during the test
+   * - eight pairs, 150 MHz
+     - 80.04 mW (each tile 4.08 mW)
+     -
+   * - eight pairs, 175 MHz
+     - 93.53 mW (each tile 4.78 mW)
+     -
+   * - twelve pairs, 150 MHz
+     - 83.28 mW, of which each tile takes 4.77 mW and the SRAMs 36.47 mW
+     - 0.113% at the top and 0.085% in the tile
 
 Spare cells
 -----------
@@ -704,7 +812,7 @@ A column that falls on a quarter boundary belongs to the quarter east of it.
      - (20.16, 156.46) to (3190.56, 786.36)
      - 16 x 4, 198.2 x 157.5
      - 64, 2
-     - 18,572 um2
+     - 18,601 um2 (18,594 um2 at 175 MHz)
      - 812.76, 1605.36, 2397.96
    * - ``cpg_tile``, twelve pairs
      - (5.28, 7.56) to (867.36, 963.90)
@@ -716,7 +824,7 @@ A column that falls on a quarter boundary belongs to the quarter east of it.
      - (20.16, 156.46) to (3675.84, 865.74)
      - 19 x 4, 192.4 x 177.3
      - 76, 2
-     - 21,969 um2
+     - 21,994 um2
      - 934.08, 1848.00, 2761.92
 
 The spare area includes the four quarter gates with their enable registers and ties. The
@@ -724,9 +832,9 @@ tables below give each cluster's centre, the mean of the centres of its cells, i
 the level's origin, as read from |layout|.
 
 The place stage holds every spare cell in place once it is legal, and no spare cell moves
-between the placed and the final database at any level. In every tile each cluster's
-centre is within 5.6 um of its grid centre, each cell is within 25 um of its cluster's
-centre, and no cell stands outside its grid cell. The grid centres of the eight-pair tile
+between the placed and the final database at any level. Each cluster's centre is within
+6.6 um of its grid centre in the eight-pair tile and 9.3 um in the twelve-pair tile, each
+cell is within 25 um of its cluster's centre, and no cell stands outside its grid cell. The grid centres of the eight-pair tile
 are x 94.7, 273.5, 452.3 and 631.1 um for columns 0 to 3, and y 106.8, 305.2, 503.7 and
 702.1 um for rows 0 to 3. Column ``c`` is quarter ``c``.
 
@@ -739,25 +847,25 @@ are x 94.7, 273.5, 452.3 and 631.1 um for columns 0 to 3, and y 106.8, 305.2, 50
      - column 2
      - column 3
    * - 0
-     - 95.6, 111.5
-     - 275.3, 110.5
-     - 452.5, 110.5
-     - 632.0, 111.7
+     - 95.7, 111.1
+     - 274.6, 112.1
+     - 453.8, 112.3
+     - 630.2, 109.7
    * - 1
-     - 94.9, 307.3
-     - 274.6, 306.9
-     - 452.0, 309.5
-     - 633.1, 308.1
+     - 96.4, 306.9
+     - 274.5, 307.5
+     - 453.2, 307.1
+     - 631.5, 307.3
    * - 2
-     - 95.1, 507.6
-     - 275.4, 507.8
-     - 451.9, 507.8
-     - 632.2, 508.2
+     - 96.4, 507.0
+     - 275.1, 510.0
+     - 453.5, 507.2
+     - 632.0, 508.8
    * - 3
-     - 95.1, 705.4
-     - 273.5, 705.2
-     - 455.0, 704.4
-     - 632.9, 705.0
+     - 95.6, 704.0
+     - 274.4, 705.4
+     - 453.5, 705.0
+     - 631.8, 704.0
 
 .. list-table:: ``cpg_tile``, eight pairs, 175 MHz, cluster centres (x, y)
    :header-rows: 1
@@ -768,25 +876,25 @@ are x 94.7, 273.5, 452.3 and 631.1 um for columns 0 to 3, and y 106.8, 305.2, 50
      - column 2
      - column 3
    * - 0
-     - 95.7, 109.7
-     - 275.2, 112.1
-     - 452.4, 111.1
-     - 632.1, 111.3
+     - 95.7, 112.5
+     - 274.5, 111.7
+     - 454.3, 110.5
+     - 632.4, 110.9
    * - 1
-     - 94.6, 307.3
-     - 273.6, 308.7
-     - 454.7, 307.1
-     - 631.2, 308.7
+     - 97.4, 308.1
+     - 275.2, 307.7
+     - 453.3, 307.7
+     - 631.2, 307.3
    * - 2
-     - 94.4, 508.8
-     - 275.3, 508.8
-     - 452.0, 508.8
-     - 631.6, 507.8
+     - 95.4, 506.4
+     - 276.6, 509.4
+     - 454.2, 506.6
+     - 632.8, 508.4
    * - 3
-     - 94.2, 705.8
-     - 275.2, 704.0
-     - 454.2, 704.8
-     - 632.4, 705.0
+     - 96.9, 704.4
+     - 274.7, 705.2
+     - 454.3, 705.6
+     - 632.7, 705.8
 
 The grid centres of the twelve-pair tile are x 91.5, 263.9, 436.3, 608.7 and 781.2 um for
 columns 0 to 4, and y 103.2, 294.5, 485.7, 677.0 and 868.3 um for rows 0 to 4.
@@ -801,35 +909,35 @@ columns 0 to 4, and y 103.2, 294.5, 485.7, 677.0 and 868.3 um for rows 0 to 4.
      - column 3, quarter 2
      - column 4, quarter 3
    * - 0
-     - 90.7, 106.5
-     - 262.5, 106.7
-     - 434.4, 106.1
-     - 605.9, 106.1
-     - 780.6, 105.8
+     - 89.5, 106.3
+     - 262.6, 107.5
+     - 434.5, 107.1
+     - 606.6, 105.8
+     - 781.1, 105.6
    * - 1
-     - 91.1, 294.2
-     - 264.3, 294.6
-     - 434.2, 294.6
-     - 606.3, 294.4
-     - 778.0, 293.4
+     - 91.3, 295.3
+     - 262.2, 294.8
+     - 435.6, 294.6
+     - 608.7, 295.7
+     - 779.9, 295.3
    * - 2
-     - 90.4, 487.6
-     - 262.9, 488.2
-     - 437.0, 487.2
-     - 609.1, 489.1
-     - 783.4, 489.3
+     - 89.7, 487.8
+     - 263.2, 488.2
+     - 445.0, 488.9
+     - 607.9, 487.0
+     - 784.5, 487.2
    * - 3
-     - 89.8, 681.0
-     - 263.0, 681.4
-     - 434.9, 681.2
-     - 608.0, 681.7
-     - 780.4, 680.4
+     - 89.1, 681.0
+     - 262.6, 679.8
+     - 435.4, 681.9
+     - 606.6, 681.2
+     - 780.2, 680.2
    * - 4
      - 90.5, 868.8
-     - 262.9, 869.8
-     - 435.6, 869.0
-     - 607.2, 868.6
-     - 780.3, 868.8
+     - 262.8, 868.8
+     - 435.5, 869.2
+     - 608.1, 869.2
+     - 781.1, 869.2
 
 At the top the clusters stand on the grid. The table gives the grid centres of the
 columns in each quarter and of the rows.
@@ -858,7 +966,7 @@ columns in each quarter and of the rows.
 
 A cluster whose grid centre falls within two rows (7.56 um) of a navigation buffer's halo
 is moved north or south out of it, inside its grid cell. Every other cluster's centre is
-within 6.1 um of its grid centre (6.6 um at 175 MHz, 4.9 um with twelve pairs), each
+within 5.9 um of its grid centre (6.3 um at 175 MHz, 5.4 um with twelve pairs), each
 moved cluster's centre is within 10.0 um of its planned centre, and every cell of a
 cluster at the top is within 27 um of the cluster's centre. No spare cell stands outside
 its grid cell or in a macro's halo. The moved clusters are these:
@@ -874,17 +982,17 @@ its grid cell or in a macro's halo. The moved clusters are these:
    * - eight pairs
      - 0_6, 0_7, 0_8, 0_9
      - column's x, 230.7
-     - (1309.8, 234.1), (1506.8, 233.3), (1704.9, 234.9), (1903.2, 234.9)
-     - (1309.0, 234.1), (1508.4, 233.3), (1704.9, 234.9), (1903.6, 234.9)
+     - (1308.8, 234.9), (1506.5, 234.3), (1704.9, 234.9), (1903.2, 234.9)
+     - (1309.2, 233.9), (1506.8, 234.7), (1705.1, 234.5), (1903.3, 234.9)
    * - eight pairs
      - 1_6, 1_7, 1_8, 1_9
      - column's x, 394.6
-     - (1308.9, 401.6), (1509.1, 403.6), (1706.0, 402.6), (1903.4, 404.6)
-     - (1306.2, 400.0), (1507.8, 402.2), (1705.5, 401.8), (1903.3, 400.0)
+     - (1307.4, 403.6), (1507.4, 401.4), (1704.1, 402.0), (1903.4, 404.4)
+     - (1306.7, 402.0), (1509.7, 400.2), (1706.0, 401.0), (1902.6, 400.8)
    * - twelve pairs
      - 0_7, 0_8, 0_10, 0_11
      - column's x, 230.7
-     - (1463.5, 234.9), (1656.5, 234.9), (2041.1, 234.3), (2233.4, 234.9)
+     - (1463.5, 234.9), (1656.6, 234.3), (2041.1, 233.1), (2233.4, 234.9)
      -
 
 The quarter enable registers, which a change that opens a quarter rewires, stand here
@@ -899,38 +1007,39 @@ The quarter enable registers, which a change that opens a quarter rewires, stand
      - quarter 2
      - quarter 3
    * - ``cpg_tile``, eight pairs, 150 MHz
-     - 135.4, 504.6
-     - 306.7, 504.6
-     - 487.2, 504.6
-     - 666.7, 504.6
+     - 127.7, 504.6
+     - 315.4, 504.6
+     - 493.4, 504.6
+     - 666.2, 504.6
    * - ``cpg_tile``, eight pairs, 175 MHz
-     - 129.6, 504.6
-     - 306.7, 504.6
-     - 489.1, 504.6
-     - 670.6, 504.6
+     - 128.2, 504.6
+     - 323.0, 504.6
+     - 490.1, 504.6
+     - 663.8, 504.6
    * - ``cpg_top``, eight pairs, 150 MHz
      - 350.4, 391.2
-     - 1345.0, 398.8
-     - 1936.8, 398.8
+     - 1345.4, 395.0
+     - 1939.7, 398.8
      - 2728.8, 391.2
    * - ``cpg_top``, eight pairs, 175 MHz
      - 350.4, 391.2
-     - 1337.3, 395.0
-     - 1936.8, 395.0
+     - 1339.2, 395.0
+     - 1937.3, 398.8
      - 2728.8, 391.2
    * - ``cpg_tile``, twelve pairs
      - 138.7, 485.7
-     - 300.5, 485.7
-     - 645.1, 485.7
+     - 298.1, 485.7
+     - 648.0, 485.7
      - 814.1, 485.7
    * - ``cpg_top``, twelve pairs
      - 534.2, 599.1
-     - 1310.4, 421.5
+     - 1306.6, 425.2
      - 2266.6, 421.5
      - 3228.0, 599.1
 
 Each quarter's high tie stands near its enable register, within 16 um at every level but
-the twelve-pair tile, where the farthest is 27 um away (quarter 0).
+two. In the 175 MHz tile quarter 1's is 23 um away, and in the twelve-pair tile quarter
+0's is 27 um away.
 
 Metal-only changes
 ------------------
@@ -1055,11 +1164,12 @@ set ``spare_3_16_flop0`` on the east tile's ``epoch_load`` register, and the clu
 other inverter and its NOR2 qualify ``dac_valid`` with it. The cluster's buffer drives the
 wire of about 740 um to the ``dac_valid`` register.
 
-The rehearsal signed off at its own names in R28, with ``SIGNOFF PASS cpg_tile_p3_eco``
-(29 passed) and ``SIGNOFF PASS cpg_top_p3_eco`` (31 passed). Sign-off's frozen check found
-no cell added, removed, moved or resized at either level, and 14 and 15 nets rerouted.
-Equivalence proved each ECO netlist equal to the synthesis of the patched RTL, and the
-strict antenna deck read 180.0 on the ECO's GDS of both levels.
+The rehearsal starts from the final layouts of release 1.6 in |run|. Both changes signed
+off at their own names in |run|, with ``SIGNOFF PASS cpg_tile_p3_eco`` (29 passed) and
+``SIGNOFF PASS cpg_top_p3_eco`` (31 passed). Sign-off's frozen check found no change to
+the base layers, placement, clock tree, pins, outline or ports, and equivalence proved
+each ECO netlist equal to the synthesis of the patched RTL. The strict antenna deck read
+179.8 on the ECO's GDS of both levels in |run|.
 
 The figures below come from |eco run|, in the stage's logs ``build/p3/eco/cpg_tile/eco.log``
 and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks.
@@ -1085,33 +1195,33 @@ and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks.
      - 17, 5
      - 17, 6
    * - nets rerouted
-     - 14
      - 15
+     - 16
    * - wire of those nets, before and after
-     - 1,076.8 and 1,749.1 um, 672.4 um added
-     - 737.9 and 2,187.5 um, 1,449.6 um added
+     - 1,715.6 and 2,721.8 um, 1,006.2 um added
+     - 1,483.9 and 2,498.9 um, 1,015.0 um added
    * - other nets whose wires the router changed
-     - none
-     - none
+     - 2, no clock net (``g_pair[1].u_pair.u_rover_code.fraction[5]`` and
+       ``scan_en_tree_1_0_5_0``)
+     - 1, no clock net (``scan_en_tree_1_4_6_0``)
    * - cells added, removed, moved or resized
-     - none of 59,442
-     - none of 181,466
+     - none of 61,730
+     - none of 182,100
    * - antenna faults
      - none in the router's check or after the route
-     - one in the router's check, which the router bridged with a jumper, and none after
-       the route
+     - none in the router's check or after the route
    * - antenna repairs by the stage
      - no jumper and no spare diode
      - no jumper and no spare diode
    * - worst touched net in the router's antenna check, share of its limit
-     - 52.2% (``eco_counter_clear``)
-     - 83.8% (``u_epoch_pipe.tile_load[3]``)
-   * - router violations, slew, capacitance and fanout faults
+     - 73.6% (the net that ``u_port.counter_strobe``'s ``D`` pin leaves)
+     - 40.9% (the ``RESET_B`` net that ``spare_3_16_flop0`` joins)
+   * - router violations after the route, slew, capacitance and fanout faults
      - none
      - none
    * - run time of the stage after reading the database
-     - 8 s
-     - 8 s
+     - 9 s
+     - 13 s
 
 The stage timed each level on its extracted wires, the top with the changed tile's timing
 views. Worst slack of each level, in ns:
@@ -1123,17 +1233,17 @@ views. Worst slack of each level, in ns:
      - ``cpg_tile``, setup / hold
      - ``cpg_top``, setup / hold
    * - ``func``, slow
-     - +0.055 / +0.262
-     - +0.451 / +0.344
+     - +0.338 / +0.202
+     - +0.229 / +0.339
    * - ``func``, fast
-     - +2.540 / +0.071
-     - +1.580 / +0.082
+     - +2.490 / +0.051
+     - +1.579 / +0.097
    * - ``shift``, slow
-     - +18.086 / +0.262
-     - +18.537 / +0.344
+     - +17.776 / +0.202
+     - +18.732 / +0.339
    * - ``shift``, fast
-     - +19.174 / +0.071
-     - +21.984 / +0.082
+     - +19.066 / +0.051
+     - +22.034 / +0.097
 
 Worst slack of the paths through the changed pins, over both corners, in ns. The recovery
 check at the new flop's ``RESET_B`` pin is given apart. The enable register's ``D`` pin is
@@ -1148,17 +1258,17 @@ fast corner, so none of those worst paths passes through a changed pin.
      - ``cpg_tile``
      - ``cpg_top``
    * - ``func``, setup
-     - +4.414 (``RESET_B`` +1.242)
-     - +4.822 (``RESET_B`` +3.331)
+     - +4.192 (``RESET_B`` +1.928)
+     - +4.802 (``RESET_B`` +2.926)
    * - ``func``, hold
-     - +0.186
-     - +0.182
+     - +0.203
+     - +0.183
    * - ``shift``, setup
-     - +37.747 (``RESET_B`` +34.575)
-     - +38.155 (``RESET_B`` +35.884)
+     - +37.525 (``RESET_B`` +35.261)
+     - +38.135 (``RESET_B`` +36.189)
    * - ``shift``, hold
-     - +0.186
-     - +0.182
+     - +0.203
+     - +0.183
 
 SRAM tie-offs
 -------------
@@ -1184,7 +1294,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 122,326 at the top and 23,259 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 120,876 at the top and 21,382 in each tile in
 |layout|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -1215,21 +1325,21 @@ worst gate reads at most 190, 5% under the limit of 200. Both passed in |run|:
      - 150 MHz
      - 175 MHz
    * - tile GDS, worst gate
-     - 178.7 at (201.8, 214.3) um on Metal3
-     - 175.3 at (456.7, 35.2) um on Metal3
+     - 179.3 at (328.4, 210.8) um on Metal3
+     - 173.0 at (217.7, 10.1) um on Metal3
    * - tile GDS, gate shapes between 150 and 200
-     - 38
-     - 30
+     - 26
+     - 18
    * - top's merged GDS, worst gate
-     - 178.7 on Metal3 at the tile's worst gate, in each of the four tiles (at
-       (325.6, 1015.7) um in ``u_tile_0``)
-     - 179.9 on a net of the top at (1890.0, 364.7) um on Metal4
+     - 179.5 on a net of the top at (2048.0, 171.1) um on Metal3, and 179.3 at the
+       tile's worst gate in each of the four tiles (at (452.2, 1010.3) um in ``u_tile_0``)
+     - 179.7 on a net of the top at (1939.7, 679.4) um on Metal4
    * - top's merged GDS, worst gate on a net of the top
-     - 178.1 at (1956.2, 700.5) um on Metal4
-     - 179.9, the same gate
+     - 179.5, the same gate
+     - 179.7, the same gate
    * - top's merged GDS, gate shapes between 150 and 200
-     - 308
-     - 261
+     - 270
+     - 244
 
 In a copy of the GDS of run R4, before the tile had diodes of its own, 26 tile inputs
 failed with ratios of 213 to 603 once the 516 tile-input diodes of the top were taken
@@ -1254,8 +1364,8 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 37 ps of that mean
-at every corner (17 to 37 ps early at the slow corner). The host streams keep 4.5 ns and
+the top's registers, and the DAC registers stand at their pins within 23 ps of that mean
+at every corner (from 3 ps early to 23 ps late at the slow corner). The host streams keep 4.5 ns and
 ``epoch_pulse`` 3.3 ns.
 
 .. list-table::
@@ -1265,32 +1375,32 @@ at every corner (17 to 37 ps early at the slow corner). The host streams keep 4.
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3689 registers (min, mean, max, skew)
-     - 2.190, 2.254, 2.347, 0.157
-     - 1.379, 1.424, 1.490, 0.111
-     - 0.929, 0.960, 1.004, 0.075
+   * - ``cpg_top``, ``clk_sample``, 3989 registers (min, mean, max, skew)
+     - 2.574, 2.622, 2.704, 0.130
+     - 1.599, 1.642, 1.706, 0.107
+     - 1.059, 1.094, 1.146, 0.087
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.374 to 1.459
-     - 0.868 to 0.925
-     - 0.584 to 0.626
+     - 1.203 to 1.463
+     - 0.776 to 0.928
+     - 0.529 to 0.631
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.164 to 1.252
-     - 0.736 to 0.789
-     - 0.498 to 0.535
+     - 1.353 to 1.460
+     - 0.854 to 0.924
+     - 0.578 to 0.628
    * - ``cpg_tile``, ``clk_sample``, 3395 registers
-     - 1.114, 1.173, 1.240, 0.126
-     - 0.694, 0.736, 0.785, 0.091
-     - 0.449, 0.482, 0.522, 0.073
+     - 1.227, 1.291, 1.341, 0.114
+     - 0.768, 0.813, 0.843, 0.075
+     - 0.503, 0.538, 0.561, 0.059
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.045, 1.057, 1.077, 0.032
-     - 0.655, 0.672, 0.688, 0.034
-     - 0.433, 0.450, 0.464, 0.031
+     - 1.072, 1.091, 1.115, 0.043
+     - 0.677, 0.691, 0.702, 0.024
+     - 0.457, 0.463, 0.470, 0.013
 
-Deliver your DAC clock with 2.254 ns (slow), 1.424 ns (typical) and 0.960 ns (fast) of
-latency from the ``clk_sample`` pin (2.293, 1.436 and 0.952 ns in release 1.4). The margin
-is thin. Sign-off gives ``dac_enable`` +0.257 ns of setup, the top's worst setup path, and
-+0.086 ns of hold, the top's worst hold path. The reset into a tile has +0.273 ns of setup,
-and flat timing with the tiles in place gives +0.168 ns of setup and +0.056 ns of hold.
+Deliver your DAC clock with 2.622 ns (slow), 1.642 ns (typical) and 1.094 ns (fast) of
+latency from the ``clk_sample`` pin (2.254, 1.424 and 0.960 ns in release 1.5). The margin
+is thin. Sign-off gives ``dac_enable`` +0.140 ns of setup, the top's worst setup path, and
++0.100 ns of hold, the top's worst hold path. The reset into a tile has +0.315 ns of setup,
+and flat timing with the tiles in place gives +0.046 ns of setup and +0.055 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -1299,16 +1409,16 @@ and flat timing with the tiles in place gives +0.168 ns of setup and +0.056 ns o
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 26.64 mW (23.06 mW at 150 MHz)
-     - 137.02 mW (118.69 mW at 150 MHz)
+     - 26.50 mW (22.95 mW at 150 MHz)
+     - 137.05 mW (118.52 mW at 150 MHz)
    * - static IR drop, ``VDD``
-     - 0.188% (2.26 mV)
-     - 0.324% (3.88 mV)
+     - 0.200% (2.40 mV)
+     - 0.322% (3.86 mV)
    * - static IR drop, ``VSS``
-     - 0.210% (2.52 mV)
-     - 0.313% (3.75 mV)
+     - 0.166% (1.99 mV)
+     - 0.311% (3.73 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.51% and 0.52%, which leaves your chip 2.49% and 2.48%
+     - 0.52% and 0.48%, which leaves your chip 2.48% and 2.52%
      -
 
 The first transfer after each reset is counted as above. At 5.714 ns the first word of
@@ -1326,9 +1436,9 @@ and ``cpg_top``, but their outlines, pin maps and per-pair port widths differ fr
 eight-pair views, so use the views of one hand-off folder together and never mix a
 twelve-pair tile with an eight-pair top or the reverse. Every manifest names its build's
 sign-off names (``cpg_tile_p3`` and ``cpg_top_p3`` here). The ports, clocks, resets,
-budgets, scan ports and SRAM tie-offs of the sections above hold unchanged. The layout
-figures of the first table are read from |layout|, and the others come from |run| on the
-same databases.
+budgets, scan ports, SRAM tie-offs and memory self-test of the sections above hold
+unchanged. The layout figures of the first table are read from |layout|, and the others
+come from |run| on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -1360,15 +1470,14 @@ same databases.
      - Metal5, 12 ``VDD`` and 13 ``VSS`` straps of 2.2 um at a pitch of 75.6 um (first at
        83.16 and 45.36 um)
    * - fill cells, no metal fill
-     - 162,756
-     - 30,912
+     - 161,403
+     - 33,381
 
 The pin groups keep the order and the placement rule of the eight-pair block, but they sit
 at other positions on the larger edges. Route your chip to the pins of the twelve-pair LEF.
-Release 1.5 adds the spare cells inside the released outlines, and the outlines, cores,
-tile origins, pin spans and supply straps of both levels in |layout| are those of release
-1.4 in every figure of the table, so a chip built for the twelve-pair block of release 1.4
-takes this one in the same place.
+The outlines, cores, tile origins, pin spans and supply straps of both levels in |layout|
+are those of releases 1.4 and 1.5 in every figure of the table, so a chip built for the
+twelve-pair block of either release takes this one in the same place.
 
 Clock latency from the ``clk_sample`` pin at each corner, in ns:
 
@@ -1379,32 +1488,31 @@ Clock latency from the ``clk_sample`` pin at each corner, in ns:
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3741 registers (min, mean, max, skew)
-     - 2.264, 2.329, 2.455, 0.190
-     - 1.443, 1.493, 1.573, 0.130
-     - 0.983, 1.024, 1.081, 0.098
+   * - ``cpg_top``, ``clk_sample``, 4045 registers (min, mean, max, skew)
+     - 2.499, 2.555, 2.749, 0.250
+     - 1.603, 1.643, 1.807, 0.204
+     - 1.089, 1.125, 1.256, 0.167
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.162 to 1.452
-     - 0.738 to 0.938
-     - 0.499 to 0.658
+     - 1.058 to 1.362
+     - 0.705 to 0.891
+     - 0.499 to 0.619
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.149 to 1.298
-     - 0.739 to 0.844
-     - 0.508 to 0.578
+     - 1.193 to 1.377
+     - 0.778 to 0.884
+     - 0.539 to 0.598
    * - ``cpg_tile``, ``clk_sample``, 4880 registers
-     - 1.362, 1.417, 1.485, 0.123
-     - 0.850, 0.894, 0.934, 0.084
-     - 0.563, 0.595, 0.623, 0.060
+     - 1.394, 1.437, 1.496, 0.102
+     - 0.875, 0.903, 0.943, 0.067
+     - 0.576, 0.599, 0.626, 0.049
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.102, 1.114, 1.135, 0.032
-     - 0.704, 0.716, 0.729, 0.025
-     - 0.487, 0.492, 0.499, 0.012
+     - 1.102, 1.122, 1.151, 0.050
+     - 0.703, 0.718, 0.733, 0.031
+     - 0.479, 0.490, 0.498, 0.019
 
-Deliver your DAC clock with 2.329 ns (slow), 1.493 ns (typical) and 1.024 ns (fast) of
-latency from the ``clk_sample`` pin (2.463, 1.574 and 1.074 ns in release 1.4). The DAC
-output registers stand 42 to 10 ps before that mean at the slow corner, and
-``dac_enable`` has +0.890 ns of setup. The top's
-tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
+Deliver your DAC clock with 2.555 ns (slow), 1.643 ns (typical) and 1.125 ns (fast) of
+latency from the ``clk_sample`` pin (2.329, 1.493 and 1.024 ns in release 1.5). The DAC
+output registers stand 20 to 5 ps before that mean at the slow corner, and
+``dac_enable`` has +0.881 ns of setup. The top's tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
 top's.
 
 .. list-table::
@@ -1414,33 +1522,34 @@ top's.
      - ``cpg_tile``
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
-     - 32.87 mW (23.06 mW with two pairs)
-     - 158.54 mW (118.69 mW with eight pairs), 13.21 mW a pair
+     - 32.77 mW (22.95 mW with two pairs)
+     - 158.48 mW (118.52 mW with eight pairs), 13.21 mW a pair
    * - static IR drop, ``VDD``
-     - 0.165% (1.98 mV)
-     - 0.353% (4.24 mV)
+     - 0.166% (1.99 mV)
+     - 0.352% (4.23 mV)
    * - static IR drop, ``VSS``
-     - 0.154% (1.85 mV)
-     - 0.328% (3.94 mV)
+     - 0.139% (1.67 mV)
+     - 0.327% (3.93 mV)
    * - both levels, ``VDD`` and ``VSS``
-     - 0.52% and 0.48%, which leaves your chip 2.48% and 2.52%
+     - 0.52% and 0.47%, which leaves your chip 2.48% and 2.53%
      -
    * - current from ``VDD``, typical corner, from the power at 1.2 V
-     - 27.4 mA over 12 Metal5 straps, 2.3 mA a strap on average (1.9 mA with two pairs)
+     - 27.3 mA over 12 Metal5 straps, 2.3 mA a strap on average (1.9 mA with two pairs)
      -
    * - strict antenna deck, worst gate
-     - 180.0
-     - 180.0 at the tile's worst gate with the tiles merged, and 179.4 in the top's own
-       nets
+     - 179.8
+     - 179.8 in the top's own nets, and 179.8 at the tile's worst gate with the tiles
+       merged
 
-A Metal5 strap of 2.2 um carries 4.4 mA by the kit's DC limit of 2 mA/um. The solver feeds
+A Metal5 strap of 2.2 um carries 4.4 mA by the kit's DC limit of
+2 mA/um. The solver feeds
 every tile pin as an ideal source, so the share of the busiest strap was not measured.
 
 The first-transfer figures, the cycle counts and the truth record are those of the
 eight-pair block except where the pair count enters: a truth record holds 51 words after
 its header, and the preload after each epoch takes 48 parameter-bus cycles. Each tile's
 eight scan chains hold 610 flops each with the spare flops, so a load at 25 MHz takes
-24.4 us. The top's longest chain holds 535 flops.
+24.4 us. The top's longest chain holds 578 flops.
 
 Known limitations
 -----------------

@@ -1,6 +1,69 @@
 Petrel-CPG releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 adds a memory built-in self-test of the six SRAMs at the top of every build,
+started and read over the host link (``MEM_TEST``), with a collar in each SRAM wrapper and
+both SRAM clock pins on the same early branch of the tree (SRAM clock lead 1.1 ns at every
+grade). It mends two faults of the RTL: a truth record cut by the next strobe keeps its
+epoch number and status, and one whose header was not taken is not sent; and the decoder
+holds a ``PAIR_CONFIG`` for a pair until the strobe after that pair's previous word C,
+while the pair's word A withdraws a configuration still waiting for its window, so that
+no strobe applies the words of two packets. The final stage times the routed layout at
+the scaled corners of sign-off, so the routed-layout check judges sign-off's figures. The
+dies, pin maps and spare cells are release 1.5's. The twelve-pair tile's area recovery
+keeps a guard band of 0.5 ns (R30). The release is the commit that records run R33, whose
+RTL, constraints, flow and sign-off configurations are those of 456e0b5, on which R33 ran
+``make signoff`` of each build from a clean checkout, with the locked limits beside it.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_p3: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_p3_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Every script of the project passes at every build, ``signoff/pending`` is empty and ``make signoff`` exits 0 at every build, so release 1.6 is signed off. R33 ran with ``--record``, so its record check wrote the figures
+that later runs are compared with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - twelve pairs, 150 MHz (release 1.5)
+     - eight pairs, 150 MHz (release 1.5)
+     - eight pairs, 175 MHz (release 1.5)
+   * - top utilization, start and placed
+     - 62.8%, 63.3% (62.3%, 62.9%)
+     - 62.6%, 63.4% (61.9%, 62.7%)
+     - 62.6%, 63.4% (61.9%, 62.8%)
+   * - power, workload, memory test idle
+     - 158.48 mW (158.54 mW)
+     - 118.52 mW (118.69 mW)
+     - 137.05 mW (137.02 mW)
+   * - power during the memory test (estimate)
+     - 83.28 mW
+     - 80.04 mW
+     - 93.53 mW
+   * - setup, tile and top
+     - +0.664 / +0.397 ns
+     - +0.978 and +0.506 ns (+1.205 and +0.557 ns)
+     - +0.289 and +0.140 ns (+0.454 and +0.257 ns)
+   * - flat setup and hold
+     - +0.229 / +0.065 ns
+     - +0.462 and +0.074 ns (+0.465 and +0.078 ns)
+     - +0.046 and +0.055 ns (+0.168 and +0.056 ns)
+   * - longest scan chain, top
+     - 578 (535)
+     - 570 (527)
+     - 570 (527)
+
 Release 1.5
 -----------
 

@@ -127,7 +127,12 @@ A fault-free memory never fails, so no bench run can see it. Sign-off's faults c
 which the mutant check does not run, expects the predicted first addresses of its planted
 faults (0 and 128). At
 175 MHz the tile's draw also leaves a disabled pair allowed to ask for words, argued
-above.
+above. With twelve pairs the tile leaves ``early_valid`` without its reset, and the top
+``first_fail``, ``read_address`` and ``config_pending`` without their resets, all argued
+above, and ``!clear`` stuck at 1 in the gate enable of a slip ramp's command word A
+(``u_tile_0.g_pair[2]``). That mutant lets a slip word that arrives on the very edge of a
+configuring strobe into the slot; the bench cannot place a slip word on that edge from the
+ports, and the mutant has no better test yet.
 
 For the second survivor of the top, the mutant was also built into a copy of the RTL and
 every output port recorded on every edge of both clocks, in all ten runs at both sample

@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R28 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R33 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -1126,6 +1126,86 @@ the table, and the sign-off command's output of R28 is in ``runs/signoff/``.
      - not read
      - not read
      - 6.930
+   * - R33
+     - 456e0b5
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.978
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 0.587
+   * - R33
+     - 456e0b5
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.506
+     - 0
+     - +0.114
+     - not read
+     - 0
+     - 5.243
+   * - R33
+     - 456e0b5
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.289
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 0.587
+   * - R33
+     - 456e0b5
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.140
+     - 0
+     - +0.100
+     - not read
+     - 0
+     - 5.243
+   * - R33
+     - 456e0b5
+     - tile, 12 pairs
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.664
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 0.848
+   * - R33
+     - 456e0b5
+     - top, 12 pairs
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.397
+     - 0
+     - +0.113
+     - not read
+     - 0
+     - 6.930
+   * - R33
+     - 456e0b5
+     - tile, 12 pairs, rehearsal
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.664
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 0.848
+   * - R33
+     - 456e0b5
+     - top, 12 pairs, rehearsal
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.348
+     - 0
+     - +0.113
+     - not read
+     - 0
+     - 6.930
 
 Records:
 
@@ -1163,3 +1243,4 @@ Records:
    r30_twelve_pair_margin
    r31_mended_rtl_trials
    r32_equivalence_index
+   r33_release_1_6

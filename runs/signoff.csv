@@ -39,20 +39,23 @@ cpg_tile_g175,timed_endpoints,20598
 cpg_tile_g175,wire_length_um,897316
 cpg_tile_p3,bench_epoch_latency_cycles,4
 cpg_tile_p3,bench_epoch_update_cycles_per_pair,4
+cpg_tile_p3,bench_mem_test_cycles,5904
+cpg_tile_p3,bench_mem_test_end_ns,39728.3
+cpg_tile_p3,bench_mem_test_start_ns,366.4
 cpg_tile_p3,bench_output_words_per_cycle,1
 cpg_tile_p3,bench_phase_to_output_cycles,11
-cpg_tile_p3,cell_area_um2,535538
+cpg_tile_p3,cell_area_um2,534216
 cpg_tile_p3,core_area_um2,824442
 cpg_tile_p3,die_area_um2,847735
 cpg_tile_p3,excepted_endpoints,0
 cpg_tile_p3,exceptions,4
-cpg_tile_p3,hold_slack_ns,0.089637
+cpg_tile_p3,hold_slack_ns,0.075423
 cpg_tile_p3,period_ns,6.667
-cpg_tile_p3,power_mw,32.8719
-cpg_tile_p3,setup_slack_ns,0.312241
-cpg_tile_p3,synth_cells,23835
+cpg_tile_p3,power_mw,32.7709
+cpg_tile_p3,setup_slack_ns,0.664289
+cpg_tile_p3,synth_cells,23784
 cpg_tile_p3,timed_endpoints,29566
-cpg_tile_p3,wire_length_um,1.39266e+06
+cpg_tile_p3,wire_length_um,1.40315e+06
 cpg_top,bench_epoch_latency_cycles,4
 cpg_top,bench_epoch_update_cycles_per_pair,4
 cpg_top,bench_mem_test_cycles,5904
@@ -95,51 +98,60 @@ cpg_top_g175,timed_endpoints,22048
 cpg_top_g175,wire_length_um,2.62127e+06
 cpg_top_p3,bench_epoch_latency_cycles,4
 cpg_top_p3,bench_epoch_update_cycles_per_pair,4
+cpg_top_p3,bench_mem_test_cycles,5904
+cpg_top_p3,bench_mem_test_end_ns,39728.3
+cpg_top_p3,bench_mem_test_start_ns,366.4
 cpg_top_p3,bench_output_words_per_cycle,1
 cpg_top_p3,bench_phase_to_output_cycles,11
-cpg_top_p3,cell_area_um2,401969
+cpg_top_p3,cell_area_um2,437568
 cpg_top_p3,core_area_um2,6.68814e+06
 cpg_top_p3,die_area_um2,6.92956e+06
-cpg_top_p3,excepted_endpoints,2070
+cpg_top_p3,excepted_endpoints,2426
 cpg_top_p3,exceptions,13
-cpg_top_p3,hold_slack_ns,0.120928
+cpg_top_p3,hold_slack_ns,0.112723
 cpg_top_p3,max_delays_ns,46.667
 cpg_top_p3,period_ns,6.667
-cpg_top_p3,power_mw,158.543
-cpg_top_p3,setup_slack_ns,0.698694
-cpg_top_p3,synth_cells,11172
-cpg_top_p3,timed_endpoints,20046
-cpg_top_p3,wire_length_um,2.77019e+06
+cpg_top_p3,power_mw,158.48
+cpg_top_p3,setup_slack_ns,0.397235
+cpg_top_p3,synth_cells,12988
+cpg_top_p3,timed_endpoints,22262
+cpg_top_p3,wire_length_um,2.90385e+06
 cpg_tile_p3_eco,bench_epoch_latency_cycles,4
 cpg_tile_p3_eco,bench_epoch_update_cycles_per_pair,4
+cpg_tile_p3_eco,bench_mem_test_cycles,5904
+cpg_tile_p3_eco,bench_mem_test_end_ns,39728.3
+cpg_tile_p3_eco,bench_mem_test_start_ns,366.4
 cpg_tile_p3_eco,bench_output_words_per_cycle,1
 cpg_tile_p3_eco,bench_phase_to_output_cycles,11
-cpg_tile_p3_eco,cell_area_um2,535538
+cpg_tile_p3_eco,cell_area_um2,534216
 cpg_tile_p3_eco,core_area_um2,824442
 cpg_tile_p3_eco,die_area_um2,847735
 cpg_tile_p3_eco,excepted_endpoints,0
 cpg_tile_p3_eco,exceptions,4
-cpg_tile_p3_eco,hold_slack_ns,0.089888
+cpg_tile_p3_eco,hold_slack_ns,0.075437
 cpg_tile_p3_eco,period_ns,6.667
-cpg_tile_p3_eco,power_mw,32.9977
-cpg_tile_p3_eco,setup_slack_ns,0.31227
-cpg_tile_p3_eco,synth_cells,23875
+cpg_tile_p3_eco,power_mw,32.8862
+cpg_tile_p3_eco,setup_slack_ns,0.664289
+cpg_tile_p3_eco,synth_cells,23795
 cpg_tile_p3_eco,timed_endpoints,29570
-cpg_tile_p3_eco,wire_length_um,1.39333e+06
+cpg_tile_p3_eco,wire_length_um,1.40416e+06
 cpg_top_p3_eco,bench_epoch_latency_cycles,4
 cpg_top_p3_eco,bench_epoch_update_cycles_per_pair,4
+cpg_top_p3_eco,bench_mem_test_cycles,5904
+cpg_top_p3_eco,bench_mem_test_end_ns,39728.3
+cpg_top_p3_eco,bench_mem_test_start_ns,366.4
 cpg_top_p3_eco,bench_output_words_per_cycle,1
 cpg_top_p3_eco,bench_phase_to_output_cycles,11
-cpg_top_p3_eco,cell_area_um2,401969
+cpg_top_p3_eco,cell_area_um2,437568
 cpg_top_p3_eco,core_area_um2,6.68814e+06
 cpg_top_p3_eco,die_area_um2,6.92956e+06
-cpg_top_p3_eco,excepted_endpoints,2072
+cpg_top_p3_eco,excepted_endpoints,2428
 cpg_top_p3_eco,exceptions,13
-cpg_top_p3_eco,hold_slack_ns,0.120928
+cpg_top_p3_eco,hold_slack_ns,0.112723
 cpg_top_p3_eco,max_delays_ns,46.667
 cpg_top_p3_eco,period_ns,6.667
-cpg_top_p3_eco,power_mw,159.594
-cpg_top_p3_eco,setup_slack_ns,0.526551
-cpg_top_p3_eco,synth_cells,11170
-cpg_top_p3_eco,timed_endpoints,20050
-cpg_top_p3_eco,wire_length_um,2.77164e+06
+cpg_top_p3_eco,power_mw,159.496
+cpg_top_p3_eco,setup_slack_ns,0.347987
+cpg_top_p3_eco,synth_cells,13050
+cpg_top_p3_eco,timed_endpoints,22266
+cpg_top_p3_eco,wire_length_um,2.90487e+06

@@ -12,10 +12,11 @@ six SRAMs. One RTL and one testbench give three builds, each signed off at both 
 - the eight-pair block, two pairs a tile, at 150 MHz (`make`);
 - the eight-pair block at 175 MHz (`make GRADE=g175`).
 
-Release 1.5 adds spare cells at every level of every build, so that a fix found after the
-base layers are made needs new metal masks alone, and a metal-only ECO stage, rehearsed
-once on the twelve-pair block at both levels. The eight-pair dies grew for the spare
-cells, within release 1.3's caps. The twelve-pair block keeps its outline and pin map.
+Release 1.6 adds a memory self-test of the six SRAMs at the top of every build, started
+and read over the host link (`MEM_TEST`), and mends two faults of the RTL: a truth record
+cut by the next strobe now keeps its epoch number and status, and no strobe applies the
+words of two `PAIR_CONFIG` packets to one pair. The final stage times the routed layout at
+the scaled corners of sign-off. The dies, pin maps and spare cells are release 1.5's.
 
 ![cpg_top_p3 routed at 150 MHz: four three-pair tiles along the north edge, SRAMs along the south](doc/images/cpg_top_p3_routed.png)
 
@@ -27,54 +28,52 @@ cells, within release 1.3's caps. The twelve-pair block keeps its outline and pi
 |---|---|
 | ![spare clusters and quarter gates of cpg_top_p3](doc/images/spare_map_top_p3.png) | ![spare clusters and quarter gates of cpg_tile_p3](doc/images/spare_map_tile_p3.png) |
 
-The routed pictures are the final layouts of run R28 (commit 3ed907f), drawn by
+The routed pictures are the final layouts of run R33 (commit 456e0b5), drawn by
 `flow/picture.tcl` and reduced by `make doc-images`; the spare maps are drawn by
 `flow/spare_map.py` from the same layouts, with each quarter in its own colour and its
-gate as a square. In R28 (`make signoff` of each build from a clean checkout) the
-installed `signoff` command gives SIGNOFF PASS for `cpg_tile`, `cpg_top`,
-`cpg_tile_g175`, `cpg_top_g175`, `cpg_tile_p3`, `cpg_top_p3` and the rehearsal's
-`cpg_tile_p3_eco` and `cpg_top_p3_eco`, every script of the project passes at every
-build, `signoff/pending` is empty and `make signoff` exits 0 at every build, so release
-1.5 is signed off. The releases are described in `doc/releases.rst`.
+gate as a square. In R33 (`make signoff` of each build from a clean checkout of 456e0b5) the installed `signoff` command gives SIGNOFF PASS for `cpg_tile`, `cpg_top`, `cpg_tile_g175`, `cpg_top_g175`, `cpg_tile_p3`, `cpg_top_p3` and the rehearsal's `cpg_tile_p3_eco` and `cpg_top_p3_eco`, every script of the project passes at every build, `signoff/pending` is empty and `make signoff` exits 0 at every build, so release 1.6 is signed off. The releases are described in `doc/releases.rst`.
 
 ## Targets and results
 
-Every figure comes from run R28 on commit 3ed907f. The runs are in `runs/runs.rst`, and
-the sign-off command's output of R28 is in `runs/signoff/`. Slacks are sign-off's, setup
-at the slow corner and hold at the worst corner (the fast one). Figures in parentheses
-are release 1.4's (run R25).
+Every figure comes from run R33 on commit 456e0b5 unless it names another run. The runs
+are in `runs/runs.rst`, and the sign-off command's output of R33 is in `runs/signoff/`.
+Slacks are sign-off's, setup at the slow corner and hold at the worst corner (the fast
+one). Figures marked R28 are release 1.5's.
 
 | target | limit | twelve pairs, 150 MHz | eight pairs, 150 MHz | eight pairs, 175 MHz |
 |---|---|---|---|---|
-| outline | under 7 mm2, about 2:1 | top 3696.00 x 1874.88 um, 6.93 mm2, 1.97:1; tile 872.64 x 971.46 um, both as released | top 3210.72 x 1632.96 um, 5.24 mm2, 1.97:1; tile 725.76 x 808.92 um, within release 1.3's caps | the same dies, pins and grid as 150 MHz |
-| utilization with the spare cells, starting figure (`make check`) | tile 60%, top 62%, within a point | 59.9% and 62.3% | 59.3% and 61.9% | 59.5% and 61.9% |
-| utilization after placement and repair (`make utilization`) | within 2 points | 61.9% and 62.9% | 61.5% and 62.7% | 61.6% and 62.8% |
+| outline | under 7 mm2, about 2:1 | top 3696.00 x 1874.88 um, 6.93 mm2, 1.97:1; tile 872.64 x 971.46 um, as in release 1.5 | top 3210.72 x 1632.96 um, 5.24 mm2, 1.97:1; tile 725.76 x 808.92 um, as in release 1.5 | the same dies, pins and grid as 150 MHz |
+| utilization with the spare cells, starting figure (`make check`) | tile 60%, top 62%, within a point | 59.9% and 62.8% | 59.4% and 62.6% | 59.5% and 62.6% |
+| utilization after placement and repair (`make utilization`) | within 2 points | 61.7% and 63.3% | 61.6% and 63.4% | 61.5% and 63.4% |
 | channels between tiles | at most 40 um | 19.7 um | 19.7 um | 19.7 um |
 | spare clusters, tile and top (`make spare-report`) | a grid of at most 200 um over each level's own logic | 25 (5 x 5, one flop each) and 76 (19 x 4) | 16 (4 x 4) and 64 (16 x 4) | the same |
-| spare cell area, tile and top | counted in both utilization figures | 5,810 and 21,991 um2 | 4,986 and 18,612 um2 | the same |
-| power of `cpg_top` with its four tiles, workload, typical corner, every spare gate closed | 8 pairs: the project's goals of 119.45 and 139.14 mW | 158.54 mW (158.82 mW), 13.21 mW a pair | 118.69 mW (118.60 mW) | 137.02 mW (136.87 mW) |
-| the same with one quarter's spare gate open (estimate, `make spare-report`) | within the goals | 158.95 to 159.28 mW | 119.00 to 119.17 mW | 137.42 to 137.59 mW |
-| power of one tile | none | 32.87 mW | 23.06 mW | 26.64 mW |
-| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.333 ns (2.469 ns) | 2.316 ns (2.322 ns) | 2.256 ns (2.297 ns) |
-| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.413 ns (1.421 ns) | 1.182 ns (1.229 ns) | 1.170 ns (1.177 ns) |
-| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.312 ns, top +0.699 ns | tile +1.205 ns, top +0.557 ns | tile +0.454 ns, top +0.257 ns |
-| hold, slow and fast corners | slack >= 0 | tile +0.090 ns, top +0.121 ns | tile +0.090 ns, top +0.115 ns | tile +0.083 ns, top +0.086 ns |
-| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.056 ns, hold +0.070 ns (+0.523, +0.085 ns) | setup +0.465 ns, hold +0.078 ns | setup +0.168 ns, hold +0.056 ns |
-| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +0.889 ns, hold +0.305 ns | setup +1.048 ns, hold +0.289 ns | setup +0.672 ns, hold +0.293 ns |
+| spare cell area, tile and top | counted in both utilization figures | 5,810 and 21,991 um2 | 4,986 and 18,572 um2 | the same |
+| power of `cpg_top` with its four tiles, workload, typical corner, every spare gate closed, memory test idle | 8 pairs: the project's goals of 119.45 and 139.14 mW | 158.48 mW (R28 158.54 mW), 13.21 mW a pair | 118.52 mW (R28 118.69 mW) | 137.05 mW (R28 137.02 mW) |
+| the same with one quarter's spare gate open (estimate, `make spare-report`) | within the goals | 158.89 to 159.08 mW | 118.83 to 119.03 mW | 137.42 to 137.64 mW |
+| power of one tile | none | 32.77 mW | 22.95 mW | 26.50 mW |
+| power during the memory self-test, block with its tiles (estimate, `make mem-test-power`) | none | 83.28 mW (each tile 4.77 mW) | 80.04 mW (each tile 4.08 mW) | 93.53 mW (each tile 4.78 mW) |
+| mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.559 ns (R28 2.333 ns) | 2.430 ns (R28 2.316 ns) | 2.628 ns (R28 2.256 ns) |
+| mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.433 ns | 1.186 ns | 1.286 ns |
+| setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.664 ns, top +0.397 ns | tile +0.978 ns, top +0.506 ns | tile +0.289 ns, top +0.140 ns |
+| hold, slow and fast corners | slack >= 0 | tile +0.075 ns, top +0.113 ns | tile +0.078 ns, top +0.114 ns | tile +0.072 ns, top +0.100 ns |
+| flat timing of the top with its four tiles (`make flat-timing`) | slack >= 0 | setup +0.229 ns, hold +0.065 ns (R28 +0.056, +0.070 ns) | setup +0.462 ns, hold +0.074 ns | setup +0.046 ns, hold +0.055 ns |
+| clock-gate enables behind the tree (`make gate-check`) | slack >= 0 | setup +0.320 ns, hold +0.300 ns | setup +0.878 ns, hold +0.360 ns | setup +0.688 ns, hold +0.316 ns |
 | DAC ports, in and out | 4.333 ns outside | pass | pass | pass, held at 4.333 ns (not 65% of 5.714 ns) |
 | port budgets and skew at port registers | sign-off timing checks | pass | pass | pass |
-| clock skew over the registers, slow corner (`make clock-report`) | sign-off clock checks | 123 ps (tile), 190 ps (top) | 119 ps, 122 ps | 126 ps, 157 ps |
-| static IR drop, worst rail | 1.5% a level (3% in all) | tile 0.17%, top 0.35% | tile 0.18%, top 0.28% | tile 0.21%, top 0.32% |
+| clock skew over the registers, slow corner | sign-off clock checks | 100 ps (tile), 246 ps (top) | 70 ps (tile), 189 ps (top) | 110 ps, 127 ps |
+| `A_CLK` and `A_BIST_CLK` of each SRAM (`make clock-report`) | within 5 ps | pass | pass | pass |
+| static IR drop, worst rail | 1.5% a level (3% in all) | tile 0.17%, top 0.35% | tile 0.17%, top 0.28% | tile 0.20%, top 0.32% |
 | DRC, LVS, antennas, routing | clean | clean at both levels | clean at both levels | clean at both levels |
-| strict antenna deck on each level's GDS (`make tile-antennas top-antennas`) | 5% under the limit of 200 | tile 180.0, top 180.0 | tile 178.7, top 178.7 | tile 175.3, top 179.9 |
-| scan chains (`make scan-check`), spare flops on them | at most 600 flops, 610 with twelve pairs | 48 chains, longest 610; all shift | 48 chains, longest 527; all shift | the same |
+| strict antenna deck on each level's GDS (`make tile-antennas top-antennas`) | 5% under the limit of 200 | tile 179.8, top 179.8 | tile 179.3, top 179.5 | tile 173.0, top 179.7 |
+| scan chains (`make scan-check`), spare flops on them | at most 600 flops, 610 with twelve pairs | 48 chains, longest 610 (tile), 578 (top); all shift | 48 chains, longest 570; all shift | the same |
 | epoch latency | at most 5 cycles | 4 | 4 | 4 |
 | phase register to `dac_data` | at most 12 cycles | 11 | 11 | 11 |
 | epoch update | at most 4 cycles a pair | 4 (48 cycles for twelve pairs) | 4 | 4 |
 | output words | 1 a cycle | 1 | 1 | 1 |
+| memory self-test (`mem_test_cycles`) | none | 5,904 cycles, 39.4 us | 5,904 cycles, 39.4 us | 5,904 cycles, 33.7 us |
 | first `m_axis` word after a reset (`make reset-first-transfer`) | stated per grade | `clk_fabric` edge 17 | edge 17 | edge 16 |
-| coverage | 90% of lines and of branches | top 99.3% and 98.8%, tile 100% and 99.6% | the same | the same |
-| mutants | sign-off's mutant check | pass; four survivors, the same mutations as with eight pairs | pass; five survivors, each listed in `doc/verification.rst` | the same |
+| coverage | 90% of lines and of branches | top 99.0% and 98.7%, tile 100% and 99.6% | top 99.0% and 98.7%, tile 100% and 99.6% | the same |
+| mutants | sign-off's mutant check | pass; five survivors, each in `doc/verification.rst` | pass; four survivors, each in `doc/verification.rst` | pass; five survivors, each in `doc/verification.rst` |
 | bit-sliced register columns | each bit within one row of its site, in order | 13 of 13 checks on the placed and on the final tile | 10 of 10 | 10 of 10 |
 | netlists equal to the RTL (`make equiv-final`) | proved | routed netlists of both levels | the same | the same |
 | build size (`make size-check`) | tile, bench and model agree with the build | 3 pairs a tile, 12 pairs, truth records of 51 words | 2, 8, 35 words | the same |
@@ -86,7 +85,7 @@ The rehearsal (`make GRADE=p3 eco`, part of `make GRADE=p3 signoff`) changes the
 twelve-pair block after tape-out at each level, with placed spare cells and metal alone:
 the tile's epoch-relative sample counter restarts only on applied epochs once one has
 been applied, and the top holds `dac_valid` low after a reset until the first applied
-epoch (`eco/README.rst`). Figures from R28.
+epoch (`eco/README.rst`). It starts from release 1.6's final layouts; figures from R33.
 
 | target | limit | `cpg_tile_p3_eco` | `cpg_top_p3_eco` |
 |---|---|---|---|
@@ -94,14 +93,14 @@ epoch (`eco/README.rst`). Figures from R28.
 | metal-only, sign-off's `frozen` from the release's final layout | base layers, placement, clock tree, pins, pin order, outline, ports kept | pass | pass |
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | spare cells used | at least one flop and four gates | one flop, four gates and quarter 1's enable register | one flop, five gates and quarter 3's enable register |
-| nets rerouted, other nets whose wires changed | | 14, 0 | 15, 0 |
-| wire added | | 672 um | 1,450 um |
+| nets rerouted, other nets whose wires changed | | 15, 2 (no clock net) | 16, 1 (no clock net) |
+| wire added | | 1,006 um | 1,015 um |
 | equivalence with the patched RTL's synthesis | proved | proved | proved |
-| setup / hold, sign-off | slack >= 0 | +0.312 / +0.090 ns | +0.527 / +0.121 ns |
-| worst slack through the changed pins, setup / hold | slack >= 0 | +1.242 / +0.186 ns | +3.331 / +0.182 ns |
-| flat timing of the top with the changed tiles | slack >= 0 | | setup +0.055 ns, hold +0.071 ns |
-| strict antenna deck on the ECO's GDS | 5% under 200, no new diode | 180.0 | 180.0 |
-| ECO stage run time | | 15 s | 15 s |
+| setup / hold, sign-off | slack >= 0 | +0.664 / +0.075 ns | +0.348 / +0.113 ns |
+| worst slack through the changed pins, setup / hold | slack >= 0 | +1.928 / +0.203 ns | +2.926 / +0.183 ns |
+| flat timing of the top with the changed tiles | slack >= 0 | | setup +0.229 ns, hold +0.065 ns |
+| strict antenna deck on the ECO's GDS, worst touched net | 5% under 200, no new diode | 179.8; 73.6% of its limit | 179.8; 40.9% of its limit |
+| ECO stage run time | | 9 s | 13 s |
 
 ### Cells
 
@@ -110,17 +109,17 @@ pairs a tile do not fit the 7 mm2 outline at the specification's utilization (ru
 and R2). Three pairs a tile, the twelve-pair block, fit since the clock gates of release
 1.2 and the smaller outlines of release 1.3, with 1.0% of the outline to spare (R22).
 The eight-pair block, with `PAIRS_PER_TILE` at its default of 2, stays the block of both
-speed grades. Synthesized and placed figures from R28; the placed count holds tree,
+speed grades. Synthesized and placed figures from R33; the placed count holds tree,
 repair and hold buffers, antenna diodes and the spare cells, without fill.
 
 | count | `cpg_tile` | `cpg_top` | whole block |
 |---|---|---|---|
-| synthesized, twelve pairs | 23,835 | 11,172 | 106,512 |
-| synthesized, eight pairs at 150 MHz | 15,910 | 11,011 | 74,651 |
-| sign-off's size count, the synthesized cells without buffers and ties, twelve pairs | 23,021 | 10,765 | 102,849 |
-| the same, eight pairs at 150 MHz | 15,400 | 10,667 | 72,267 |
-| placed at sign-off, twelve pairs | 28,530 | 18,700 | 132,820 |
-| placed at sign-off, eight pairs at 150 MHz | 19,458 | 18,377 | 96,209 |
+| synthesized, twelve pairs | 23,784 | 12,988 | 108,124 |
+| synthesized, eight pairs at 150 MHz | 15,975 | 12,841 | 76,741 |
+| sign-off's size count, the synthesized cells without buffers and ties, twelve pairs | 22,969 | 12,478 | 104,354 |
+| the same, eight pairs at 150 MHz | 15,426 | 12,280 | 73,984 |
+| placed at sign-off, twelve pairs | 28,349 | 20,687 | 134,083 |
+| placed at sign-off, eight pairs at 150 MHz | 19,289 | 19,884 | 97,040 |
 | planned, four pairs a tile | about 22,000 | about 25,000 | about 113,000 |
 
 ## Known limitations
@@ -131,15 +130,13 @@ figures that a chip team needs.
 - The twelve-pair block fills the outline: its top is 1.0% under 7 mm2, so about
   5,000 um2 more cells in each tile would need a larger outline than the limit (R22).
 - The twelve-pair tile holds its 25 spare clusters on the released outline only with area
-  recovery at placement. In release 1.5 that took its setup margin (+0.312 ns at sign-off
-  and +0.056 ns flat in R28). With a guard band of 0.5 ns on the recovery it reads +0.557
-  ns at sign-off's slack check and +0.316 ns flat and places at 61.8%, 1,257 um2 under the
-  ceiling (R30), not yet in a full sign-off run. Its chains hold exactly their bound of
-  610 flops, so it has room for no more spare flops.
-- The eight-pair tile's bands have 0.3 to 0.5 points of room: 59.3% and 59.5% to start,
-  61.5% and 61.6% placed (R28). Its die is 2,919 um2 and the top's 7,023 um2 under
+  recovery at placement, which keeps a guard band of 0.5 ns of setup slack (R30). Its
+  chains hold exactly their bound of 610 flops, so it has room for no more spare flops,
+  and a fix that needs a flop in the tile must use a spare one.
+- The eight-pair tile's bands have 0.3 to 0.5 points of room: 59.4% and 59.5% to start,
+  61.6% and 61.5% placed (R33). Its die is 2,919 um2 and the top's 7,023 um2 under
   release 1.3's caps.
-- The 150 MHz block takes 118.69 mW against its goal of 119.45 mW, and up to 119.17 mW
+- The 150 MHz block takes 118.52 mW against its goal of 119.45 mW, and up to 119.03 mW
   with one quarter's spare gate open, an estimate from the analysis tool's activity. Opening
   two of the tile's quarters would reach the goal.
 - The tops hold 64 and 76 clusters, more than the plan's 45 and 55, because the band
@@ -155,17 +152,28 @@ figures that a chip team needs.
   tile, the clause that restarts the counter on every strobe until the first applied epoch
   (`~spare_2_1_flop0` stuck at 0), because no bench test has an epoch that is not applied
   before the first applied one; and at the top a slip-ramp gate enable (`!clear` stuck at
-  1 in `u_tile_0.g_pair[2]`). The four-state reset run and the first-transfer bench run on
-  the released RTL only.
+  1 in `u_tile_0.g_pair[2]`), which a slip word must meet on the very edge of a
+  configuring strobe to show. The four-state reset run and the first-transfer bench on the
+  patched RTL fail only on `dac_valid`, which the rehearsed change holds low after a reset
+  until the first applied epoch (3,958 of 3,959 checks pass; the `s_axis`, `m_axis` and
+  `epoch_pulse` figures equal the release's). No patched version of those two checks
+  exists.
+- A second `PAIR_CONFIG` to a pair before the strobe that follows the first one's word C
+  holds the decoder, and with it the whole host link, until that strobe. Without epoch
+  pulses it waits indefinitely, so configure each pair once between strobes.
+- Word A of a configuration withdraws one that still waits in the pair for its window.
+  That it never withdraws one whose window has filled rests on the bus path: a word
+  released after a strobe reaches the pair 3 edges after that strobe's load edge.
 - The twelve-pair top's tree places its trunk buffers 1,200 um apart, where the
   eight-pair tops keep 600 um, because 600 um gave a mean latency of 2.815 ns against
   the 2.8 ns target on the wider die (R23). Its latency moved between layouts of the same
-  settings (2.06 ns in a trial, 2.469 ns in R25, 2.333 ns in R28).
+  settings (2.06 ns in a trial, 2.469 ns in R25, 2.333 ns in R28, 2.559 ns in R33).
 - The clock-gate check before the tree allows 0.5 ns for a gate's branch, while the
   gates of R17 lead their registers by up to 0.95 ns in the tile and 0.73 ns at the top.
   The check behind the tree and sign-off's slack check time every gate.
-- The DAC margin at 175 MHz is thin: the top's worst setup is +0.257 ns, with +0.086 ns
-  of hold, and flat timing gives +0.168 ns and +0.056 ns. Your DAC clock must arrive with
+- The margins at 175 MHz are thin: the top's worst setup is +0.140 ns, on the path from
+  `dac_enable` into the combiner, with +0.100 ns of hold, and flat timing gives +0.046 ns
+  and +0.055 ns. Your DAC clock must arrive with
   the block's mean latency of `clk_sample` (`doc/integration.rst`).
 - The static IR drop is fed by ideal supplies at the block's TopMetal2 pins and at each
   tile's Metal5 pins, so the share of the busiest tile pin was not measured. The chip's
@@ -176,11 +184,10 @@ figures that a chip team needs.
   in its own run, and the SRAMs are the kit's.
 - The clock pins `clk_sample` and `clk_fabric` carry no antenna diode; every other input
   pin of both levels has one.
-- The memory self-test of release 1.6 (`MEM_TEST`, Petrel-CPG interface, section
-  "Memory self-test") is in the RTL, the bench, CI and the tops' planted faults, and its
-  trial layouts are recorded in R29. No sign-off run of any build has been made with it
-  yet, so the figures in the table above are still release 1.5's (R28), and the
-  rehearsal's patches have not been moved onto the new release's layouts.
+- The memory self-test's power and IR drop are estimates of a run without cell delays
+  (`make mem-test-power`), and the bench cannot reach the admission rule's bus-word and
+  fetcher clauses alone from the ports, nor the order-free window near a load edge
+  (`doc/verification.rst`).
 - Equivalence is proved with scan off. The scan paths are simulated by shifting through
   every chain.
 - Sign-off's comparison of the tile's routed netlist with the RTL is not a full proof: in
@@ -233,7 +240,9 @@ each step.
 | `make report` | timing, congestion and layout pictures |
 | `make route gds views` | clock trees, routing, post-route ECO, fill, GDS and the views of both levels |
 | `make signoff` | rebuilds every level of the build to GDS and runs `signoff` at both levels and every script of the project |
-| `make handoff SIGNOFF_RUN=R28` | the hand-off views of both levels in `build/handoff/`, with a manifest |
+| `make mem-test` | the memory self-test run of the bench on the RTL, which must print a result line for each memory and pass |
+| `make mem-test-power` | after `make signoff`: power and static IR drop of each level during the memory self-test, with the test's own window as the workload (estimate) |
+| `make handoff SIGNOFF_RUN=R33` | the hand-off views of both levels in `build/handoff/`, with a manifest |
 | `make handoff-check` | loads each level's hand-off views and reports the worst setup and hold slack of each mode |
 | `make sdc sdc-check` | writes the stand-alone SDC of each mode and corner and compares its timing with the flow's |
 | `make register-kit` | the tile's register placement script, plan and check, runnable on your own database |
