@@ -15,14 +15,8 @@ level that it reached:
 
 ``make signoff`` exited 2 at 150 MHz and at 175 MHz (after 98 and 94 minutes), because the
 project's own equivalence of the routed top with the RTL (``make equiv-final``) ended
-undecided:
-
-::
-
-    Warning: [SV-276] rtl/cpg_packet_decoder.v:185: this read of pairs_waiting can pass the end of [7:0]
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The decoder's new hold read ``pairs_waiting[config_pair]`` with a 5-bit pair number into a
+undecided, with exit code 2, after the reference's synthesis had warned that line 185 of
+the decoder could read past the end of ``pairs_waiting``. The decoder's new hold read ``pairs_waiting[config_pair]`` with a 5-bit pair number into a
 vector of ``PAIRS`` bits. A pair number of ``PAIRS`` or more is refused at the header, so
 such a read never decides anything at the ports, but the reference takes it as unknown and
 the netlist as any value. Sign-off's own equivalence check had passed (5 of 5 items at the
