@@ -525,11 +525,8 @@ takes its rover offset, G2 start, code states and navigation indices from A, B a
 sets its ambiguity, slip count, ramp and slip slot to zero. A pair disabled by a strobe
 holds all its state.
 
-A strobe never applies words of two ``PAIR_CONFIG`` packets. The decoder holds a
-``PAIR_CONFIG`` for a pair until the first strobe whose edge 0 comes after the word C of
-that pair's previous configuration left the parameter arbiter, and takes no other packet
-meanwhile. Word A withdraws a configuration that still waits in the pair because its
-window has not filled, and that configuration is never applied.
+A configuration that still waits when word A of the next ``PAIR_CONFIG`` to its pair
+arrives is never applied.
 
 **Partial sums.** The sum at edge n includes pair p when p was enabled after edge n - 1
 and after edge n - 5, so no stale product of a re-enabled pair is summed. A disabled pair

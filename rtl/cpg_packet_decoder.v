@@ -121,7 +121,6 @@ module cpg_packet_decoder (
     reg          config_sent;
     reg          config_waiting;
     reg  [1:0]   config_load_wait;
-    reg  [PAIRS-1:0] pairs_waiting;
 
     // Header fields
     wire [3:0]  opcode = header[27:24];
@@ -178,12 +177,6 @@ module cpg_packet_decoder (
     wire slips_empty = (queue_used == 8'd0) & slips_idle;
     wire memories_free = pairs_disabled & ~config_pending & (bank_in_use == 2'b00) & slips_empty & bus_idle & fetcher_idle;
     wire test_bad = op_test & ~memories_free;
-
-    // Hold a configuration while the pair's last one waits for its strobe
-    // The pair holds one set of words A, B and C, so a strobe between the words of two
-    // packets would apply a mix of both.
-    wire [PAIRS-1:0] config_select = {{(PAIRS - 1){1'b0}}, 1'b1} << config_pair;
-    wire config_held = op_config & ((pairs_waiting & config_select) != {PAIRS{1'b0}});
 
     // Take the lowest code that applies
     reg [2:0] check_code;
@@ -338,7 +331,7 @@ module cpg_packet_decoder (
 
                 // Apply the packet once its last SRAM write is done
                 ST_FINISH: begin
-                    if (~write_pending & ~config_held) begin
+                    if (~write_pending) begin
                         if (op_reg) begin
                             scale <= held_word[2:0];
                         end
@@ -408,7 +401,6 @@ module cpg_packet_decoder (
             config_sent <= 1'b0;
             config_waiting <= 1'b0;
             config_load_wait <= 2'd0;
-            pairs_waiting <= {PAIRS{1'b0}};
         end else begin
             config_sent <= config_granted;
 
@@ -416,15 +408,6 @@ module cpg_packet_decoder (
                 config_waiting <= 1'b1;
             end else if (strobe_pending) begin
                 config_waiting <= 1'b0;
-            end
-
-            // Mark the pair until a strobe after word C
-            if (config_granted & strobe_pending) begin
-                pairs_waiting <= config_select;
-            end else if (config_granted) begin
-                pairs_waiting <= pairs_waiting | config_select;
-            end else if (strobe_pending) begin
-                pairs_waiting <= {PAIRS{1'b0}};
             end
 
             // Count edges 1 to 4 of the strobe
