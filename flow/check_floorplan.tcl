@@ -296,9 +296,10 @@ if {[llength $macros] > 0} {
 }
 
 # Scan chains from scan_in to scan_out
-# Repair may have buffered any link, or moved it behind a pair of inverters,
-# so each link is followed through buffers and inverters of even count, and
-# through the gate that holds each scan_out low outside the shift.
+# Repair may have buffered any link, padded it with a delay cell for hold, or
+# moved it behind a pair of inverters, so each link is followed through buffers,
+# delay cells and inverters of even count, and through the gate that holds each
+# scan_out low outside the shift.
 proc buffered_loads {net {inverted 0} {depth 0}} {
   set loads {}
   if {$depth > 16} {
@@ -310,7 +311,7 @@ proc buffered_loads {net {inverted 0} {depth 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [[$inst findITerm X] getNet]
       set flip 0
     } elseif {[string match sg13g2_inv_* $master]} {

@@ -69,7 +69,7 @@ proc source_of {iterm} {
       return [list none ""]
     }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       return [list cell $inst]
     }
     set iterm [$inst findITerm A]
