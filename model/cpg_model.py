@@ -61,13 +61,10 @@ SLIP_BUS_EDGES = 3
 SLIP_FREE_EDGES = 2
 NAV_SERVE_EDGES = 6
 
-# Model timing of the decoder's hold on PAIR_CONFIG
-# Word C leaves the parameter arbiter CONFIG_BUS_EDGES before the pair takes it. A
-# configuration that a strobe releases reaches its pair CONFIG_RELEASE_EDGES after that
-# strobe's edge 0, after the load edge, and each further one three bus cycles later.
-CONFIG_BUS_EDGES = 3
-CONFIG_RELEASE_EDGES = 9
-CONFIG_WORD_EDGES = 3
+# Model timing of configuration words
+# The decoder sends words A, B and C on consecutive cycles, so word A reaches the pair
+# two edges before word C unless a slip command takes the bus between them.
+CONFIG_WORD_A_LEAD = 2
 
 ZERO_SAMPLE = (0, 0, 0, 0)
 
@@ -398,13 +395,15 @@ class Ramp:
 
 
 class EdgeInputs:
-    __slots__ = ("load", "epoch_load", "geometry", "counter", "config", "slip", "nav_response")
+    __slots__ = ("load", "epoch_load", "geometry", "counter", "config_word_a", "config", "slip",
+                 "nav_response")
 
     def __init__(self):
         self.load = False
         self.epoch_load = False
         self.geometry = None
         self.counter = 0
+        self.config_word_a = False
         self.config = None
         self.slip = None
         self.nav_response = None
@@ -495,6 +494,10 @@ class Pair:
         self.enabled = enabled_after
 
         request = self._navigation(inputs, enabled_after)
+
+        # Withdraw a waiting configuration on word A of the next
+        if inputs.config_word_a:
+            self.config_pending = False
 
         if inputs.config is not None:
             self._take_config(inputs.config)
@@ -665,14 +668,9 @@ class Generator:
         self.records = []
 
         # Parameter bus deliveries
+        self.config_word_a_edges = {}
         self.config_deliveries = {}
         self.slip_deliveries = {}
-
-        # Configurations that the decoder holds until a strobe
-        self.last_edge0 = None
-        self.config_left = {}
-        self.held_configs = deque()
-        self.released_configs = {}
 
         # Slip scheduler
         self.slip_queue = deque()
@@ -708,9 +706,14 @@ class Generator:
             raise ValueError("pair %d does not exist with %d pairs" % (pair, self.pair_count))
 
     def configure(self, pair, word_a, word_b, word_c, edge=None):
+        """Deliver a configuration whose word C reaches the pair on the given edge."""
         self.check_pair(pair)
         edge = self.edge if edge is None else edge
         self.config_deliveries.setdefault(edge, []).append((pair, (word_a, word_b, word_c)))
+
+        # Send word A ahead, but not into the past
+        word_a_edge = max(edge - CONFIG_WORD_A_LEAD, self.edge)
+        self.config_word_a_edges.setdefault(word_a_edge, set()).add(pair)
 
     def set_geometry(self, epoch, pair, words):
         self.check_pair(pair)
@@ -737,7 +740,6 @@ class Generator:
         # Advance the epoch path
         if edge in self.pulse_edges:
             self.number_edges[edge + EPOCH_NUMBER_EDGE] = self.pulse_edges.pop(edge)
-            self._release_configs(edge)
         load_edge = self.load_edges.pop(edge, None)
         if edge in self.number_edges:
             epoch_load = self.number_edges.pop(edge)
@@ -767,8 +769,8 @@ class Generator:
         return [self.step() for _ in range(cycles)]
 
     def _step_pairs(self, edge, load_edge):
+        word_a_pairs = self.config_word_a_edges.pop(edge, set())
         configs = dict(self.config_deliveries.pop(edge, []))
-        configs = self._decode_configs(edge, configs)
         slips = dict(self.slip_deliveries.pop(edge, []))
         responses = {pair: (word, data) for pair, word, data in self.nav_responses.pop(edge, [])}
         shadows = {}
@@ -784,6 +786,7 @@ class Generator:
                 inputs.load = True
                 inputs.epoch_load = load_edge[1]
                 inputs.geometry = shadows.get(pair.index)
+            inputs.config_word_a = pair.index in word_a_pairs
             inputs.config = configs.get(pair.index)
             inputs.slip = slips.get(pair.index)
             inputs.nav_response = responses.get(pair.index)
@@ -799,41 +802,6 @@ class Generator:
                 requests[pair.index] = request
             self.slot_history[pair.index].append(pair.slot_empty())
         return captures, requests
-
-    # Decoder hold on configurations
-
-    def _config_held(self, pair):
-        """A PAIR_CONFIG waits behind a held one, or until a strobe whose edge 0 comes after
-        the word C of the pair's previous configuration left the arbiter."""
-        if self.held_configs:
-            return True
-        left = self.config_left.get(pair)
-        return left is not None and (self.last_edge0 is None or self.last_edge0 <= left)
-
-    def _decode_configs(self, edge, configs):
-        taken = dict(self.released_configs.pop(edge, []))
-        for pair, words in configs.items():
-            if self._config_held(pair):
-                self.held_configs.append((pair, words))
-                if self.log:
-                    self.log("edge %d: configuration of pair %d held until a strobe" % (edge, pair))
-            else:
-                taken[pair] = words
-                self.config_left[pair] = edge - CONFIG_BUS_EDGES
-        return taken
-
-    def _release_configs(self, edge):
-        # Release in order, up to one for a pair whose word C leaves after this edge 0
-        self.last_edge0 = edge
-        arrival = edge + CONFIG_RELEASE_EDGES
-        while self.held_configs:
-            pair, words = self.held_configs[0]
-            if self.config_left.get(pair, edge - 1) >= edge:
-                break
-            self.held_configs.popleft()
-            self.released_configs.setdefault(arrival, []).append((pair, words))
-            self.config_left[pair] = arrival - CONFIG_BUS_EDGES
-            arrival += CONFIG_WORD_EDGES
 
     def _slot_free(self, pair, edge):
         return self.slot_history[pair][0] and edge > self.in_flight_until[pair]
@@ -932,7 +900,6 @@ class Generator:
         return MemTestConditions(
             pairs_enabled=sum(pair.enabled for pair in self.pairs),
             configs_pending=(sum(len(deliveries) for deliveries in self.config_deliveries.values())
-                             + len(self.held_configs) + sum(len(released) for released in self.released_configs.values())
                              + sum(pair.config_pending for pair in self.pairs)),
             banks_in_use=banks_in_use,
             slip_events=len(self.slip_queue),

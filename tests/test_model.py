@@ -466,74 +466,131 @@ def test_slip_ramp_in_scenario(tmp_path):
     assert flags >> 28 == 0b1000
 
 
-# Two configurations of one pair between strobes
+# Configurations of one pair between strobes
 
-def overlap_generator():
-    # Pair 0 of the case, configured twice before its first strobe, and pair 5 behind it
-    case = load_case()
-    entry = case["pairs"][0]
-    first = [int(word, 0) for word in entry["config"]]
-    second = [first[0] ^ (0x1234_5678 << 16), first[1] ^ (0x155 << 44), first[2] ^ (0x2AA << 44)]
+def config_variants():
+    # The case's words for pair 0 and two configurations that differ in offset and G2 starts
+    words = [int(word, 0) for word in load_case()["pairs"][0]["config"]]
+
+    def variant(offset, base_g2, rover_g2):
+        return [words[0] ^ (offset << 16), words[1] ^ (base_g2 << 44), words[2] ^ (rover_g2 << 44)]
+
+    return words, variant(0x1234_5678, 0x155, 0x2AA), variant(0x0246_8ACE, 0x0F0, 0x30C)
+
+
+def config_generator(configs, pulses):
+    # Pairs 0 and 5 with the case's navigation words and geometry for four epochs
+    entry = load_case()["pairs"][0]
     generator = model.Generator(4, 0)
-    for epoch in range(3):
-        words = entry["geometry"][min(epoch, 1)]
-        generator.set_geometry(epoch, 0, [int(word, 0) for word in words])
-        generator.set_geometry(epoch, 5, [int(word, 0) for word in words])
-    for word, data in enumerate(entry["navigation"]):
-        generator.write_nav(0, word, int(data, 0))
-        generator.write_nav(5, word, int(data, 0))
-    generator.configure(0, *first, edge=2)
-    generator.configure(0, *second, edge=200)
-    generator.configure(5, *first, edge=210)
-    generator.pulse(400)
-    generator.pulse(1500)
-    return generator, first, second
+    for pair in (0, 5):
+        for epoch in range(4):
+            generator.set_geometry(epoch, pair, [int(word, 0) for word in entry["geometry"][min(epoch, 1)]])
+        for word, data in enumerate(entry["navigation"]):
+            generator.write_nav(pair, word, int(data, 0))
+    for pair, words, edge in configs:
+        generator.configure(pair, *words, edge=edge)
+    for edge in pulses:
+        generator.pulse(edge)
+    return generator
 
 
-def test_second_config_waits_for_the_strobe():
-    generator, first, second = overlap_generator()
+def run_to(generator, edge):
+    generator.run(edge - generator.edge)
+
+
+def applied_words(pair):
+    return (pair.rover_offset, pair.base_code.g2, pair.rover_code.g2)
+
+
+def config_fields(words):
+    return (model.field(words[0], 63, 16), model.field(words[1], 53, 44), model.field(words[2], 53, 44))
+
+
+def pair_state(pair):
+    codes = [(code.g1, code.g2, code.fraction, code.period, code.nav_bit)
+             for code in (pair.base_code, pair.rover_code)]
+    return (pair.enabled, pair.phase, pair.frequency, pair.rover_offset, codes, pair.ambiguity)
+
+
+def test_later_config_replaces_a_waiting_one():
+    initial, second, _ = config_variants()
+    generator = config_generator([(0, initial, 2), (0, second, 200), (5, initial, 203)], [400])
     pair = generator.pairs[0]
-    generator.run(300)
-    assert pair.config == tuple(first) and generator.mem_test_conditions().configs_pending == 3
 
-    # The strobe applies the first configuration whole
-    generator.run(405 - generator.edge)
-    assert pair.enabled and pair.rover_offset == first[0] >> 16
-    assert pair.base_code.g2 == model.field(first[1], 53, 44)
-    assert pair.rover_code.g2 == model.field(first[2], 53, 44)
-    assert pair.config_pending is False
+    # Take both packets of pair 0 at once, the later one waiting in the pair
+    run_to(generator, 210)
+    assert not generator.config_deliveries
+    assert pair.config == tuple(second) and pair.config_pending
+    assert generator.mem_test_conditions().configs_pending == 2
 
-    # Its edge 0 released the second, which reaches the pair after the load edge
-    generator.run(400 + model.CONFIG_RELEASE_EDGES + 1 - generator.edge)
+    # The strobe applies the later configuration whole
+    run_to(generator, 405)
+    assert pair.enabled and not pair.config_pending
+    assert applied_words(pair) == config_fields(second)
+
+
+def test_strobe_between_words_a_and_c_applies_nothing():
+    initial, first, second = config_variants()
+    configs = [(0, initial, 2), (0, first, 200), (0, second, 400)]
+    generator = config_generator(configs, [100, 395, 600])
+    reference = config_generator(configs[:1], [100, 395])
+    pair = generator.pairs[0]
+
+    # Word A of the second withdraws the first, which waits with its window full
+    load_edge = 395 + model.LOAD_EDGE
+    assert 400 - model.CONFIG_WORD_A_LEAD < load_edge < 400
+    run_to(generator, 400 - model.CONFIG_WORD_A_LEAD)
+    assert pair.config == tuple(first) and pair.config_pending and all(pair.present)
+    run_to(generator, load_edge)
+    assert pair.config == tuple(first) and not pair.config_pending
+
+    # The pair runs on through the load edge as the initial configuration left it
+    run_to(generator, 401)
+    run_to(reference, 401)
+    assert pair.enabled and pair_state(pair) == pair_state(reference.pairs[0])
     assert pair.config == tuple(second) and pair.config_pending
 
-    # The next strobe applies the second
-    generator.run(1505 - generator.edge)
-    assert pair.rover_offset == second[0] >> 16
-    assert pair.base_code.g2 == model.field(second[1], 53, 44)
-    assert pair.rover_code.g2 == model.field(second[2], 53, 44)
+    # The next strobe applies the second whole
+    run_to(generator, 605)
+    assert not pair.config_pending
+    assert applied_words(pair) == config_fields(second)
 
 
-def test_config_behind_a_held_one_waits_too():
-    generator, first, _ = overlap_generator()
-    generator.run(405)
-    assert not generator.pairs[5].enabled
-    generator.run(1505 - generator.edge)
-    assert generator.pairs[5].enabled and generator.pairs[5].rover_offset == first[0] >> 16
-    _, epoch, applied, captures = generator.records[0]
-    assert (epoch, captures[5].enabled) == (0, 0)
+def test_strobe_before_word_a_applies_the_waiting_config():
+    # The first replaces the initial configuration before any strobe, so that it is the one waiting
+    initial, first, second = config_variants()
+    generator = config_generator([(0, initial, 2), (0, first, 100), (0, second, 200)], [193, 600])
+    pair = generator.pairs[0]
+
+    # The load edge comes before word A of the second
+    load_edge = 193 + model.LOAD_EDGE
+    assert load_edge < 200 - model.CONFIG_WORD_A_LEAD
+    run_to(generator, load_edge + 1)
+    assert pair.enabled and not pair.config_pending
+    assert applied_words(pair) == config_fields(first)
+
+    # The second waits from its word C and applies at the next strobe
+    run_to(generator, 201)
+    assert pair.config == tuple(second) and pair.config_pending
+    run_to(generator, 605)
+    assert not pair.config_pending
+    assert applied_words(pair) == config_fields(second)
 
 
-def test_config_after_a_strobe_is_not_held():
-    case = load_case()
-    entry = case["pairs"][0]
-    first = [int(word, 0) for word in entry["config"]]
-    generator = model.Generator(4, 0)
-    generator.configure(0, *first, edge=2)
-    generator.pulse(100, load=False)
-    generator.configure(0, first[0], first[1], first[2] & ~1, edge=200)
-    generator.run(201)
-    assert generator.pairs[0].config[2] == first[2] & ~1 and not generator.held_configs
+def test_config_of_another_pair_is_not_delayed():
+    initial, second, _ = config_variants()
+    pair_words = [int(word, 0) for word in load_case()["pairs"][1]["config"]]
+    generator = config_generator([(0, initial, 2), (0, second, 200), (5, pair_words, 203)], [400])
+    pair = generator.pairs[5]
+
+    # Pair 5 takes its words right behind the second configuration of pair 0
+    run_to(generator, 204)
+    assert pair.config == tuple(pair_words) and pair.config_pending
+
+    # The strobe enables both pairs
+    run_to(generator, 405)
+    assert pair.enabled and applied_words(pair) == config_fields(pair_words)
+    assert generator.pairs[0].enabled
 
 
 def test_truth_word_layout():
