@@ -1208,6 +1208,36 @@ the table, and the sign-off command's output of R33 is in ``runs/signoff/``.
      - 6.930
 
 Records:
+   * - R34
+     - 0408610
+     - top, 150 MHz, decoder without hold
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.588
+     - 0
+     - +0.101 (fast)
+     - not read
+     - 0 (router)
+     - 5.243
+   * - R34
+     - 0408610
+     - top, 175 MHz, decoder without hold
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.056
+     - 0
+     - +0.088 (fast)
+     - not read
+     - 0 (router)
+     - 5.243
+   * - R34
+     - 0408610
+     - top, 12 pairs, decoder without hold
+     - final, flow's report at the scaled corners (not sign-off)
+     - +0.478
+     - 0
+     - +0.101 (fast)
+     - not read
+     - 0 (router)
+     - 6.930
 
 .. toctree::
 
@@ -1244,3 +1274,4 @@ Records:
    r31_mended_rtl_trials
    r32_equivalence_index
    r33_release_1_6
+   r34_decoder_without_hold
