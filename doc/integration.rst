@@ -13,9 +13,9 @@ interface, and the plan behind the numbers is in Petrel-CPG specification.
 
 Release 1.6 adds the memory self-test at the top of every build and mends two faults of
 the RTL. A truth record cut by the next strobe now keeps its epoch number and status, and
-the decoder holds a ``PAIR_CONFIG`` for a pair until the strobe after that pair's previous
-word C, while the pair's word A withdraws a configuration that still waits for its window
-(see Petrel-CPG interface). The outline, pin, grid, spare-cell, fill and scan-chain
+word A of a pair's ``PAIR_CONFIG`` withdraws a configuration that still waits in that
+pair (see Petrel-CPG interface). Release 1.7 takes every packet without waiting for a
+strobe. The outline, pin, grid, spare-cell, fill and scan-chain
 figures on this page are read from |layout|, of the 150 MHz grade unless a figure names
 another build. The timing, power, IR-drop, clock latency and skew and antenna figures were
 measured on the same layouts in the sign-off run |run|. The 175 MHz grade and the
@@ -38,11 +38,10 @@ of every SRAM, tied off up to release 1.5, are now driven by the test's collar b
 macro (see SRAM tie-offs).
 
 Two mends change what the host link sees. A truth record cut by the next strobe keeps its
-epoch number and record status. A second ``PAIR_CONFIG`` to one pair, sent before the
-strobe that applies the first, now stalls ``s_axis`` until that strobe, because the decoder
-holds the packet and takes no other meanwhile, and ``s_axis_tready`` falls once the receive
-FIFO is full. Space a pair's configurations a strobe apart if your host must not stall.
-Word A of a pair's new configuration withdraws one that still waits for its window.
+epoch number and record status. A configuration that still waits in a pair when word A of
+the next ``PAIR_CONFIG`` to that pair arrives is never applied, so no strobe applies the
+words of two packets. The decoder takes the second packet at once, as any other, and the
+later configuration applies at the first strobe after its own word C.
 
 The clock tree now holds every SRAM clock pin about 1.1 ns or more ahead of the registers'
 mean at every grade, so that the collars' BIST inputs meet hold (Petrel-CPG specification,

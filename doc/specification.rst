@@ -958,5 +958,6 @@ change is a patch in ``eco/``. Release 1.6 adds the memory self-test at the top,
 changes the RTL for two faults that the interface's rules showed: a truth record cut by
 the next strobe lost its epoch number and status, and a strobe could apply the words of
 two ``PAIR_CONFIG`` packets to one pair. The tile's only change is that word A withdraws
-a configuration still waiting in the pair, which adds no flop. A later change of the RTL needs a reason from a report, a
+a configuration still waiting in the pair, which adds no flop. Release 1.7 changes only
+the packet decoder, which takes every packet without waiting for a strobe. A later change of the RTL needs a reason from a report, a
 review or a failing test, named in its commit.

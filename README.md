@@ -158,12 +158,6 @@ figures that a chip team needs.
   until the first applied epoch (3,958 of 3,959 checks pass; the `s_axis`, `m_axis` and
   `epoch_pulse` figures equal the release's). No patched version of those two checks
   exists.
-- A second `PAIR_CONFIG` to a pair before the strobe that follows the first one's word C
-  holds the decoder, and with it the whole host link, until that strobe. Without epoch
-  pulses it waits indefinitely, so configure each pair once between strobes.
-- Word A of a configuration withdraws one that still waits in the pair for its window.
-  That it never withdraws one whose window has filled rests on the bus path: a word
-  released after a strobe reaches the pair 3 edges after that strobe's load edge.
 - The twelve-pair top's tree places its trunk buffers 1,200 um apart, where the
   eight-pair tops keep 600 um, because 600 um gave a mean latency of 2.815 ns against
   the 2.8 ns target on the wider die (R23). Its latency moved between layouts of the same
