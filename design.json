@@ -81,7 +81,7 @@
       "+test=slips +seed=6",
       "+test=late_bank +seed=7",
       "+test=extremes +seed=8",
-      "+test=errors +seed=9",
+      "+test=errors +then=config_repeat +seed=9",
       "+test=code_nav +seed=10",
       "+test=mem_test +seed=11",
       "+test=mem_test_modes +seed=12"

@@ -30,17 +30,20 @@ package cpg_model_pkg;
     int append_hi;
   } slip_event_t;
 
-  // Packet that the decoder holds until a strobe: a PAIR_CONFIG (kind 0), a COMMIT (kind 1)
-  // or a WRITE_SLIP of as many events as target (kind 2)
+  // Configuration sent to a pair, its words and window arriving between lo and hi
   typedef struct {
-    int kind;
-    int target;
     bit [63:0] a;
     bit [63:0] b;
     bit [63:0] c;
     int lo;
     int hi;
-  } held_packet_t;
+  } pair_config_t;
+
+  // Outcome of a load edge that a configuration's words may reach on either side
+  localparam int CONFIG_UNDECIDED = -1;
+  localparam int CONFIG_WAITING_APPLIED = 0;
+  localparam int CONFIG_WITHDRAWN = 1;
+  localparam int CONFIG_NEXT_APPLIED = 2;
 
   typedef bit [63:0] snapshot_t[];
 
@@ -189,19 +192,12 @@ package cpg_model_pkg;
     int rover_unknown_until;
     int amb_unknown_until;
     int base_unknown_until;
-    bit config_pending;
-    bit [63:0] config_a;
-    bit [63:0] config_b;
-    bit [63:0] config_c;
-    int config_lo;
-    int config_hi;
-    bit next_valid;
-    bit [63:0] next_a;
-    bit [63:0] next_b;
-    bit [63:0] next_c;
-    int next_hi;
-    int config_left_lo;
-    int config_left_hi;
+    pair_config_t configs[$];
+    int config_outcome;
+    bit config_outcome_impossible;
+    int config_contested_at;
+    int config_applied_at;
+    bit [63:0] config_applied_a;
     int enable_changed_at;
     bit enabled_ring[8];
     int product[16][4];
@@ -262,19 +258,12 @@ package cpg_model_pkg;
       rover_unknown_until = -1;
       amb_unknown_until = -1;
       base_unknown_until = -1;
-      config_pending = 0;
-      config_a = '0;
-      config_b = '0;
-      config_c = '0;
-      config_lo = 0;
-      config_hi = 0;
-      next_valid = 0;
-      next_a = '0;
-      next_b = '0;
-      next_c = '0;
-      next_hi = 0;
-      config_left_lo = -200000;
-      config_left_hi = -200000;
+      configs = {};
+      config_outcome = CONFIG_UNDECIDED;
+      config_outcome_impossible = 0;
+      config_contested_at = -1;
+      config_applied_at = -1;
+      config_applied_a = '0;
       enable_changed_at = -1000;
       for (int i = 0; i < 8; i++)
         enabled_ring[i] = 0;
@@ -312,9 +301,6 @@ package cpg_model_pkg;
     int run_from;
     bit pulse_last;
     int strobe_edge0[$];
-    int last_edge0;
-    held_packet_t held_packets[$];
-    slip_event_t held_slips[$];
     bit [31:0] epoch_number;
     bit [31:0] loaded_epoch;
     int last_edge1;
@@ -418,6 +404,17 @@ package cpg_model_pkg;
       enter_reset();
     endfunction
 
+    // Copy of the whole model, to follow one outcome of a load edge that it cannot decide
+    function cpg_model copy(string copy_name);
+      cpg_model other;
+      other = new this;
+      other.name = copy_name;
+      other.pair = new[pairs];
+      for (int p = 0; p < pairs; p++)
+        other.pair[p] = new this.pair[p];
+      return other;
+    endfunction
+
     function void report_indeterminate(string message);
       errors++;
       if (!quiet)
@@ -437,9 +434,6 @@ package cpg_model_pkg;
       run_from = 32'h7FFF_FFFF;
       pulse_last = 0;
       strobe_edge0 = {};
-      last_edge0 = -100000;
-      held_packets = {};
-      held_slips = {};
       strobe_number = {};
       strobe_load = {};
       strobe_status = {};
@@ -539,13 +533,8 @@ package cpg_model_pkg;
       add_guard(hi + GUARD, 1'b0, "a MEM_TEST admission");
       add_guard(hi + GUARD, 1'b1, "a MEM_TEST admission");
       for (int p = 0; p < pairs; p++)
-        if (pair[p].enabled || pair[p].config_pending)
+        if (pair[p].enabled || pair[p].configs.size() > 0)
           refuse = 1;
-      for (int p = 0; p < pairs; p++)
-        if (pair[p].next_valid)
-          refuse = 1;
-      if (held_packets.size() > 0)
-        refuse = 1;
       if (committed[0] || committed[1])
         refuse = 1;
       if (events.size() > 0) begin
@@ -605,97 +594,22 @@ package cpg_model_pkg;
     endfunction
 
     function void commit(int bank, int lo, int hi);
-      if (hold_packet(1, bank, '0, '0, '0, lo, hi))
-        return;
       committed[bank] = 1;
       commit_lo[bank] = lo;
       commit_hi[bank] = hi;
     endfunction
 
+    // Queue a configuration behind those that its pair may still hold
     function void pair_config(int p, bit [63:0] a, bit [63:0] b, bit [63:0] c, int lo, int hi);
-      if (config_held(p) && hold_packet(0, p, a, b, c, lo, hi))
-        return;
-      pair[p].config_pending = 1;
-      pair[p].config_a = a;
-      pair[p].config_b = b;
-      pair[p].config_c = c;
-      pair[p].config_lo = lo;
-      pair[p].config_hi = hi;
-      pair[p].config_left_lo = lo;
-      pair[p].config_left_hi = hi;
-      if (pair[p].enabled)
-        config_window_check(p, a);
-    endfunction
-
-    // The decoder holds a PAIR_CONFIG until a strobe whose edge 0 comes after the word C of
-    // the pair's previous configuration left the arbiter
-    function bit config_held(int p);
-      if (held_packets.size() > 0)
-        return 1'b1;
-      if (last_edge0 > pair[p].config_left_hi)
-        return 1'b0;
-      if (last_edge0 >= pair[p].config_left_lo)
-        report_indeterminate($sformatf("PAIR_CONFIG of pair %0d after a strobe that its previous word C may have come before or after", p));
-      return 1'b1;
-    endfunction
-
-    // Packets behind a held configuration wait with it
-    function bit hold_packet(int kind, int target, bit [63:0] a, bit [63:0] b, bit [63:0] c, int lo, int hi);
-      held_packet_t entry;
-      if (kind != 0 && held_packets.size() == 0)
-        return 1'b0;
-      entry.kind = kind;
-      entry.target = target;
+      pair_config_t entry;
       entry.a = a;
       entry.b = b;
       entry.c = c;
       entry.lo = lo;
       entry.hi = hi;
-      held_packets.push_back(entry);
-      return 1'b1;
-    endfunction
-
-    // Release held packets at edge 1, until one meets a pair whose word C leaves after this edge 0.
-    // The words reach the pair after the load edge, so the pair takes them then.
-    function void release_held();
-      int edge0;
-      edge0 = t - 1;
-      while (held_packets.size() > 0) begin
-        held_packet_t entry;
-        cpg_pair_model P;
-        entry = held_packets[0];
-        if (entry.kind == 1) begin
-          void'(held_packets.pop_front());
-          committed[entry.target] = 1;
-          commit_lo[entry.target] = t;
-          commit_hi[entry.target] = t + HOST_LATENCY;
-          continue;
-        end
-        if (entry.kind == 2) begin
-          void'(held_packets.pop_front());
-          for (int i = 0; i < entry.target; i++) begin
-            slip_event_t event_entry;
-            event_entry = held_slips.pop_front();
-            event_entry.append_lo = t;
-            event_entry.append_hi = t + HOST_LATENCY;
-            events.push_back(event_entry);
-          end
-          continue;
-        end
-        P = pair[entry.target];
-        if (P.config_left_lo >= edge0 || P.next_valid)
-          break;
-        if (P.config_left_hi >= edge0)
-          report_indeterminate($sformatf("held PAIR_CONFIG of pair %0d behind a word C that may have left on either side of edge 0", entry.target));
-        void'(held_packets.pop_front());
-        P.next_valid = 1;
-        P.next_a = entry.a;
-        P.next_b = entry.b;
-        P.next_c = entry.c;
-        P.next_hi = (entry.hi > t + CONFIG_LATENCY) ? entry.hi : t + CONFIG_LATENCY;
-        P.config_left_lo = t;
-        P.config_left_hi = P.next_hi;
-      end
+      pair[p].configs.push_back(entry);
+      if (pair[p].enabled)
+        config_window_check(p, a);
     endfunction
 
     // Mask a running pair whose window a configuration reloads, because the reload time is not visible
@@ -715,11 +629,6 @@ package cpg_model_pkg;
     endfunction
 
     function void append_slips(slip_event_t list[$], int lo, int hi);
-      if (hold_packet(2, list.size(), '0, '0, '0, lo, hi)) begin
-        foreach (list[i])
-          held_slips.push_back(list[i]);
-        return;
-      end
       foreach (list[i]) begin
         slip_event_t event_entry;
         event_entry = list[i];
@@ -806,7 +715,6 @@ package cpg_model_pkg;
       if (slot == 3)
         committed[bank] = 0;
       last_edge1 = t;
-      release_held();
       strobe_number.push_back(epoch_number);
       strobe_load.push_back(epoch_load);
       strobe_status.push_back(record_status);
@@ -856,6 +764,57 @@ package cpg_model_pkg;
       record.masks.push_back(flags_mask);
     endfunction
 
+    // Configuration that this load edge applies to a pair, if any. The latest one whose words
+    // and window certainly came before the edge replaces those ahead of it. The word A of a
+    // later one that may come before the edge can withdraw it, and the bench can name that
+    // outcome where the edge cannot decide it.
+    function bit take_config(int p, output pair_config_t applied);
+      cpg_pair_model P;
+      int waiting;
+      int contested;
+      int chosen;
+      int dropped;
+      int outcome;
+      P = pair[p];
+      waiting = -1;
+      contested = -1;
+      foreach (P.configs[i])
+        if (t > P.configs[i].hi)
+          waiting = i;
+      for (int i = waiting + 1; i < P.configs.size(); i++)
+        if (contested < 0 && t >= P.configs[i].lo)
+          contested = i;
+      chosen = waiting;
+      dropped = waiting;
+      if (contested >= 0) begin
+        P.config_contested_at = t;
+        outcome = P.config_outcome;
+        if (outcome == CONFIG_UNDECIDED) begin
+          report_indeterminate($sformatf("configuration of pair %0d may arrive on either side of a load edge", p));
+          outcome = CONFIG_NEXT_APPLIED;
+        end
+        case (outcome)
+          CONFIG_WAITING_APPLIED: begin
+            if (waiting < 0)
+              P.config_outcome_impossible = 1;
+          end
+          CONFIG_WITHDRAWN: begin
+            chosen = -1;
+          end
+          default: begin
+            chosen = contested;
+            dropped = contested;
+          end
+        endcase
+      end
+      applied = '{default: '0};
+      if (chosen >= 0)
+        applied = P.configs[chosen];
+      for (int i = 0; i <= dropped; i++)
+        void'(P.configs.pop_front());
+      return chosen >= 0;
+    endfunction
+
     // One edge of every pair
     function void update_pairs(bit is_load);
       truth_record record;
@@ -874,6 +833,7 @@ package cpg_model_pkg;
         cpg_pair_model P;
         bit apply_config;
         bit enable_new;
+        pair_config_t applied;
         bit clocked;
         bit running;
         longint increment;
@@ -883,17 +843,13 @@ package cpg_model_pkg;
         P = pair[p];
         apply_config = 0;
         enable_new = P.enabled;
-        if (is_load && P.config_pending) begin
-          if (t > P.config_hi) begin
-            apply_config = 1;
-            enable_new = P.config_c[0];
-          end else if (t >= P.config_lo) begin
-            report_indeterminate($sformatf("configuration of pair %0d may arrive on either side of a load edge", p));
-            apply_config = 1;
-            enable_new = P.config_c[0];
-          end
+        if (is_load && P.configs.size() > 0) begin
+          apply_config = take_config(p, applied);
+          if (apply_config)
+            enable_new = applied.c[0];
         end
         if (is_load) begin
+          P.config_outcome = CONFIG_UNDECIDED;
           capture(p, epoch_load && enable_new, record);
           P.late = 0;
           P.late_unknown = 0;
@@ -1008,18 +964,18 @@ package cpg_model_pkg;
         if (apply_config) begin
           if (enable_new) begin
             int first;
-            first = int'(P.config_a[5:2]);
-            P.rover_offset = P.config_a[63:16];
-            P.g1[0] = P.config_b[63:54];
-            P.g2[0] = P.config_b[53:44];
-            P.fraction[0] = P.config_b[43:12];
-            P.period[0] = int'(P.config_b[11:7]);
-            P.nav_index[0] = int'(P.config_b[6:2]);
-            P.g1[1] = P.config_c[63:54];
-            P.g2[1] = P.config_c[53:44];
-            P.fraction[1] = P.config_c[43:12];
-            P.period[1] = int'(P.config_c[11:7]);
-            P.nav_index[1] = int'(P.config_c[6:2]);
+            first = int'(applied.a[5:2]);
+            P.rover_offset = applied.a[63:16];
+            P.g1[0] = applied.b[63:54];
+            P.g2[0] = applied.b[53:44];
+            P.fraction[0] = applied.b[43:12];
+            P.period[0] = int'(applied.b[11:7]);
+            P.nav_index[0] = int'(applied.b[6:2]);
+            P.g1[1] = applied.c[63:54];
+            P.g2[1] = applied.c[53:44];
+            P.fraction[1] = applied.c[43:12];
+            P.period[1] = int'(applied.c[11:7]);
+            P.nav_index[1] = int'(applied.c[6:2]);
             check_nav_defined(16 * p + first);
             check_nav_defined(16 * p + (first + 1) % 16);
             P.window = {nav[16 * p + ((first + 1) % 16)], nav[16 * p + first]};
@@ -1041,20 +997,8 @@ package cpg_model_pkg;
           if (P.enabled != enable_new)
             P.enable_changed_at = t;
           P.enabled = enable_new;
-          P.config_pending = 0;
-        end
-
-        // Take a configuration that this strobe released from the decoder
-        if (is_load && P.next_valid) begin
-          P.config_pending = 1;
-          P.config_a = P.next_a;
-          P.config_b = P.next_b;
-          P.config_c = P.next_c;
-          P.config_lo = t + 1;
-          P.config_hi = P.next_hi;
-          P.next_valid = 0;
-          if (P.enabled)
-            config_window_check(p, P.config_a);
+          P.config_applied_at = t;
+          P.config_applied_a = applied.a;
         end
 
         // Products of this sample
@@ -1239,8 +1183,6 @@ package cpg_model_pkg;
       is_load = 0;
       if (pulse && !pulse_last)
         strobe_edge0.push_back(t);
-      if (pulse && !pulse_last)
-        last_edge0 = t;
       pulse_last = pulse;
       foreach (strobe_edge0[i]) begin
         if (strobe_edge0[i] + 1 == t)

@@ -89,6 +89,11 @@ module cpg_top_tb;
   cpg_model models[$];
   int model_delay[$];
 
+  // Models of the outcomes of one load edge that the main model cannot decide
+  cpg_model candidates[$];
+  int candidate_compared[$];
+  int candidate_mismatches[$];
+
   // Errors
   int error_count;
 
@@ -223,6 +228,10 @@ module cpg_top_tb;
     bit match_now;
     bit match_next;
     s = observed - LATENCY;
+    if (candidates.size() > 0) begin
+      compare_candidates(s);
+      return;
+    end
     if (!sample_available(main, s)) begin
       fail($sformatf("model has no sample %0d", s));
       return;
@@ -282,6 +291,26 @@ module cpg_top_tb;
           end
         end
       end
+    end
+  endfunction
+
+  // Count each open outcome's mismatches, to judge them once the outputs have diverged
+  function void compare_candidates(int s);
+    bit [63:0] seen;
+    seen = dac_data;
+    dac_compared++;
+    foreach (candidates[i]) begin
+      bit [63:0] mask;
+      bit [63:0] expected;
+      if (!sample_available(candidates[i], s)) begin
+        candidate_mismatches[i]++;
+        continue;
+      end
+      mask = known_mask(candidates[i], s);
+      expected = expected_word(candidates[i], s, scale_now);
+      candidate_compared[i]++;
+      if (((seen ^ expected) & mask) != 64'h0 || $isunknown(seen & mask))
+        candidate_mismatches[i]++;
     end
   endfunction
 
@@ -365,6 +394,7 @@ module cpg_top_tb;
   int tx_time[int];
   bit tx_last_was_tlast;
   int tx_generation;
+  int link_bound;
   int s_gap_percent;
   bit s_pause;
   int m_ready_percent;
@@ -815,18 +845,29 @@ module cpg_top_tb;
     return tx_enqueued - 1;
   endfunction
 
-  // Wait until a queued word is taken; returns the sample edge it was taken at
+  // Wait until a queued word is taken; returns the sample edge it was taken at.
+  // With a link bound set, a word that takes longer is an error, and the wait goes on so
+  // that the models still learn when the packet was taken.
   task automatic wait_taken(int index, output int taken_at);
     int waited;
     int generation;
+    int started;
+    bit late;
     generation = tx_generation;
     waited = 0;
+    started = sample_edge;
+    late = 0;
     taken_at = -1;
     while (tx_accepted <= index) begin
       @(posedge clk_fabric);
       waited++;
       if (tx_generation != generation)
         return;
+      if (link_bound > 0 && !late && sample_edge - started > link_bound) begin
+        fail($sformatf("s_axis word %0d (%0d queued ahead of it) not taken within %0d sample edges, s_axis_tready %b",
+                       index, tx_queue.size() - 1, link_bound, s_axis_tready));
+        late = 1;
+      end
       if (waited > 200000) begin
         fail($sformatf("s_axis word %0d not taken after %0d fabric cycles", index, waited));
         return;
@@ -1068,17 +1109,26 @@ module cpg_top_tb;
 
   task automatic read_status();
     int taken_at;
-    int waited;
+    bit received;
     send(packet_read_status(), taken_at);
     status_snapshot(status_before);
+    collect_status(received);
+  endtask
+
+  // Wait for the status packet of a READ_STATUS that the link has taken
+  task automatic collect_status(output bit received);
+    int waited;
+    int limit;
+    limit = (link_bound > 0) ? link_bound : 20000;
     waited = 0;
-    while (status_received.size() < 10 && waited < 20000) begin
+    while (status_received.size() < 10 && waited < limit) begin
       @(posedge clk_sample);
       waited++;
     end
     status_snapshot(status_after);
-    if (status_received.size() < 10) begin
-      fail("no status packet after READ_STATUS");
+    received = (status_received.size() >= 10);
+    if (!received) begin
+      fail($sformatf("no status packet within %0d sample edges after READ_STATUS", limit));
       for (int i = 0; i < 10; i++)
         status_words[i] = '0;
       return;
@@ -1109,6 +1159,10 @@ module cpg_top_tb;
   // Compare a status packet with the model
   task automatic read_and_check_status();
     read_status();
+    check_status_fields();
+  endtask
+
+  function void check_status_fields();
     check_status_range(0, status_words[0], 0, 32, "epoch number");
     if (status_words[1][1:0] != 2'(status_before[1]) && status_words[1][1:0] != 2'(status_after[1]))
       fail($sformatf("status word 1: committed banks %b, expected %b", status_words[1][1:0], 2'(status_after[1])));
@@ -1140,7 +1194,7 @@ module cpg_top_tb;
     $display("PROGRESS status: epoch %0d, banks %0d%0d, queue %0d, errors %0d, rejects %0d, not applied %0d, late %0d, dropped %0d, truth dropped %0d, incomplete %0d, preload cycles %0d",
              status_words[0], status_words[1][1], status_words[1][0], status_words[1][11:4], status_words[2], status_words[3],
              status_words[4], status_words[5], status_words[6], status_words[7], status_words[8], status_words[9]);
-  endtask
+  endfunction
 
   //--------------------------------------------------------------------------
   // Sequencing
@@ -1191,6 +1245,8 @@ module cpg_top_tb;
     reset_judged_from = sample_edge + 1;
     fabric_reset_judged = 1'b1;
     models_reset();
+    packet_errors = 0;
+    bank_rejects = 0;
     wait_fabric(12);
     rst_fabric_n = 1'b1;
     wait_samples(3);
@@ -2679,7 +2735,7 @@ module cpg_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Second PAIR_CONFIG to one pair before the strobe that applies the first
+  // Second PAIR_CONFIG to one pair close to the strobe that applies the first
   //--------------------------------------------------------------------------
 
   // The model's rover offset must show the configuration applied on the load edge of the epoch
@@ -2691,9 +2747,80 @@ module cpg_top_tb;
                      p, epoch, what, main.pair[p].enabled, main.pair[p].rover_offset, expected));
   endfunction
 
+  // The model must have applied a configuration, whole, on the load edge of the epoch
+  function void check_model_applied(int p, bit [63:0] a, bit [63:0] c, int epoch, string what);
+    if (main.pair[p].config_applied_at != load_edge_of[epoch] || main.pair[p].config_applied_a != a)
+      fail($sformatf("model: the %s configuration of pair %0d was not applied on the load edge of epoch %0d", what, p, epoch));
+    else if (c[0])
+      check_model_offset(p, a, epoch, what);
+    else if (main.pair[p].enabled)
+      fail($sformatf("model: pair %0d is still enabled after its disabling %s configuration", p, what));
+  endfunction
+
+  // Follow every outcome of the next load edge for one pair, each in a model of its own.
+  // Hold m_axis meanwhile, so that the strobe's record waits for the outcome to be known.
+  task automatic follow_outcomes(int p);
+    candidates = {};
+    candidate_compared = {};
+    candidate_mismatches = {};
+    for (int outcome = CONFIG_WAITING_APPLIED; outcome <= CONFIG_NEXT_APPLIED; outcome++) begin
+      cpg_model other;
+      other = main.copy($sformatf("%s, outcome %0d", main.name, outcome));
+      other.pair[p].config_outcome = outcome;
+      candidates.push_back(other);
+      candidate_compared.push_back(0);
+      candidate_mismatches.push_back(0);
+    end
+    models = candidates;
+    main = candidates[0];
+    m_hold = 1;
+  endtask
+
+  // Keep the one outcome that dac_data shows, and go on with its model
+  task automatic choose_outcome(int p, int load_edge);
+    string counts;
+    int chosen;
+    int best;
+    bit apart;
+    chosen = -1;
+    best = 0;
+    apart = 0;
+    counts = "";
+    foreach (candidates[i]) begin
+      cpg_pair_model P;
+      P = candidates[i].pair[p];
+      counts = {counts, $sformatf(" %0d of %0d", candidate_mismatches[i], candidate_compared[i])};
+      if (candidate_mismatches[i] < candidate_mismatches[best])
+        best = i;
+      if (P.config_outcome_impossible || candidate_compared[i] == 0 || candidate_mismatches[i] != 0)
+        continue;
+      if (chosen < 0)
+        chosen = i;
+      else if (P.enabled != candidates[chosen].pair[p].enabled || P.rover_offset != candidates[chosen].pair[p].rover_offset
+               || P.g2[0] != candidates[chosen].pair[p].g2[0] || P.g2[1] != candidates[chosen].pair[p].g2[1])
+        apart = 1;
+    end
+    if (candidates[0].pair[p].config_contested_at != load_edge)
+      fail($sformatf("model: the load edge at %0d was expected to meet the words of the second configuration of pair %0d", load_edge, p));
+    if (chosen < 0) begin
+      fail($sformatf("dac_data after the load edge at %0d matches no allowed outcome for pair %0d (mismatches of first applied, withdrawn, second applied:%s)",
+                     load_edge, p, counts));
+      chosen = best;
+      dac_mismatches += candidate_mismatches[best];
+    end else if (apart) begin
+      fail($sformatf("dac_data after the load edge at %0d cannot tell the outcomes of pair %0d apart (mismatches:%s)", load_edge, p, counts));
+    end
+    $display("PROGRESS load edge at %0d: samples that differ from the outcomes first applied, withdrawn, second applied:%s", load_edge, counts);
+    main = candidates[chosen];
+    models = {main};
+    candidates = {};
+    m_hold = 0;
+  endtask
+
   task automatic run_config_overlap();
     bit enable_mask[];
     int offsets[$];
+    string names[3];
     bit [63:0] first_a;
     bit [63:0] first_b;
     bit [63:0] first_c;
@@ -2702,26 +2829,47 @@ module cpg_top_tb;
     bit [63:0] second_c;
     int previous_pair;
     bit [63:0] previous_a;
-    bit previous_enable;
+    bit [63:0] previous_c;
+    bit previous_applied;
+    bit was_enabled;
+    bit second_enable;
     word_queue_t words;
     int epoch;
     int p;
     int index;
     int offered;
     int taken_at;
+    int waited;
+    int outcome;
+    int outcome_counts[3];
     offsets = {6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+    names = '{"first configuration applied whole, the second waits",
+              "no configuration applied, the first withdrawn and the pair running on as before",
+              "second configuration applied whole"};
 
-    // Zero navigation words, so that a new window never hides a pair's products
+    // Zero navigation words, so that a new window never hides a pair's products, and gains
+    // of at least 64, so that every outcome shows at the output
     foreach (nav_zero[q])
       nav_zero[q] = 1;
-    fill_enable(enable_mask, 1);
+    for (int e = 0; e < 16; e++) begin
+      epoch_plan plan;
+      plan = random_plan();
+      for (int q = 0; q < PAIRS; q++)
+        plan.geo[3 * q] = geo_word0(plan.geo[3 * q][47:0], rng.range(64, 255), rng.range(64, 255));
+      plans[e] = plan;
+    end
+
+    // Every pair enabled, so that a withdrawn configuration leaves its pair running
+    fill_enable(enable_mask, 0);
     m_ready_percent = 100;
     power_up();
-    standard_setup(enable_mask, 1, 0);
+    standard_setup(enable_mask, 2, 0);
     stop_pulses();
     plan_pulse(sample_edge + 400, 2);
     wait_epoch(0, 20);
     previous_pair = -1;
+    previous_applied = 1;
+    outcome_counts = '{0, 0, 0};
 
     foreach (offsets[i]) begin
       epoch = int'(main.loaded_epoch);
@@ -2735,10 +2883,23 @@ module cpg_top_tb;
         host_commit(((epoch + 5) >> 2) & 1);
       end
 
-      // Second configuration, then a pulse a fixed number of edges after its last word is offered
+      // Let every record arrive, so that each outcome's model starts with none outstanding
+      waited = 0;
+      while ((main.expected.size() > 0 || rx_position != 0) && waited < 2000) begin
+        @(posedge clk_sample);
+        waited++;
+      end
+      if (main.expected.size() > 0 || rx_position != 0)
+        fail($sformatf("truth record of epoch %0d still outstanding before the second configuration", epoch));
+
+      // Second configuration, then a pulse a fixed number of edges after its last word is offered.
+      // It enables a pair that an earlier case left disabled, because a withdrawn configuration
+      // and a disabling one would then look the same at every port.
       while (sample_edge < load_edge_of[epoch] - LOAD_EDGE + 1100 - offsets[i] - 12)
         @(posedge clk_sample);
-      make_config(p, 1'(i % 2), 1'b0, second_a, second_b, second_c);
+      was_enabled = main.pair[p].enabled;
+      second_enable = (i % 2 == 1) || !was_enabled;
+      make_config(p, second_enable, 1'b0, second_a, second_b, second_c);
       words = packet_pair_config(p, second_a, second_b, second_c);
       s_gap_percent = 0;
       index = push_words(words, 1'b0);
@@ -2753,35 +2914,327 @@ module cpg_top_tb;
       s_gap_percent = 20;
       foreach (models[m])
         models[m].pair_config(p, second_a, second_b, second_c, taken_at, taken_at + CONFIG_LATENCY);
-      $display("PROGRESS pair %0d: second PAIR_CONFIG (enable %0d) offered until edge %0d, epoch pulse at edge %0d",
-               p, i % 2, offered, offered + offsets[i]);
+      follow_outcomes(p);
+      $display("PROGRESS pair %0d (enabled %0d): second PAIR_CONFIG (enable %0d) offered until edge %0d, epoch pulse at edge %0d",
+               p, was_enabled, second_enable, offered, offered + offsets[i]);
 
-      // The first configuration applies whole, and the second waits for the next strobe, at
-      // which the second configuration of the last case applies
-      wait_epoch(epoch + 1, 60);
-      check_model_offset(p, first_a, epoch + 1, "first");
-      if (previous_pair >= 0) begin
-        if (previous_enable)
-          check_model_offset(previous_pair, previous_a, epoch + 1, "second");
-        else if (main.pair[previous_pair].enabled)
-          fail($sformatf("model: pair %0d is still enabled after its disabling configuration", previous_pair));
+      // Judge the outcome on dac_data once the load edge's samples are out
+      wait_epoch(epoch + 1, LATENCY + 100);
+      choose_outcome(p, load_edge_of[epoch + 1]);
+      outcome = -1;
+      if (main.pair[p].config_applied_at != load_edge_of[epoch + 1])
+        outcome = CONFIG_WITHDRAWN;
+      else if (main.pair[p].config_applied_a == first_a)
+        outcome = CONFIG_WAITING_APPLIED;
+      else if (main.pair[p].config_applied_a == second_a)
+        outcome = CONFIG_NEXT_APPLIED;
+      if (outcome < 0) begin
+        fail($sformatf("model: pair %0d applied a configuration that was never sent to it", p));
+      end else begin
+        outcome_counts[outcome]++;
+        $display("PROGRESS pair %0d, pulse %0d edges after the second configuration was offered: %s",
+                 p, offsets[i], names[outcome]);
       end
-      if (!main.pair[p].config_pending || main.pair[p].config_a != second_a)
-        fail($sformatf("model: the second configuration of pair %0d does not wait for the next strobe", p));
+
+      // Check the chosen model against the rule: the second waits unless it applied
+      case (outcome)
+        CONFIG_WAITING_APPLIED: begin
+          check_model_applied(p, first_a, first_c, epoch + 1, "first");
+          if (main.pair[p].configs.size() != 1 || main.pair[p].configs[0].a != second_a)
+            fail($sformatf("model: the second configuration of pair %0d does not wait for the next strobe", p));
+        end
+        CONFIG_WITHDRAWN: begin
+          if (main.pair[p].enabled != was_enabled)
+            fail($sformatf("model: pair %0d changed its enable although no configuration applied", p));
+          if (main.pair[p].configs.size() != 1 || main.pair[p].configs[0].a != second_a)
+            fail($sformatf("model: the second configuration of pair %0d does not wait for the next strobe", p));
+        end
+        CONFIG_NEXT_APPLIED: begin
+          check_model_applied(p, second_a, second_c, epoch + 1, "second");
+          if (main.pair[p].configs.size() != 0)
+            fail($sformatf("model: pair %0d still holds a configuration after the second one applied", p));
+        end
+        default: ;
+      endcase
+
+      // The last case's second configuration applies whole at the first strobe after its word C
+      if (!previous_applied)
+        check_model_applied(previous_pair, previous_a, previous_c, epoch + 1, "second");
+      if (previous_pair >= 0 && main.pair[previous_pair].configs.size() != 0)
+        fail($sformatf("model: pair %0d still holds a configuration one strobe after its last one", previous_pair));
       previous_pair = p;
       previous_a = second_a;
-      previous_enable = (i % 2 == 1);
+      previous_c = second_c;
+      previous_applied = (outcome == CONFIG_NEXT_APPLIED);
     end
 
     // Apply the last second configuration
     epoch = int'(main.loaded_epoch);
     plan_pulse(load_edge_of[epoch] - LOAD_EDGE + 1150, 2);
     wait_epoch(epoch + 1, 60);
-    if (previous_enable)
-      check_model_offset(previous_pair, previous_a, epoch + 1, "second");
-    else if (main.pair[previous_pair].enabled)
-      fail($sformatf("model: pair %0d is still enabled after its disabling configuration", previous_pair));
+    if (!previous_applied)
+      check_model_applied(previous_pair, previous_a, previous_c, epoch + 1, "second");
     wait_epoch(epoch + 1, 500);
+    read_and_check_status();
+
+    // The sweep must show both sides of the window in which word A withdraws the first
+    $display("PROGRESS outcomes over %0d pulse offsets: %0d first applied, %0d withdrawn, %0d second applied",
+             offsets.size(), outcome_counts[0], outcome_counts[1], outcome_counts[2]);
+    if (outcome_counts[CONFIG_WAITING_APPLIED] == 0 || outcome_counts[CONFIG_WITHDRAWN] == 0)
+      fail($sformatf("second PAIR_CONFIG across the strobe: %0d first applied, %0d withdrawn, %0d second applied; first applied and withdrawn must both occur",
+                     outcome_counts[0], outcome_counts[1], outcome_counts[2]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Repeated PAIR_CONFIG packets to one pair, with and without strobes
+  //--------------------------------------------------------------------------
+
+  // Bound, in sample edges, on the wait for a packet's last word to be taken and for the
+  // answer to READ_STATUS. The decoder takes a packet within a few tens of cycles, and the
+  // rest is the link, the FIFOs and the crossings, with a wide margin.
+  localparam int LINK_BOUND = 2000;
+
+  // Bound on taking the four PAIR_CONFIG packets queued 350 edges before a load edge.
+  // The model's window of each packet, 200 edges from its last word, must close before it.
+  localparam int BATCH_BOUND = 140;
+
+  // Configurations queued on the link and not yet given to the models
+  int queued_index[$];
+  int queued_pair[$];
+  long_queue_t queued_words;
+
+  function void queue_config(int p, bit [63:0] a, bit [63:0] b, bit [63:0] c);
+    queued_index.push_back(push_words(packet_pair_config(p, a, b, c), 1'b0));
+    queued_pair.push_back(p);
+    queued_words.push_back(a);
+    queued_words.push_back(b);
+    queued_words.push_back(c);
+  endfunction
+
+  // Give the oldest queued configuration to the models at the edge its last word was taken
+  function void note_queued_config();
+    int taken_at;
+    taken_at = tx_time[queued_index[0]];
+    foreach (models[m])
+      models[m].pair_config(queued_pair[0], queued_words[0], queued_words[1], queued_words[2], taken_at, taken_at + CONFIG_LATENCY);
+    void'(queued_index.pop_front());
+    void'(queued_pair.pop_front());
+    repeat (3)
+      void'(queued_words.pop_front());
+  endfunction
+
+  // Wait until the link has taken every queued word. Past the bound, fail and send one
+  // epoch pulse, which frees a decoder that waits for a strobe, so that the run goes on.
+  task automatic drain_link(string what);
+    int started;
+    int index;
+    int taken_at;
+    started = sample_edge;
+    while (tx_queue.size() > 0 && sample_edge - started <= LINK_BOUND)
+      @(posedge clk_sample);
+    if (tx_queue.size() == 0) begin
+      $display("PROGRESS link drained %0d sample edges after %s", sample_edge - started, what);
+      return;
+    end
+    fail($sformatf("%0d words of %s not taken within %0d sample edges with no epoch pulse, s_axis_tready %b",
+                   tx_queue.size(), what, LINK_BOUND, s_axis_tready));
+    index = tx_enqueued - 1;
+    plan_pulse(sample_edge + 2, 2);
+    wait_taken(index, taken_at);
+  endtask
+
+  // Stable pairs for slips, away from the pairs that the test configures at strobes
+  function automatic slip_queue_t stable_slips(int start_epoch, int count);
+    slip_queue_t list;
+    int p;
+    p = rng.range(0, PAIRS - 1);
+    for (int i = 0; i < count; i++) begin
+      p = (p + 1 + rng.range(0, 1)) % PAIRS;
+      if (p % 4 == 3)
+        p = (p + 1) % PAIRS;
+      list.push_back(slip(start_epoch, 100 * i + rng.range(0, 90), p, rng.range(1, 40) * (rng.chance(50) ? 1 : -1),
+                          rng.range(1, 200)));
+    end
+    return list;
+  endfunction
+
+  task automatic run_config_repeat();
+    bit [63:0] a[3];
+    bit [63:0] b[3];
+    bit [63:0] c[3];
+    bit [63:0] setup_a[];
+    bit [63:0] setup_c[];
+    int churn[$];
+    int churn_pair;
+    int last_churn;
+    bit [63:0] churn_a;
+    bit [63:0] churn_c;
+    bit [63:0] off_a;
+    bit [63:0] off_c;
+    int index;
+    int queued_at;
+    int taken_at;
+    int waited;
+    bit received;
+    int records_before;
+    edge_limit = sample_edge + 30000;
+    link_bound = LINK_BOUND;
+    foreach (nav_zero[q])
+      nav_zero[q] = 1;
+    setup_a = new[PAIRS];
+    setup_c = new[PAIRS];
+    for (int p = 0; p < PAIRS; p++)
+      if (p % 4 == 3)
+        churn.push_back(p);
+
+    // Both resets, with no epoch pulse until the first strobe below
+    power_up();
+    host_nav_all();
+    host_write_bank(0);
+    host_commit(0);
+    host_write_scale(2);
+
+    // Two configurations of pair 5 and a status request, queued back to back
+    make_config(5, 1'b0, 1'b0, a[0], b[0], c[0]);
+    make_config(5, 1'b1, 1'b0, a[1], b[1], c[1]);
+    queue_config(5, a[0], b[0], c[0]);
+    queue_config(5, a[1], b[1], c[1]);
+    index = push_words(packet_read_status(), 1'b0);
+    $display("PROGRESS PAIR_CONFIG %08h disabling pair 5, a second one enabling it and READ_STATUS queued at edge %0d, no epoch pulse",
+             header(OP_PAIR_CONFIG, 5, 6), sample_edge);
+    drain_link("two PAIR_CONFIG packets to pair 5 and READ_STATUS");
+    note_queued_config();
+    note_queued_config();
+    status_snapshot(status_before);
+    collect_status(received);
+    if (received) begin
+      check_status_fields();
+      check_status_word(0, 32'hFFFF_FFFF, "epoch number before the first strobe");
+      $display("PROGRESS status packet received %0d sample edges after READ_STATUS was taken, with no strobe",
+               sample_edge - tx_time[index]);
+    end
+
+    // A strobe applies the later configuration whole
+    records_before = records_checked;
+    plan_pulse(sample_edge + 300, 2);
+    wait_epoch(0, LATENCY + 40);
+    check_model_applied(5, a[1], c[1], 0, "second");
+    if (main.pair[5].configs.size() != 0)
+      fail("model: pair 5 still holds a configuration after the strobe of epoch 0");
+    if (!received) begin
+      waited = 0;
+      while (status_received.size() < 10 && waited < LINK_BOUND) begin
+        @(posedge clk_sample);
+        waited++;
+      end
+      if (status_received.size() >= 10) begin
+        $display("PROGRESS status packet for the READ_STATUS behind pair 5's configurations came only after the strobe");
+        repeat (10)
+          void'(status_received.pop_front());
+      end
+    end
+    waited = 0;
+    while (records_checked == records_before && waited < LINK_BOUND) begin
+      @(posedge clk_sample);
+      waited++;
+    end
+    if (records_checked == records_before)
+      fail($sformatf("truth record of epoch 0 not checked within %0d sample edges of its load edge", LINK_BOUND));
+    $display("PROGRESS pair 5 enabled at epoch 0 with the rover offset, code states and navigation indices of the second configuration");
+
+    // Pair 1, a MEM_TEST that its configuration refuses, then every pair, with no pulse
+    make_config(1, 1'b1, 1'b0, a[2], b[2], c[2]);
+    queue_config(1, a[2], b[2], c[2]);
+    expected_error_code.push_back(6);
+    expected_error_header.push_back(header(OP_MEM_TEST, 0, 0));
+    packet_errors++;
+    index = push_words(packet_mem_test(), 1'b0);
+    for (int p = 0; p < PAIRS; p++) begin
+      bit [63:0] config_b;
+      make_config(p, p % 4 != 3, 1'b0, setup_a[p], config_b, setup_c[p]);
+      queue_config(p, setup_a[p], config_b, setup_c[p]);
+    end
+    $display("PROGRESS PAIR_CONFIG of pair 1, MEM_TEST and PAIR_CONFIG of every pair queued at edge %0d", sample_edge);
+    drain_link($sformatf("PAIR_CONFIG of pair 1, MEM_TEST and %0d PAIR_CONFIG packets", PAIRS));
+    note_queued_config();
+    if (main.mem_test_code(tx_time[index], tx_time[index] + HOST_LATENCY) != 6)
+      fail("MEM_TEST behind a waiting configuration of pair 1: the bench expects a refusal, but the admission rule holds");
+    while (queued_index.size() > 0)
+      note_queued_config();
+    waited = 0;
+    while (expected_error_code.size() > 0 && waited < LINK_BOUND) begin
+      @(posedge clk_sample);
+      waited++;
+    end
+    if (expected_error_code.size() > 0)
+      fail($sformatf("no error packet for the refused MEM_TEST within %0d sample edges", LINK_BOUND));
+
+    // Pulses every 1,500 cycles; the configurations apply at the first one
+    pulse_period = 1500;
+    next_auto_pulse = sample_edge + 300;
+    wait_epoch(1, LATENCY + 20);
+    for (int p = 0; p < PAIRS; p++)
+      check_model_applied(p, setup_a[p], setup_c[p], 1, "setup");
+    $display("PROGRESS every pair's configuration applied at epoch 1, pairs 3 mod 4 disabled");
+
+    // Slips, geometry, status and three configurations of a disabled pair in each epoch
+    last_churn = -1;
+    for (int e = 1; e <= 7; e++) begin
+      wait_epoch(e, 100);
+      if (e >= 2) begin
+        check_model_applied(churn_pair, churn_a, churn_c, e, "third");
+        if (last_churn >= 0)
+          check_model_applied(last_churn, off_a, off_c, e, "disabling");
+        last_churn = churn_pair;
+      end
+      host_slips(stable_slips(e + 2, 2));
+
+      // Geometry of a later epoch, and each bank's commit in the epoch before its turn
+      wait_epoch(e, 250);
+      if (e <= 3)
+        host_write_slot(e + 3);
+      else if (e <= 6)
+        host_write_slot(e + 4);
+      if (e == 3) begin
+        host_write_slot(7);
+        host_commit(1);
+      end
+      if (e == 6) begin
+        host_write_slot(11);
+        host_commit(0);
+      end
+
+      wait_epoch(e, 600);
+      read_and_check_status();
+
+      // Disable the pair enabled at the last strobe, and send three configurations to a disabled one
+      wait_epoch(e, 1150);
+      queued_at = sample_edge;
+      churn_pair = churn[(e - 1) % churn.size()];
+      if (last_churn >= 0) begin
+        bit [63:0] off_b;
+        make_config(last_churn, 1'b0, 1'b0, off_a, off_b, off_c);
+        queue_config(last_churn, off_a, off_b, off_c);
+      end
+      for (int k = 0; k < 3; k++) begin
+        make_config(churn_pair, (k == 2) ? 1'b1 : 1'(rng.below(2)), 1'b0, a[k], b[k], c[k]);
+        queue_config(churn_pair, a[k], b[k], c[k]);
+      end
+      churn_a = a[2];
+      churn_c = c[2];
+      wait_taken(tx_enqueued - 1, taken_at);
+      if (taken_at - queued_at > BATCH_BOUND)
+        fail($sformatf("PAIR_CONFIG packets of epoch %0d taken %0d sample edges after they were queued, more than %0d",
+                       e, taken_at - queued_at, BATCH_BOUND));
+      while (queued_index.size() > 0)
+        note_queued_config();
+      $display("PROGRESS epoch %0d: three PAIR_CONFIG packets to disabled pair %0d taken %0d edges after they were queued, %0d edges before the next pulse",
+               e, churn_pair, taken_at - queued_at, next_auto_pulse - taken_at);
+    end
+    wait_epoch(8, 100);
+    check_model_applied(churn_pair, churn_a, churn_c, 8, "third");
+    check_model_applied(last_churn, off_a, off_c, 8, "disabling");
+    wait_epoch(8, 600);
     read_and_check_status();
   endtask
 
@@ -2837,6 +3290,7 @@ module cpg_top_tb;
     tx_enqueued = 0;
     tx_accepted = 0;
     tx_generation = 0;
+    link_bound = 0;
     tx_last_was_tlast = 0;
     s_gap_percent = 20;
     s_pause = 0;
@@ -2911,6 +3365,7 @@ module cpg_top_tb;
       "mem_test_modes": run_mem_test_modes();
       "truth_cut": run_truth_cut();
       "config_overlap": run_config_overlap();
+      "config_repeat": run_config_repeat();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();
@@ -2918,8 +3373,9 @@ module cpg_top_tb;
     endcase
 
     // Run a second test in the same run, from a new power-up
-    // The bench may have twelve runs at most, so the truth-cut and configuration
-    // overlap tests follow the slip truth and enable tests.
+    // The bench may have twelve runs at most, so the truth-cut, configuration
+    // overlap and configuration repeat tests follow the slip truth, enable and
+    // error tests.
     if ($value$plusargs("then=%s", then_name)) begin
       settle_run();
       stop_pulses();
@@ -2938,6 +3394,7 @@ module cpg_top_tb;
       case (then_name)
         "truth_cut": run_truth_cut();
         "config_overlap": run_config_overlap();
+        "config_repeat": run_config_repeat();
         default: begin
           fail($sformatf("unknown test %s", then_name));
           finish_now();
