@@ -42,7 +42,9 @@ runs at most. The twelve runs take about 20 s together in the simulator.
      - pairs enabled and disabled at epochs, the configuration loaded on the enabling
        strobe, a slip to a disabled pair (DR-4, R2-6); then a second ``PAIR_CONFIG`` to a
        pair before the strobe of the first, with the pulse 6 to 16 edges after its last
-       word, the first configuration applied whole and the second at the next strobe
+       word, each strobe showing exactly one whole outcome (the first applied, or
+       withdrawn by the second's word A), both outcomes seen, and the second applied at
+       the next strobe
    * - ``slips``
      - overlapping slips, offsets 0 to 10, twenty slips in one shortest epoch, a second
        slip on one pair in one epoch, each ramp's total (DR-5, R2-3)
@@ -52,8 +54,13 @@ runs at most. The twelve runs take about 20 s together in the simulator.
    * - ``extremes``
      - extreme values in every field, rounding and saturation at each reachable scale,
        ``dac_enable`` toggling (DR-7)
-   * - ``errors``
-     - every error code and the error packet
+   * - ``errors``, then ``config_repeat``
+     - every error code and the error packet; then two ``PAIR_CONFIG`` packets to one
+       pair and ``READ_STATUS`` with no epoch pulse, the status packet within 2,000 edges
+       and the later configuration applied whole at the first strobe, a refused
+       ``MEM_TEST`` between configurations of every pair with the link drained before any
+       pulse, and eight epochs with three configurations of a disabled pair before each
+       strobe among slips, geometry and status requests, every packet taken at once
    * - ``code_nav``
      - code rates that exercise the low carries of the chip-fraction adder, a navigation
        bit boundary in every pair, and host writes to buffer B while every pair fetches
@@ -277,13 +284,15 @@ Known weaknesses
 - The admission rule's clauses on a word on the parameter bus and on a request in the
   navigation fetcher cannot be set up alone from the ports, and no run sends
   ``MEM_TEST`` inside the order-free window near a load edge.
-- The bench's model holds a ``PAIR_CONFIG``, and the ``COMMIT`` and ``WRITE_SLIP`` packets
-  behind it, while the decoder waits for a strobe, but applies SRAM writes and the scale
-  register behind a held configuration when they are sent. No run sends those behind a
-  held configuration, and one that did would be mispredicted.
 - The ``config_overlap`` test uses navigation words of zero, so the reload of a window
-  during the overlap does not show in ``dac_data``. Its pulse offsets of 6 to 9 edges pass
-  on the previous RTL too; offsets 10 to 16 fail there.
+  during the overlap does not show in ``dac_data``. A withdrawn configuration's word C has
+  already reloaded its pair's window, so a running pair takes its data bits from that
+  window, and no run shows it. Offsets 6 to 9 apply the first configuration and 10 to 16
+  withdraw it at every build, and no offset applies the second at the same strobe,
+  which the test allows but does not require.
+- The reference model moves a pair's navigation window whenever both bit indices are 32
+  or more, also while a configuration waits for its strobe, where the interface and the
+  RTL hold the window. No model test sets that case up.
 - The ``truth_cut`` test cannot see when a header is taken. Its sweep assumes the output
   path holds fewer than about 14 words, and judges a record left out by whether
   ``m_axis`` was held at the next load edge.
