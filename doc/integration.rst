@@ -1,9 +1,9 @@
 Petrel-CPG integration notes
 ============================
 
-.. |run| replace:: R33 (commit 456e0b5)
-.. |layout| replace:: the final databases of commit 456e0b5
-.. |eco run| replace:: the ECO stage of run R33 on the layouts of commit 456e0b5
+.. |run| replace:: R35 (commit b55d115)
+.. |layout| replace:: the final databases of commit b55d115
+.. |eco run| replace:: the ECO stage of run R35 on the layouts of commit b55d115
 
 Petrel-CPG is delivered as one hard block, ``cpg_top``, with four instances of the
 hardened tile ``cpg_tile`` and six SRAM macros inside it. You place ``cpg_top`` as a
@@ -43,7 +43,7 @@ the next ``PAIR_CONFIG`` to that pair arrives is never applied, so no strobe app
 words of two packets. The decoder takes the second packet at once, as any other, and the
 later configuration applies at the first strobe after its own word C.
 
-The clock tree now holds every SRAM clock pin about 1.1 ns or more ahead of the registers'
+The clock tree now holds every SRAM clock pin about 1.0 ns or more ahead of the registers'
 mean at every grade, so that the collars' BIST inputs meet hold (Petrel-CPG specification,
 section Speed grade at 175 MHz). The test adds 300 registers on ``clk_sample`` at the top,
 which move its clock latency later and lengthen its scan chains.
@@ -78,7 +78,8 @@ levels, and rebalance the DAC interface block's clock to the new latency at ever
      - 527 and 535 flops
      - 570 and 578 flops
 
-The release 1.5 figures are those of run R28 and the release 1.6 figures those of |run|.
+The release 1.5 figures are those of run R28 and the release 1.6 figures those of run R33
+(commit 456e0b5).
 
 Changes from release 1.4
 ------------------------
@@ -402,7 +403,7 @@ Clocks
 ``clk_sample`` (150 MHz) and ``clk_fabric`` (100 MHz) are asynchronous, and the block
 needs no phase relation between them. Each has its own tree. The top's ``clk_sample`` tree
 drives the top's registers, the SRAM clock pins, which it drives early to ease the hold
-of the macros' functional and BIST inputs (1.10 to 1.54 ns ahead of the registers' mean
+of the macros' functional and BIST inputs (1.08 to 1.55 ns ahead of the registers' mean
 at the slow corner), and the four tile clock pins, which it drives early by the tile's own
 insertion delay. The table gives the latency from the clock pin of the level at each
 corner, in ns, as
@@ -421,29 +422,29 @@ opens (see Spare cells).
      - slow (min, mean, max, skew)
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3989 registers
-     - 2.354, 2.424, 2.539, 0.185
-     - 1.485, 1.537, 1.621, 0.137
-     - 0.994, 1.038, 1.106, 0.111
+   * - ``cpg_top``, ``clk_sample``, 3981 registers
+     - 2.404, 2.457, 2.578, 0.174
+     - 1.538, 1.575, 1.659, 0.121
+     - 1.038, 1.068, 1.135, 0.096
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 0.881 to 1.327
-     - 0.593 to 0.875
-     - 0.424 to 0.615
+     - 0.911 to 1.378
+     - 0.630 to 0.926
+     - 0.455 to 0.655
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.364 to 1.480
-     - 0.860 to 0.964
-     - 0.575 to 0.670
+     - 1.356 to 1.535
+     - 0.873 to 1.016
+     - 0.593 to 0.711
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.041, 1.060, 1.074, 0.033
-     - 0.661, 0.670, 0.681, 0.020
-     - 0.436, 0.446, 0.453, 0.016
+     - 1.042, 1.058, 1.072, 0.030
+     - 0.658, 0.673, 0.684, 0.025
+     - 0.439, 0.451, 0.459, 0.021
    * - ``cpg_tile``, ``clk_sample``, 3395 registers
      - 1.150, 1.190, 1.229, 0.079
      - 0.720, 0.747, 0.775, 0.055
      - 0.471, 0.490, 0.510, 0.040
 
-The registers inside a tile are therefore reached about 2.55 to 2.67 ns (slow), 1.61 to
-1.71 ns (typical) and 1.07 to 1.16 ns (fast) after the edge at the top's ``clk_sample``
+The registers inside a tile are therefore reached about 2.55 to 2.73 ns (slow), 1.62 to
+1.76 ns (typical) and 1.08 to 1.20 ns (fast) after the edge at the top's ``clk_sample``
 pin, the sum of the tile pin and the tile's own mean. Each tile clock pin has one buffer in front of it, which the
 tree builder's own balance against the tile's view leaves out (Petrel-CPG specification,
 section Clock tree).
@@ -454,8 +455,8 @@ corners, so each corner has its own SDC (``cpg_top_func_slow.sdc``,
 ``cpg_top_func_typ.sdc``, ``cpg_top_func_fast.sdc`` and the same for ``shift``), which
 names that corner's register as its reference. Read the file of the corner that you time.
 The port registers are held close to the mean, and in |run| the DAC output registers
-lie from 47 to 58 ps late at the slow corner, the ``dac_enable`` register 52 ps late and
-the ``epoch_pulse`` register 37 ps early.
+lie from 18 ps early to 11 ps late at the slow corner, the ``dac_enable`` register 7 ps
+early and the ``epoch_pulse`` register 12 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +489,8 @@ the ``epoch_pulse`` register 37 ps early.
 
 This asks that the clock you deliver to the DAC interface block arrives at that block's
 registers together with the mean latency of ``clk_sample`` inside ``cpg_top``. Measured
-from the edge at the ``clk_sample`` pin, that is 2.424 ns at the slow corner, 1.537 ns at
-the typical and 1.038 ns at the fast (2.313, 1.449 and 0.960 ns in release 1.5). Because
+from the edge at the ``clk_sample`` pin, that is 2.457 ns at the slow corner, 1.575 ns at
+the typical and 1.068 ns at the fast (2.313, 1.449 and 0.960 ns in release 1.5). Because
 the latency spans 1.39 ns across the corners, balance the DAC interface block's clock
 against the block's insertion delay at every corner, for example by timing the link with
 the Liberty views, rather than with one fixed delay. Any difference comes out of the
@@ -600,10 +601,10 @@ each level are on its chains, and the lengths in |layout| are these.
      - flops in each chain
    * - 0 to 5
      - ``clk_sample``
-     - 570
+     - 569
    * - 6
      - ``clk_sample``
-     - 569
+     - 567
    * - 7
      - ``clk_fabric``
      - 417
@@ -651,14 +652,14 @@ each tile as a macro at the tile's own figure, so the figures are estimates.
      - ``cpg_top`` with its four tiles, during the test
      - static IR drop during the test
    * - eight pairs, 150 MHz
-     - 80.04 mW (each tile 4.08 mW)
-     -
+     - 79.60 mW (each tile 4.08 mW)
+     - 0.103% at the top and 0.099% in the tile
    * - eight pairs, 175 MHz
-     - 93.53 mW (each tile 4.78 mW)
-     -
+     - 93.41 mW (each tile 4.78 mW)
+     - 0.129% at the top and 0.105% in the tile
    * - twelve pairs, 150 MHz
-     - 83.28 mW, of which each tile takes 4.77 mW and the SRAMs 36.47 mW
-     - 0.113% at the top and 0.085% in the tile
+     - 83.28 mW in R33, of which each tile takes 4.77 mW and the SRAMs 36.47 mW
+     - 0.113% at the top and 0.085% in the tile (R33)
 
 Spare cells
 -----------
@@ -763,11 +764,11 @@ Where the clusters stand
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pictures show each level of the eight-pair block at 150 MHz and of the twelve-pair
-block, drawn by ``flow/spare_map.py`` from |layout|. The black box is the die, the thin grey
-line is the core and the grey boxes are the tiles and SRAMs. Each dot stands at the centre
-of a cluster's cells, coloured by its quarter (blue, red, green and purple for quarters 0
-to 3). Each square is a quarter gate in its quarter's colour, and the dotted lines are the
-quarter boundaries.
+block, drawn by ``flow/spare_map.py`` from |layout|. The
+black box is the die, the thin grey line is the core and the grey boxes are the tiles and
+SRAMs. Each dot stands at the centre of a cluster's cells, coloured by its quarter (blue,
+red, green and purple for quarters 0 to 3). Each square is a quarter gate in its
+quarter's colour, and the dotted lines are the quarter boundaries.
 
 .. figure:: images/spare_map_tile.png
 
@@ -811,7 +812,7 @@ A column that falls on a quarter boundary belongs to the quarter east of it.
      - (20.16, 156.46) to (3190.56, 786.36)
      - 16 x 4, 198.2 x 157.5
      - 64, 2
-     - 18,601 um2 (18,594 um2 at 175 MHz)
+     - 18,598 um2 (18,605 um2 at 175 MHz)
      - 812.76, 1605.36, 2397.96
    * - ``cpg_tile``, twelve pairs
      - (5.28, 7.56) to (867.36, 963.90)
@@ -823,7 +824,7 @@ A column that falls on a quarter boundary belongs to the quarter east of it.
      - (20.16, 156.46) to (3675.84, 865.74)
      - 19 x 4, 192.4 x 177.3
      - 76, 2
-     - 21,994 um2
+     - 21,991 um2
      - 934.08, 1848.00, 2761.92
 
 The spare area includes the four quarter gates with their enable registers and ties. The
@@ -965,8 +966,8 @@ columns in each quarter and of the rows.
 
 A cluster whose grid centre falls within two rows (7.56 um) of a navigation buffer's halo
 is moved north or south out of it, inside its grid cell. Every other cluster's centre is
-within 5.9 um of its grid centre (6.3 um at 175 MHz, 5.4 um with twelve pairs), each
-moved cluster's centre is within 10.0 um of its planned centre, and every cell of a
+within 5.5 um of its grid centre (5.7 um at 175 MHz, 4.7 um with twelve pairs), each
+moved cluster's centre is within 9.3 um of its planned centre, and every cell of a
 cluster at the top is within 27 um of the cluster's centre. No spare cell stands outside
 its grid cell or in a macro's halo. The moved clusters are these:
 
@@ -981,17 +982,17 @@ its grid cell or in a macro's halo. The moved clusters are these:
    * - eight pairs
      - 0_6, 0_7, 0_8, 0_9
      - column's x, 230.7
-     - (1308.8, 234.9), (1506.5, 234.3), (1704.9, 234.9), (1903.2, 234.9)
-     - (1309.2, 233.9), (1506.8, 234.7), (1705.1, 234.5), (1903.3, 234.9)
+     - (1308.4, 232.3), (1506.9, 234.9), (1704.9, 234.9), (1903.2, 234.9)
+     - (1308.6, 234.9), (1506.7, 234.9), (1705.1, 234.9), (1903.2, 234.9)
    * - eight pairs
      - 1_6, 1_7, 1_8, 1_9
      - column's x, 394.6
-     - (1307.4, 403.6), (1507.4, 401.4), (1704.1, 402.0), (1903.4, 404.4)
-     - (1306.7, 402.0), (1509.7, 400.2), (1706.0, 401.0), (1902.6, 400.8)
+     - (1307.8, 403.4), (1507.6, 401.6), (1706.1, 401.8), (1903.7, 403.8)
+     - (1308.6, 401.6), (1509.6, 399.2), (1705.8, 401.6), (1903.5, 399.6)
    * - twelve pairs
      - 0_7, 0_8, 0_10, 0_11
      - column's x, 230.7
-     - (1463.5, 234.9), (1656.6, 234.3), (2041.1, 233.1), (2233.4, 234.9)
+     - (1463.7, 234.9), (1655.1, 234.9), (2041.2, 234.7), (2233.4, 234.9)
      -
 
 The quarter enable registers, which a change that opens a quarter rewires, stand here
@@ -1017,13 +1018,13 @@ The quarter enable registers, which a change that opens a quarter rewires, stand
      - 663.8, 504.6
    * - ``cpg_top``, eight pairs, 150 MHz
      - 350.4, 391.2
-     - 1345.4, 395.0
-     - 1939.7, 398.8
+     - 1343.0, 398.8
+     - 1942.6, 398.8
      - 2728.8, 391.2
    * - ``cpg_top``, eight pairs, 175 MHz
      - 350.4, 391.2
-     - 1339.2, 395.0
-     - 1937.3, 398.8
+     - 1342.1, 395.0
+     - 1939.7, 398.8
      - 2728.8, 391.2
    * - ``cpg_tile``, twelve pairs
      - 138.7, 485.7
@@ -1032,9 +1033,9 @@ The quarter enable registers, which a change that opens a quarter rewires, stand
      - 814.1, 485.7
    * - ``cpg_top``, twelve pairs
      - 534.2, 599.1
-     - 1306.6, 425.2
+     - 1300.3, 421.5
      - 2266.6, 421.5
-     - 3228.0, 599.1
+     - 3231.8, 599.1
 
 Each quarter's high tie stands near its enable register, within 16 um at every level but
 two. In the 175 MHz tile quarter 1's is 23 um away, and in the twelve-pair tile quarter
@@ -1163,7 +1164,7 @@ set ``spare_3_16_flop0`` on the east tile's ``epoch_load`` register, and the clu
 other inverter and its NOR2 qualify ``dac_valid`` with it. The cluster's buffer drives the
 wire of about 740 um to the ``dac_valid`` register.
 
-The rehearsal starts from the final layouts of release 1.6 in |run|. Both changes signed
+The rehearsal starts from the final layouts of release 1.7 in |run|. Both changes signed
 off at their own names in |run|, with ``SIGNOFF PASS cpg_tile_p3_eco`` (29 passed) and
 ``SIGNOFF PASS cpg_top_p3_eco`` (31 passed). Sign-off's frozen check found no change to
 the base layers, placement, clock tree, pins, outline or ports, and equivalence proved
@@ -1198,29 +1199,29 @@ and ``build/p3/eco/cpg_top/eco.log``. They are the stage's own checks.
      - 16
    * - wire of those nets, before and after
      - 1,715.6 and 2,721.8 um, 1,006.2 um added
-     - 1,483.9 and 2,498.9 um, 1,015.0 um added
+     - 1,626.8 and 2,817.5 um, 1,190.6 um added
    * - other nets whose wires the router changed
      - 2, no clock net (``g_pair[1].u_pair.u_rover_code.fraction[5]`` and
        ``scan_en_tree_1_0_5_0``)
-     - 1, no clock net (``scan_en_tree_1_4_6_0``)
+     - none
    * - cells added, removed, moved or resized
      - none of 61,730
-     - none of 182,100
+     - none of 181,760
    * - antenna faults
      - none in the router's check or after the route
-     - none in the router's check or after the route
+     - 1 in the router's check, none after the route
    * - antenna repairs by the stage
      - no jumper and no spare diode
      - no jumper and no spare diode
    * - worst touched net in the router's antenna check, share of its limit
      - 73.6% (the net that ``u_port.counter_strobe``'s ``D`` pin leaves)
-     - 40.9% (the ``RESET_B`` net that ``spare_3_16_flop0`` joins)
+     - 39.8% (``u_epoch_pipe.tile_load[3]``, which ``spare_3_16_inv0`` joins)
    * - router violations after the route, slew, capacitance and fanout faults
      - none
      - none
    * - run time of the stage after reading the database
-     - 9 s
-     - 13 s
+     - 17 s
+     - 21 s
 
 The stage timed each level on its extracted wires, the top with the changed tile's timing
 views. Worst slack of each level, in ns:
@@ -1233,16 +1234,16 @@ views. Worst slack of each level, in ns:
      - ``cpg_top``, setup / hold
    * - ``func``, slow
      - +0.338 / +0.202
-     - +0.229 / +0.339
+     - +0.488 / +0.294
    * - ``func``, fast
      - +2.490 / +0.051
-     - +1.579 / +0.097
+     - +1.555 / +0.098
    * - ``shift``, slow
      - +17.776 / +0.202
-     - +18.732 / +0.339
+     - +19.347 / +0.294
    * - ``shift``, fast
      - +19.066 / +0.051
-     - +22.034 / +0.097
+     - +22.222 / +0.098
 
 Worst slack of the paths through the changed pins, over both corners, in ns. The recovery
 check at the new flop's ``RESET_B`` pin is given apart. The enable register's ``D`` pin is
@@ -1258,16 +1259,16 @@ fast corner, so none of those worst paths passes through a changed pin.
      - ``cpg_top``
    * - ``func``, setup
      - +4.192 (``RESET_B`` +1.928)
-     - +4.802 (``RESET_B`` +2.926)
+     - +4.832 (``RESET_B`` +3.245)
    * - ``func``, hold
      - +0.203
-     - +0.183
+     - +0.184
    * - ``shift``, setup
      - +37.525 (``RESET_B`` +35.261)
-     - +38.135 (``RESET_B`` +36.189)
+     - +38.165 (``RESET_B`` +36.667)
    * - ``shift``, hold
      - +0.203
-     - +0.183
+     - +0.184
 
 SRAM tie-offs
 -------------
@@ -1293,7 +1294,7 @@ Fill and density
 ----------------
 
 The flow fills the gaps in the rows of both levels with plain fill cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 120,876 at the top and 21,382 in each tile in
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), 120,980 at the top and 21,382 in each tile in
 |layout|. It places no decap cells, because the kit's decap cells break rule M1.b, and it
 inserts no metal fill, so neither the databases nor the GDS hold a fill shape.
 Sign-off ran the kit's DRC deck without the density rules. Your chip's metal fill and
@@ -1330,15 +1331,15 @@ worst gate reads at most 190, 5% under the limit of 200. Both passed in |run|:
      - 26
      - 18
    * - top's merged GDS, worst gate
-     - 179.5 on a net of the top at (2048.0, 171.1) um on Metal3, and 179.3 at the
+     - 180.0 on a net of the top at (2194.1, 777.7) um on Metal4, and 179.3 at the
        tile's worst gate in each of the four tiles (at (452.2, 1010.3) um in ``u_tile_0``)
-     - 179.7 on a net of the top at (1939.7, 679.4) um on Metal4
+     - 178.8 on a net of the top at (3165.4, 410.8) um on Metal4
    * - top's merged GDS, worst gate on a net of the top
-     - 179.5, the same gate
-     - 179.7, the same gate
+     - 180.0, the same gate
+     - 178.8, the same gate
    * - top's merged GDS, gate shapes between 150 and 200
-     - 270
-     - 244
+     - 260
+     - 187
 
 In a copy of the GDS of run R4, before the tile had diodes of its own, 26 tile inputs
 failed with ratios of 213 to 603 once the 516 tile-input diodes of the top were taken
@@ -1363,8 +1364,8 @@ holds for it except for the figures below, all from |run| on the grade's final d
 
 The DAC budget stays 4.333 ns in and out, as at 150 MHz, which leaves 1.18 ns inside the
 block at the slow corner. The budget counts from the mean latency of ``clk_sample`` over
-the top's registers, and the DAC registers stand at their pins within 23 ps of that mean
-at every corner (from 3 ps early to 23 ps late at the slow corner). The host streams keep 4.5 ns and
+the top's registers, and the DAC registers stand at their pins within 152 ps of that mean
+at every corner (from 122 to 152 ps late at the slow corner). The host streams keep 4.5 ns and
 ``epoch_pulse`` 3.3 ns.
 
 .. list-table::
@@ -1374,32 +1375,33 @@ at every corner (from 3 ps early to 23 ps late at the slow corner). The host str
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 3989 registers (min, mean, max, skew)
-     - 2.574, 2.622, 2.704, 0.130
-     - 1.599, 1.642, 1.706, 0.107
-     - 1.059, 1.094, 1.146, 0.087
+   * - ``cpg_top``, ``clk_sample``, 3981 registers (min, mean, max, skew)
+     - 2.426, 2.577, 2.751, 0.325
+     - 1.525, 1.622, 1.721, 0.197
+     - 1.022, 1.088, 1.144, 0.121
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.203 to 1.463
-     - 0.776 to 0.928
-     - 0.529 to 0.631
+     - 1.113 to 1.541
+     - 0.711 to 0.964
+     - 0.486 to 0.640
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.353 to 1.460
-     - 0.854 to 0.924
-     - 0.578 to 0.628
+     - 1.247 to 1.568
+     - 0.783 to 0.977
+     - 0.524 to 0.646
    * - ``cpg_tile``, ``clk_sample``, 3395 registers
      - 1.227, 1.291, 1.341, 0.114
      - 0.768, 0.813, 0.843, 0.075
      - 0.503, 0.538, 0.561, 0.059
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.072, 1.091, 1.115, 0.043
-     - 0.677, 0.691, 0.702, 0.024
-     - 0.457, 0.463, 0.470, 0.013
+     - 1.064, 1.079, 1.110, 0.046
+     - 0.668, 0.683, 0.706, 0.038
+     - 0.440, 0.455, 0.470, 0.030
 
-Deliver your DAC clock with 2.622 ns (slow), 1.642 ns (typical) and 1.094 ns (fast) of
+Deliver your DAC clock with 2.577 ns (slow), 1.622 ns (typical) and 1.088 ns (fast) of
 latency from the ``clk_sample`` pin (2.254, 1.424 and 0.960 ns in release 1.5). The margin
-is thin. Sign-off gives ``dac_enable`` +0.140 ns of setup, the top's worst setup path, and
-+0.100 ns of hold, the top's worst hold path. The reset into a tile has +0.315 ns of setup,
-and flat timing with the tiles in place gives +0.046 ns of setup and +0.055 ns of hold.
+is thin. Sign-off gives ``dac_enable`` +0.070 ns of setup, the top's worst setup path,
+and +0.132 ns of hold, against +0.119 ns on the top's worst hold path (``s_axis_tdata``).
+The reset into a tile has +0.261 ns of setup, and flat timing with the tiles in place
+gives +0.030 ns of setup and +0.055 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -1409,13 +1411,13 @@ and flat timing with the tiles in place gives +0.046 ns of setup and +0.055 ns o
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
      - 26.50 mW (22.95 mW at 150 MHz)
-     - 137.05 mW (118.52 mW at 150 MHz)
+     - 136.98 mW (118.11 mW at 150 MHz)
    * - static IR drop, ``VDD``
      - 0.200% (2.40 mV)
      - 0.322% (3.86 mV)
    * - static IR drop, ``VSS``
      - 0.166% (1.99 mV)
-     - 0.311% (3.73 mV)
+     - 0.312% (3.74 mV)
    * - both levels, ``VDD`` and ``VSS``
      - 0.52% and 0.48%, which leaves your chip 2.48% and 2.52%
      -
@@ -1469,7 +1471,7 @@ come from |run| on the same databases.
      - Metal5, 12 ``VDD`` and 13 ``VSS`` straps of 2.2 um at a pitch of 75.6 um (first at
        83.16 and 45.36 um)
    * - fill cells, no metal fill
-     - 161,403
+     - 161,107
      - 33,381
 
 The pin groups keep the order and the placement rule of the eight-pair block, but they sit
@@ -1487,31 +1489,31 @@ Clock latency from the ``clk_sample`` pin at each corner, in ns:
      - slow
      - typical
      - fast
-   * - ``cpg_top``, ``clk_sample``, 4045 registers (min, mean, max, skew)
-     - 2.499, 2.555, 2.749, 0.250
-     - 1.603, 1.643, 1.807, 0.204
-     - 1.089, 1.125, 1.256, 0.167
+   * - ``cpg_top``, ``clk_sample``, 4033 registers (min, mean, max, skew)
+     - 2.569, 2.619, 2.688, 0.119
+     - 1.645, 1.685, 1.734, 0.089
+     - 1.107, 1.147, 1.187, 0.080
    * - ``cpg_top``, ``clk_sample``, 6 SRAM clock pins
-     - 1.058 to 1.362
-     - 0.705 to 0.891
-     - 0.499 to 0.619
+     - 1.321 to 1.609
+     - 0.843 to 1.016
+     - 0.565 to 0.671
    * - ``cpg_top``, ``clk_sample``, 4 tile clock pins
-     - 1.193 to 1.377
-     - 0.778 to 0.884
-     - 0.539 to 0.598
+     - 1.199 to 1.436
+     - 0.768 to 0.906
+     - 0.519 to 0.599
    * - ``cpg_tile``, ``clk_sample``, 4880 registers
      - 1.394, 1.437, 1.496, 0.102
      - 0.875, 0.903, 0.943, 0.067
      - 0.576, 0.599, 0.626, 0.049
    * - ``cpg_top``, ``clk_fabric``, 417 registers
-     - 1.102, 1.122, 1.151, 0.050
-     - 0.703, 0.718, 0.733, 0.031
-     - 0.479, 0.490, 0.498, 0.019
+     - 1.088, 1.101, 1.122, 0.034
+     - 0.690, 0.706, 0.722, 0.032
+     - 0.467, 0.483, 0.495, 0.027
 
-Deliver your DAC clock with 2.555 ns (slow), 1.643 ns (typical) and 1.125 ns (fast) of
+Deliver your DAC clock with 2.619 ns (slow), 1.685 ns (typical) and 1.147 ns (fast) of
 latency from the ``clk_sample`` pin (2.329, 1.493 and 1.024 ns in release 1.5). The DAC
-output registers stand 20 to 5 ps before that mean at the slow corner, and
-``dac_enable`` has +0.881 ns of setup. The top's tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
+output registers stand from 23 ps before to 50 ps after that mean at the slow corner, and
+``dac_enable`` has +0.782 ns of setup. The top's tree spaces its trunk buffers 1,200 um apart, because the die is wider than the eight-pair
 top's.
 
 .. list-table::
@@ -1522,10 +1524,10 @@ top's.
      - ``cpg_top``, with its four tiles
    * - power, workload activity, typical corner
      - 32.77 mW (22.95 mW with two pairs)
-     - 158.48 mW (118.52 mW with eight pairs), 13.21 mW a pair
+     - 158.00 mW (118.11 mW with eight pairs), 13.17 mW a pair
    * - static IR drop, ``VDD``
      - 0.166% (1.99 mV)
-     - 0.352% (4.23 mV)
+     - 0.352% (4.22 mV)
    * - static IR drop, ``VSS``
      - 0.139% (1.67 mV)
      - 0.327% (3.93 mV)
@@ -1537,7 +1539,7 @@ top's.
      -
    * - strict antenna deck, worst gate
      - 179.8
-     - 179.8 in the top's own nets, and 179.8 at the tile's worst gate with the tiles
+     - 179.0 in the top's own nets, and 179.8 at the tile's worst gate with the tiles
        merged
 
 A Metal5 strap of 2.2 um carries 4.4 mA by the kit's DC limit of
@@ -1548,7 +1550,7 @@ The first-transfer figures, the cycle counts and the truth record are those of t
 eight-pair block except where the pair count enters: a truth record holds 51 words after
 its header, and the preload after each epoch takes 48 parameter-bus cycles. Each tile's
 eight scan chains hold 610 flops each with the spare flops, so a load at 25 MHz takes
-24.4 us. The top's longest chain holds 578 flops.
+24.4 us. The top's longest chain holds 577 flops.
 
 Known limitations
 -----------------

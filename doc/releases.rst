@@ -1,6 +1,61 @@
 Petrel-CPG releases
 ===================
 
+Release 1.7
+-----------
+
+Release 1.7 changes only the packet decoder, which takes every packet without waiting for
+a strobe. A configuration that still waits in a pair when word A of the next
+``PAIR_CONFIG`` to that pair arrives is never applied, so no strobe applies the words of
+two packets (Petrel-CPG interface, Channel pair). The tiles' netlists and GDS are release
+1.6's, and the dies, pin maps and spare cells are release 1.5's. The release is the commit
+that records run R35, whose RTL, constraints, flow and sign-off configurations are those
+of b55d115, on which R35 ran ``make signoff`` of each build from a clean checkout, with
+the locked limits beside it.
+
+::
+
+    SIGNOFF PASS cpg_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_g175: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_g175: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_p3: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS cpg_tile_p3_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS cpg_top_p3_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Every script of the project passes at every build, ``signoff/pending`` is empty and
+``make signoff`` exits 0 at every build, so release 1.7 is signed off. R35 ran with
+``--record``, so its record check wrote the figures that later runs are compared with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - twelve pairs, 150 MHz (release 1.6)
+     - eight pairs, 150 MHz (release 1.6)
+     - eight pairs, 175 MHz (release 1.6)
+   * - top utilization, start and placed
+     - 62.7%, 63.3% (62.8%, 63.3%)
+     - 62.5%, 63.4% (62.6%, 63.4%)
+     - 62.6%, 63.4% (the same)
+   * - power, workload
+     - 158.00 mW (158.48 mW)
+     - 118.11 mW (118.52 mW)
+     - 136.98 mW (137.05 mW)
+   * - setup, top
+     - +0.748 ns (+0.397 ns)
+     - +0.854 ns (+0.506 ns)
+     - +0.070 ns (+0.140 ns)
+   * - flat setup and hold
+     - +0.338 and +0.065 ns (+0.229 and +0.065 ns)
+     - +0.588 and +0.074 ns (+0.462 and +0.074 ns)
+     - +0.030 and +0.055 ns (+0.046 and +0.055 ns)
+   * - longest scan chain, top
+     - 577 (578)
+     - 569 (570)
+     - 569 (570)
+
 Release 1.6
 -----------
 

@@ -82,8 +82,8 @@ depths beside its own, and only 4 and 11 match the output.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run on the RTL in CI. In R33 the twelve runs reach
-99.0% of the lines and 98.7% of the branches at the top, and 100% and 99.6% in the tile. What they miss is the decoder's handling of a
+Sign-off's coverage and mutant checks run on the RTL in CI. In R35 the twelve runs reach
+99.1% of the lines and 98.8% of the branches at the top, and 100% and 99.6% in the tile. What they miss is the decoder's handling of a
 fabric reset at three points of a packet, one default arm of its state machine, one arm
 of the navigation window's fill, and the reset synchronizer's bypass in test mode.
 
@@ -124,7 +124,8 @@ the next strobe instead of its own sample, and the bench runs every epoch at the
 shortest interval of 1,024 samples, so it never schedules such an offset. The long-epoch
 bench below catches it, so with it the tile's draw catches 18 of 20 in control logic.
 
-In R33 (release 1.6) the draw moved with the memory test and the two mends. At 150 MHz
+In R33 (release 1.6) the draw moved with the memory test and the two mends, and R35
+(release 1.7) drew the same survivors at both eight-pair grades. At 150 MHz
 the tile's draw catches 96.7% over all modules and 95% in control logic, and the top's the
 same. Its survivors are the arbiter's grant of pair 0 and ``early_valid`` without its reset
 in the tile, and ``config_pending`` of pair 7 without its reset at the top, all three
@@ -134,12 +135,13 @@ A fault-free memory never fails, so no bench run can see it. Sign-off's faults c
 which the mutant check does not run, expects the predicted first addresses of its planted
 faults (0 and 128). At
 175 MHz the tile's draw also leaves a disabled pair allowed to ask for words, argued
-above. With twelve pairs the tile leaves ``early_valid`` without its reset, and the top
-``first_fail``, ``read_address`` and ``config_pending`` without their resets, all argued
-above, and ``!clear`` stuck at 1 in the gate enable of a slip ramp's command word A
-(``u_tile_0.g_pair[2]``). That mutant lets a slip word that arrives on the very edge of a
-configuring strobe into the slot; the bench cannot place a slip word on that edge from the
-ports, and the mutant has no better test yet.
+above. With twelve pairs R35's tile leaves ``early_valid`` without its reset, and the
+top ``first_fail`` and ``config_pending`` without its reset, all argued above. R33's
+twelve-pair top also left ``read_address`` without its reset and ``!clear`` stuck at 1 in
+the gate enable of a slip ramp's command word A (``u_tile_0.g_pair[2]``), which R35's draw
+kills. That mutant lets a slip word that arrives on the very edge of a configuring strobe
+into the slot; the bench cannot place a slip word on that edge from the ports, and no test
+aims at it.
 
 For the second survivor of the top, the mutant was also built into a copy of the RTL and
 every output port recorded on every edge of both clocks, in all ten runs at both sample

@@ -6,7 +6,7 @@ Each row is one run of the flow at full size. Up to R3, slack is at the slow cor
 wires. From R4 on, the figures are sign-off's, on extracted parasitics with propagated
 clocks: setup at the slow corner, hold at the worst corner, and the DRC count of the kit's
 deck. Area is the die of the level. A record of each run that decided something follows
-the table, and the sign-off command's output of R33 is in ``runs/signoff/``.
+the table, and the sign-off command's output of R35 is in ``runs/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -1238,6 +1238,86 @@ Records:
      - not read
      - 0 (router)
      - 6.930
+   * - R35
+     - b55d115
+     - tile, 150 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.978
+     - 0
+     - +0.078
+     - not read
+     - 0
+     - 0.587
+   * - R35
+     - b55d115
+     - top, 150 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.854
+     - 0
+     - +0.115
+     - not read
+     - 0
+     - 5.243
+   * - R35
+     - b55d115
+     - tile, 175 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.289
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 0.587
+   * - R35
+     - b55d115
+     - top, 175 MHz
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.070
+     - 0
+     - +0.119
+     - not read
+     - 0
+     - 5.243
+   * - R35
+     - b55d115
+     - tile, 12 pairs
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.664
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 0.848
+   * - R35
+     - b55d115
+     - top, 12 pairs
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.748
+     - 0
+     - +0.114
+     - not read
+     - 0
+     - 6.930
+   * - R35
+     - b55d115
+     - tile, 12 pairs, rehearsal
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.664
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 0.848
+   * - R35
+     - b55d115
+     - top, 12 pairs, rehearsal
+     - sign-off, SIGNOFF PASS; make signoff exit 0
+     - +0.748
+     - 0
+     - +0.114
+     - not read
+     - 0
+     - 6.930
 
 .. toctree::
 
@@ -1275,3 +1355,4 @@ Records:
    r32_equivalence_index
    r33_release_1_6
    r34_decoder_without_hold
+   r35_release_1_7

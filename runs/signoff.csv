@@ -63,19 +63,19 @@ cpg_top,bench_mem_test_end_ns,39728.3
 cpg_top,bench_mem_test_start_ns,366.4
 cpg_top,bench_output_words_per_cycle,1
 cpg_top,bench_phase_to_output_cycles,11
-cpg_top,cell_area_um2,427890
+cpg_top,cell_area_um2,427837
 cpg_top,core_area_um2,5.03333e+06
 cpg_top,die_area_um2,5.24298e+06
-cpg_top,excepted_endpoints,2394
+cpg_top,excepted_endpoints,2378
 cpg_top,exceptions,13
-cpg_top,hold_slack_ns,0.11417
+cpg_top,hold_slack_ns,0.11526
 cpg_top,max_delays_ns,46.667
 cpg_top,period_ns,6.667
-cpg_top,power_mw,118.522
-cpg_top,setup_slack_ns,0.505987
-cpg_top,synth_cells,12841
-cpg_top,timed_endpoints,22048
-cpg_top,wire_length_um,2.62094e+06
+cpg_top,power_mw,118.112
+cpg_top,setup_slack_ns,0.853751
+cpg_top,synth_cells,12784
+cpg_top,timed_endpoints,22000
+cpg_top,wire_length_um,2.62821e+06
 cpg_top_g175,bench_epoch_latency_cycles,4
 cpg_top_g175,bench_epoch_update_cycles_per_pair,4
 cpg_top_g175,bench_mem_test_cycles,5904
@@ -83,19 +83,19 @@ cpg_top_g175,bench_mem_test_end_ns,34081.8
 cpg_top_g175,bench_mem_test_start_ns,346.4
 cpg_top_g175,bench_output_words_per_cycle,1
 cpg_top_g175,bench_phase_to_output_cycles,11
-cpg_top_g175,cell_area_um2,431571
+cpg_top_g175,cell_area_um2,431161
 cpg_top_g175,core_area_um2,5.03333e+06
 cpg_top_g175,die_area_um2,5.24298e+06
-cpg_top_g175,excepted_endpoints,2394
+cpg_top_g175,excepted_endpoints,2378
 cpg_top_g175,exceptions,13
-cpg_top_g175,hold_slack_ns,0.100345
+cpg_top_g175,hold_slack_ns,0.118545
 cpg_top_g175,max_delays_ns,45.714
 cpg_top_g175,period_ns,5.714
-cpg_top_g175,power_mw,137.046
-cpg_top_g175,setup_slack_ns,0.140383
-cpg_top_g175,synth_cells,13037
-cpg_top_g175,timed_endpoints,22048
-cpg_top_g175,wire_length_um,2.62127e+06
+cpg_top_g175,power_mw,136.976
+cpg_top_g175,setup_slack_ns,0.069665
+cpg_top_g175,synth_cells,12993
+cpg_top_g175,timed_endpoints,22000
+cpg_top_g175,wire_length_um,2.61344e+06
 cpg_top_p3,bench_epoch_latency_cycles,4
 cpg_top_p3,bench_epoch_update_cycles_per_pair,4
 cpg_top_p3,bench_mem_test_cycles,5904
@@ -103,19 +103,19 @@ cpg_top_p3,bench_mem_test_end_ns,39728.3
 cpg_top_p3,bench_mem_test_start_ns,366.4
 cpg_top_p3,bench_output_words_per_cycle,1
 cpg_top_p3,bench_phase_to_output_cycles,11
-cpg_top_p3,cell_area_um2,437568
+cpg_top_p3,cell_area_um2,437539
 cpg_top_p3,core_area_um2,6.68814e+06
 cpg_top_p3,die_area_um2,6.92956e+06
-cpg_top_p3,excepted_endpoints,2426
+cpg_top_p3,excepted_endpoints,2402
 cpg_top_p3,exceptions,13
-cpg_top_p3,hold_slack_ns,0.112723
+cpg_top_p3,hold_slack_ns,0.113866
 cpg_top_p3,max_delays_ns,46.667
 cpg_top_p3,period_ns,6.667
-cpg_top_p3,power_mw,158.48
-cpg_top_p3,setup_slack_ns,0.397235
-cpg_top_p3,synth_cells,12988
-cpg_top_p3,timed_endpoints,22262
-cpg_top_p3,wire_length_um,2.90385e+06
+cpg_top_p3,power_mw,158.003
+cpg_top_p3,setup_slack_ns,0.747624
+cpg_top_p3,synth_cells,12933
+cpg_top_p3,timed_endpoints,22190
+cpg_top_p3,wire_length_um,2.86856e+06
 cpg_tile_p3_eco,bench_epoch_latency_cycles,4
 cpg_tile_p3_eco,bench_epoch_update_cycles_per_pair,4
 cpg_tile_p3_eco,bench_mem_test_cycles,5904
@@ -142,16 +142,16 @@ cpg_top_p3_eco,bench_mem_test_end_ns,39728.3
 cpg_top_p3_eco,bench_mem_test_start_ns,366.4
 cpg_top_p3_eco,bench_output_words_per_cycle,1
 cpg_top_p3_eco,bench_phase_to_output_cycles,11
-cpg_top_p3_eco,cell_area_um2,437568
+cpg_top_p3_eco,cell_area_um2,437539
 cpg_top_p3_eco,core_area_um2,6.68814e+06
 cpg_top_p3_eco,die_area_um2,6.92956e+06
-cpg_top_p3_eco,excepted_endpoints,2428
+cpg_top_p3_eco,excepted_endpoints,2404
 cpg_top_p3_eco,exceptions,13
-cpg_top_p3_eco,hold_slack_ns,0.112723
+cpg_top_p3_eco,hold_slack_ns,0.113866
 cpg_top_p3_eco,max_delays_ns,46.667
 cpg_top_p3_eco,period_ns,6.667
-cpg_top_p3_eco,power_mw,159.496
-cpg_top_p3_eco,setup_slack_ns,0.347987
-cpg_top_p3_eco,synth_cells,13050
-cpg_top_p3_eco,timed_endpoints,22266
-cpg_top_p3_eco,wire_length_um,2.90487e+06
+cpg_top_p3_eco,power_mw,158.958
+cpg_top_p3_eco,setup_slack_ns,0.747623
+cpg_top_p3_eco,synth_cells,12909
+cpg_top_p3_eco,timed_endpoints,22194
+cpg_top_p3_eco,wire_length_um,2.86975e+06
