@@ -658,8 +658,8 @@ each tile as a macro at the tile's own figure, so the figures are estimates.
      - 93.41 mW (each tile 4.78 mW)
      - 0.129% at the top and 0.105% in the tile
    * - twelve pairs, 150 MHz
-     - 83.28 mW in R33, of which each tile takes 4.77 mW and the SRAMs 36.47 mW
-     - 0.113% at the top and 0.085% in the tile (R33)
+     - 82.54 mW, of which each tile takes 4.77 mW and the SRAMs 36.47 mW
+     - 0.118% at the top and 0.085% in the tile
 
 Spare cells
 -----------

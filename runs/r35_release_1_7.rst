@@ -58,7 +58,7 @@ sign-off figures are R33's. The top loses the decoder's flop a pair (8 and 12 fl
      - 118.11 mW (R33 118.52)
      - 136.98 mW (R33 137.05)
    * - power during the memory test, block (tile), estimate
-     - R33 83.28 mW (4.77 mW), not measured in R35
+     - 82.54 mW (4.77 mW)
      - 79.60 mW (4.08 mW)
      - 93.41 mW (4.78 mW)
    * - static IR drop, tile / top, workload
@@ -66,7 +66,7 @@ sign-off figures are R33's. The top loses the decoder's flop a pair (8 and 12 fl
      - 0.17% / 0.28%
      - 0.20% / 0.32%
    * - static IR drop during the memory test, tile / top
-     - R33 0.085% / 0.113%, not measured in R35
+     - 0.085% / 0.118%
      - 0.099% / 0.103%
      - 0.105% / 0.129%
    * - mean latency of the top / insertion of the tile (slow)

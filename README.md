@@ -54,7 +54,7 @@ one). Figures marked R28 are release 1.5's.
 | power of `cpg_top` with its four tiles, workload, typical corner, every spare gate closed, memory test idle | 8 pairs: the project's goals of 119.45 and 139.14 mW | 158.00 mW (R28 158.54 mW), 13.17 mW a pair | 118.11 mW (R28 118.69 mW) | 136.98 mW (R28 137.02 mW) |
 | the same with one quarter's spare gate open (estimate, `make spare-report`) | within the goals | 158.37 to 158.46 mW | 118.46 to 118.51 mW | 137.35 to 137.46 mW |
 | power of one tile | none | 32.77 mW | 22.95 mW | 26.50 mW |
-| power during the memory self-test, block with its tiles (estimate, `make mem-test-power`) | none | 83.28 mW (each tile 4.77 mW), R33 | 79.60 mW (each tile 4.08 mW) | 93.41 mW (each tile 4.78 mW) |
+| power during the memory self-test, block with its tiles (estimate, `make mem-test-power`) | none | 82.54 mW (each tile 4.77 mW) | 79.60 mW (each tile 4.08 mW) | 93.41 mW (each tile 4.78 mW) |
 | mean `clk_sample` latency of the top's registers, slow corner | at most 2.8 ns | 2.623 ns (R28 2.333 ns) | 2.461 ns (R28 2.316 ns) | 2.580 ns (R28 2.256 ns) |
 | mean clock insertion of the tile, slow corner | at most 1.56 ns | 1.433 ns | 1.186 ns | 1.286 ns |
 | setup, `clk_sample` and 100 MHz `clk_fabric`, slow corner, 5% OCV | slack >= 0 | tile +0.664 ns, top +0.748 ns | tile +0.978 ns, top +0.854 ns | tile +0.289 ns, top +0.070 ns |
